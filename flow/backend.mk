@@ -62,12 +62,12 @@ $(ROUTE_DB): $(CTS_DB) $(STAMPS)/route.sha
 # Repair on extracted parasitics, each corner with its own RC rules. Each
 # round extracts the database that the round before wrote, so every
 # insertion is judged on its own routes; a round that changes nothing ends
-# the loop. A third round stopped in the resizer (RSZ-0074) on a net whose
-# kept global route reached one of its two loads, so the loop ends after two
-# rounds until that is mended.
-ECO_ROUNDS := 2
+# the loop. A round repairs the shift mode first, in a session of its own
+# (eco_mode.tcl), then the functional mode (eco.tcl), which also routes
+# the shift session's changes.
+ECO_ROUNDS := 3
 
-$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl flow/parasitics.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_mode.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/extract.tcl flow/parasitics.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha
 	@mkdir -p $(ECO_DIR)
 	@start=$$(date +%s); db=$(ROUTE_DB); \
@@ -76,9 +76,12 @@ $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha
 	  echo "flow: eco round $$round -> $$dir"; \
 	  $(FLOW_ENV) FLOW_OUT=$$dir FLOW_REPORTS=$$dir FLOW_ODB=$$db $(OPENROAD) flow/extract.tcl \
 	    > $$dir/extract.log 2>&1 || { tail -30 $$dir/extract.log; exit 1; }; \
-	  $(FLOW_ENV) FLOW_OUT=$$dir FLOW_REPORTS=$$dir FLOW_ODB=$$db FLOW_SPEF_DIR=$$dir $(OPENROAD_ROUTE) flow/eco.tcl \
+	  $(FLOW_ENV) FLOW_OUT=$$dir FLOW_REPORTS=$$dir FLOW_ODB=$$db FLOW_SPEF_DIR=$$dir FLOW_MODE_SDC=constraints/shift.sdc \
+	    $(OPENROAD_ROUTE) flow/eco_mode.tcl > $$dir/eco_shift.log 2>&1 || { tail -30 $$dir/eco_shift.log; exit 1; }; \
+	  grep -E "^Mode|^worst slack|^tns" $$dir/eco_shift.log; \
+	  $(FLOW_ENV) FLOW_OUT=$$dir FLOW_REPORTS=$$dir FLOW_ODB=$$dir/8_eco_shift.odb FLOW_SPEF_DIR=$$dir $(OPENROAD_ROUTE) flow/eco.tcl \
 	    > $$dir/eco.log 2>&1 || { tail -30 $$dir/eco.log; exit 1; }; \
-	  grep -E "^worst slack|^ECO:" $$dir/eco.log; \
+	  grep -E "^worst slack|^ECO:|^Clock net|^Repeaters|^Upsizing|^Slew pass|^Cells changed" $$dir/eco.log; \
 	  db=$$dir/8_eco.odb; \
 	  if grep -q "^ECO: 0 new" $$dir/eco.log; then break; fi; \
 	  if [ $$round -eq $(ECO_ROUNDS) ]; then echo "flow: eco: changes of round $$round are not extracted again"; fi; \

@@ -5,6 +5,7 @@
 source flow/backend.tcl
 source flow/route_settings.tcl
 source flow/eco_settings.tcl
+source flow/eco_fixes.tcl
 set_thread_count $eco_threads
 
 backend_read_checkpoint $::env(FLOW_ODB)
@@ -41,6 +42,19 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -start_incremental
+
+# Cells that the test-mode session of this round changed are routed with
+# this round's changes
+set extra [eco_take_marked]
+foreach inst $extra {
+  eco_touch $inst
+}
+utl::report "Cells changed by the test-mode session: [llength $extra]"
+
+# Clock nets over the fanout limit, and repeaters far from their nets
+lappend extra {*}[eco_split_clock_fanout $eco_clock_fanout]
+lappend extra {*}[eco_relocate_repeaters $eco_repeater_reach]
+eco_reload_parasitics
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
@@ -80,30 +94,31 @@ foreach inst [$block getInsts] {
 }
 utl::report "SRAM outputs buffered at the pin: $sram_buffers"
 
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+# Pin swaps are left out: in a third round of run 22 a swap left a net
+# whose kept global route reached one of its two loads, and the resizer
+# stopped on it (RSZ-0074)
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap
+if {[llength [eco_upsize_paths slow $eco_setup_margin $eco_path_slew $eco_upsize_passes $::kit_dont_use]]} {
+  eco_reload_parasitics
+}
 unset_dont_use $eco_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 set_dont_use $eco_hold_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+eco_upsize_slew $eco_upsize_passes $::kit_dont_use
+report_worst_slack -max
+report_worst_slack -min
 
-# Only new and resized cells move
-set changed {}
-set locked {}
+# Only new, resized and moved cells move
+set changed [lsort -unique $extra]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }
-backend_legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set changed [lsort -unique $changed]
+eco_legalize $changed
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]

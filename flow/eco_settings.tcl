@@ -17,3 +17,14 @@ set eco_sram_buffer    sg13g2_buf_4
 set eco_setup_margin   0.05
 set eco_hold_margin    0.05
 set eco_hold_cells     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ---------------------------------------------------------------- targeted edits
+# The kit's fanout limit, which binds clock nets too
+set eco_clock_fanout   8
+# A buffer further than this outside the box of the pins it joins goes
+# back to their middle
+set eco_repeater_reach 50.0
+# On paths under the setup margin, drivers slower than this get the next
+# larger cell, for at most this many passes
+set eco_path_slew      0.40
+set eco_upsize_passes  3
