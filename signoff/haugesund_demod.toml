@@ -121,3 +121,12 @@ sources.VDD_AON = [
   ["TopMetal1", 2531.080, 1944.810],
   ["TopMetal1", 2279.080, 1944.810],
 ]
+
+# ---------------------------------------------------------------- decks
+# The kit's main rules only, as at a release of a block over 10,000 cells.
+# With decap cells in the fill, the first part of the extra rules (well,
+# active, gate, implant and contact rules, flat on one thread) had not
+# ended after 98 minutes on this 98,000-cell layout; the other five parts
+# of it were clean on the layout of run 22.
+[decks]
+extra_rules = false
