@@ -129,6 +129,7 @@ flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 
 -include flow/backend.mk
+include flow/views.mk
 
 # ============================================================================
 # Verification
@@ -213,3 +214,5 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) supply-pins
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FLOW_CORES) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early
+
+include scripts/doc.mk

@@ -112,23 +112,3 @@ clock-report:
 
 backend-clean:
 	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINISH_DIR)
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-VIEWS_DIR := $(FLOW_DIR)/10_views
-
-.PHONY: views
-views: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib $(FINAL_GDS)
-	cp $(FINISH_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(FINISH_DIR)/6_final_slow.spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
-	cp $(FINISH_DIR)/6_final_fast.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
-	cp constraints/*.sdc $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
-
-$(eval $(call stamp_rule,views,flow/views.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)))
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(STAMPS)/views.sha
-	$(call backend_run,$(VIEWS_DIR),views_$*,FLOW_ODB=$< FLOW_CORNER=$* \
-	  FLOW_SPEF=$(FINISH_DIR)/6_final_$*.spef $(OPENROAD) flow/views.tcl)
