@@ -64,8 +64,10 @@ $(ROUTE_DB): $(CTS_DB) $(STAMPS)/route.sha
 # insertion is judged on its own routes; a round that changes nothing ends
 # the loop. A round repairs the shift mode first, in a session of its own
 # (eco_mode.tcl), then the functional mode (eco.tcl), which also routes
-# the shift session's changes.
-ECO_ROUNDS := 3
+# the shift session's changes. Two rounds: a third round's extraction of
+# the second's result found every mode met, and its resizer stopped
+# (RSZ-0074) on a net whose kept global route reached one of its two loads.
+ECO_ROUNDS := 2
 
 $(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_mode.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/extract.tcl flow/parasitics.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha

@@ -125,8 +125,8 @@ sources.VDD_AON = [
 # ---------------------------------------------------------------- decks
 # The kit's main rules only, as at a release of a block over 10,000 cells.
 # With decap cells in the fill, the first part of the extra rules (well,
-# active, gate, implant and contact rules, flat on one thread) had not
-# ended after 98 minutes on this 98,000-cell layout; the other five parts
-# of it were clean on the layout of run 22.
+# active, gate, implant and contact rules, flat on one thread) takes about
+# 111 minutes on this 98,000-cell layout and holds the whole run; on the
+# layout of run 22 its other five parts were clean.
 [decks]
 extra_rules = false
