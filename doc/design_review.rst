@@ -77,8 +77,8 @@ S1     A frame commit moves the Gray write pointer by a whole frame.  high      
        From 0 to 20 four bits change together and clk_host can                  published pointer steps towards it by one word   (frames read whole); assertion on
        capture 31, so the host reads 11 stale words; from 12 to 32              a cycle and only its Gray code crosses.          one-step Gray changes
        it can capture 0 and a good frame is lost.
-S2     Channels can start one sample apart after a reset: the rings   high      Every round starts with channel 0; after a       Bench runs rst_core and power (the
-       have no common time base, so a fragment hopped from channel 3            switched reset samples are discarded until       stream resumes mid-round)
+S2     Channels can start one sample apart after a reset: the rings   high      Every round starts with channel 0; after a       Bench run clean (the stream starts
+       have no common time base, so a fragment hopped from channel 3            switched reset samples are discarded until       at channel 14 after power-up)
        to 20 is read one chip early and its peak moves by a bin.                channel 0, so all rings share one index.
 S3     A 10 ns pwr_good dip between clk_host edges sets the clk_core  high      An always-on flop set asynchronously by          Bench run pwr_loss (short dip)
        clamp copy, which the synchronizer never sees, so the clamps             pwr_good low holds both clamp copies and starts
@@ -113,3 +113,144 @@ D4     The SFD rule (first window with m_sfd > m_pre, boundary        high      
        window that first shows the SFD lies wholly inside it and
        s0 comes out 64 samples late.
 =====  =============================================================  ========  ===============================================  ===================================
+
+5. Coverage in the final sign-off
+=================================
+
+5.1 Checks of the complete run
+------------------------------
+
+The complete sign-off (``make signoff``) runs the sign-off command on the
+finished layout into build/signoff/full, then the project's checks
+check-floorplan, supply-pins and clock-report, and ``make -k checks``
+(scan-sim, x-check, check-domains and power-cycle). An item of the sign-off
+command is named by its check and item as they stand in
+build/signoff/full/report.json, for example gatesim final/test=power. A
+gatesim item passes only when the run passes from all four starts (seed1,
+seed2, seed3 and ones), and the bench's last line in the log of each start
+in build/signoff/full/gatesim/final is then BENCH PASS. The project's checks
+print their PASS and FAIL lines in make's output. They keep them in
+build/checks (run.log of scan_sim, x_check and power_cycle, and
+domains/check_domains.log) and, for check-floorplan, in
+build/flow/logs/check_floorplan.log.
+
+The table gives, for each row, the checks of the complete run that show its
+fault, the design they run on, the line that gives their result, and the
+result in run 25 on the layout of run 24 (runs/25_signoff.rst). The
+project's checks of that run are those of scripts/checks.mk; the stricter
+domain check, which fails on antenna diodes (section 5.3), passes every
+item named below.
+
+=====  ====================================  =========================  ====================================================  ========
+Row    Check in the sign-off run             Runs on                    Report line                                           Result
+=====  ====================================  =========================  ====================================================  ========
+R1     gatesim, every run from three random  final netlist              gatesim final/test=NAME for each of the nine runs     pass   
+       starts and from all ones
+R1     make power-cycle                      final netlist, four-state  PASS power cycles                                     pass   
+R1     make x-check                          final netlist, four-state  PASS no unknown control output after reset            pass   
+R2     Bench runs power and pwr_loss         RTL                        bench run/test=power, run/test=pwr_loss               pass   
+R2     gatesim runs power and pwr_loss       final netlist              gatesim final/test=power, final/test=pwr_loss         pass   
+R3     Bench runs rst_core and rst_host      RTL                        bench run/test=rst_core, run/test=rst_host            pass   
+R3     gatesim runs rst_core and rst_host    final netlist              gatesim final/test=rst_core, final/test=rst_host      pass   
+R4     make power-cycle                      final netlist, four-state  PASS power cycles                                     pass   
+R4     Bench run pwr_loss                    RTL                        bench run/test=pwr_loss                               pass   
+R4     gatesim run pwr_loss                  final netlist              gatesim final/test=pwr_loss                           pass   
+R5     make scan-sim                         final netlist, four-state  PASS scan shift                                       pass   
+R5     Timing in mode shift, with test_mode  final database, extracted  exceptions reasons, paths; slack KIND/shift/CORNER    pass   
+       and scan_en held at 1 by case         parasitics
+       analysis
+R6     Bench runs clean and long             RTL                        bench run/test=clean, run/test=long                   pass   
+R6     gatesim runs clean and long           final netlist              gatesim final/test=clean, final/test=long             pass   
+R7     make check-domains                    final database             PASS  crossings_clamped, PASS  clamps_well_formed,    pass   
+                                                                        PASS  aon_in_fence, PASS  cells_on_rails; checks: N,
+                                                                        failures: 0
+R7     electrical, in every mode at every    final database, extracted  electrical slew/MODE/CORNER, capacitance/MODE/CORNER  pass   
+       corner                                parasitics
+R8     Bench runs clean and workload,        RTL                        bench run/test=clean, run/test=workload               pass   
+       PERFSPEC at most 240
+R8     gatesim runs clean and workload       final netlist              gatesim final/test=clean, final/test=workload         pass   
+R8     goals, spectrum interval              RTL (workload figure)      goals bench_spectrum_cycles                           pass   
+R9     Bench run long                        RTL                        bench run/test=long                                   pass   
+R9     gatesim run long                      final netlist              gatesim final/test=long                               pass   
+R10    macros, placement and routing         final database             macros inside, overlap; placement legal; routing      pass   
+                                                                        rules, opens, shorts
+R10    make check-floorplan                  placed database            PASS  macro_channels, PASS  macro_halos               pass   
+R11    make check-floorplan                  placed database            PASS  utilization                                     pass   
+R11    goals, die area                       final database             goals die_area_um2                                    pass   
+R11    size, cells against 1.5 times the     synthesized netlist        size cells                                            pass   
+       plan
+R12    macros, supply pins on the grid       final database             macros supply/NAME for each of the five macros        pass   
+R12    grid                                  final database             grid connected/VDD_SW, connected/VDD_AON,             pass   
+                                                                        connected/VSS
+R12    lvs                                   GDS against the final      lvs opens, shorts                                     pass   
+                                             database
+S1     Bench runs clean and workload, with   RTL                        bench run/test=clean, run/test=workload               pass   
+       the assertions published_one_step
+       and read_one_step
+S1     gatesim runs clean and workload       final netlist              gatesim final/test=clean, final/test=workload         pass   
+S1     crossings, Gray pointers through      final netlist              crossings synchroniser/u_host_bridge.idle             pass   
+       two-flop synchronizers
+S2     Bench run clean                       RTL                        bench run/test=clean                                  pass   
+S2     gatesim run clean                     final netlist              gatesim final/test=clean                              pass   
+S3     Bench run pwr_loss                    RTL                        bench run/test=pwr_loss                               pass   
+S3     gatesim run pwr_loss                  final netlist              gatesim final/test=pwr_loss                           pass   
+S4     Bench run pwr_loss                    RTL                        bench run/test=pwr_loss                               pass   
+S4     gatesim run pwr_loss                  final netlist              gatesim final/test=pwr_loss                           pass   
+S4     make power-cycle                      final netlist, four-state  PASS power cycles                                     pass   
+D1     Bench run workload, PERFVISIT at      RTL                        bench run/test=workload                               pass   
+       most 4,600
+D1     gatesim run workload                  final netlist              gatesim final/test=workload                           pass   
+D1     goals, search revisit                 RTL (workload figure)      goals bench_revisit_cycles                            pass   
+D2     Bench run workload, PERFSPEC at most  RTL                        bench run/test=workload                               pass   
+       240
+D2     gatesim run workload                  final netlist              gatesim final/test=workload                           pass   
+D2     goals, spectrum interval              RTL (workload figure)      goals bench_spectrum_cycles                           pass   
+D3     Bench runs clean and long, SPECSIG    RTL                        bench run/test=clean, run/test=long                   pass   
+       and SOFTSIG against the model
+D3     gatesim runs clean and long           final netlist              gatesim final/test=clean, final/test=long             pass   
+D4     Bench runs clean and workload         RTL                        bench run/test=clean, run/test=workload               pass   
+D4     gatesim runs clean and workload       final netlist              gatesim final/test=clean, final/test=workload         pass   
+=====  ====================================  =========================  ====================================================  ========
+
+5.2 Tests outside the complete run
+----------------------------------
+
+Some tests named in sections 2 to 4 do not run on the final layout. The
+table gives where each of them runs and the check that covers the same
+fault on the final layout.
+
+=======  ====================================  ==========================  ====================================================
+Rows     Test                                  Where it runs               Check on the final layout
+=======  ====================================  ==========================  ====================================================
+R6, D4   Model self-test (spread bound, SFD    make model-test, CI lane    bench and gatesim runs clean, long and workload. The
+         at every s0 mod 64)                   model-test                  workload's full-scale frames take 23 of the 64
+                                                                           values of s0 mod 64, 31 among them.
+R8, D2   Engine unit test (odd starts, window  make unit, CI lane unit     PERFSPEC at most 240 and SPECSIG in the bench and
+         of at most 230 cycles)                                            gatesim runs, goals bench_spectrum_cycles
+R10      First floorplan and global route      runs 03 and 12 only (run    macros, placement and routing on the final database
+                                               records)
+R11      Utilization script                    make check-floorplan on     goals die_area_um2 on the final database, size cells
+                                               the placed database, also
+                                               in the complete run
+=======  ====================================  ==========================  ====================================================
+
+5.3 Open
+--------
+
+Antenna diodes were not part of the plan's review. In run 25, 16 antenna
+diodes stand on VDD_SW rows on nets that always-on cells drive, and each
+conducts into the unpowered VDD_SW rail while it is off. The domain check
+reports them (diodes_biased) and fails; the antenna stage does not yet
+keep such diodes off switched rows.
+
+The setup-window case of S4 is open. A clamp edge that loads some bits of
+the first always-on write register and holds others cannot be produced by
+the zero-delay simulations of the complete run. They show only that a frame
+cut by a power loss is never stored and that nothing unknown reaches the
+output buffer, and the three-register pipeline that discards a partial load
+is argued from its structure.
+
+Two details of the fixes are not checked. The complete run shows that every
+macro supply pin reaches its grid (R12), but not that two straps cross each
+pin band. It shows that every clamp is an always-on cell inside the fence
+(R7), but not that it sits on the fence edge that faces its source.

@@ -20,12 +20,11 @@ the control of the block's power sequencer.
 
 Coordinates are given in microns in the block's own frame, with the lower
 left corner of the die at the origin and north up. They are read from the
-finished database of run 22, the layout that the complete sign-off of run
-23 judged. The pin and supply tap tables of sections 3 and 4 are written
-from the database by ``make pin-table`` (scripts/pin_table.tcl), which
-reads build/flow/9_finish/6_final.odb unless PIN_TABLE_DB names another
-database, and they are written again the same way from the final run. The
-block is not yet signed off (section 9).
+finished database of run 24, the layout that the complete sign-off of run
+25 judged (SIGNOFF PASS). The pin and supply tap tables of sections 3 and 4
+are written from the database by ``make pin-table`` (scripts/pin_table.tcl),
+which reads build/flow/9_finish/6_final.odb unless PIN_TABLE_DB names
+another database. Section 9 lists what is still open.
 
 2. Outline
 ==========
@@ -169,9 +168,10 @@ block. The table gives the block's figures.
 =========================  =======================  =====================
 Figure                     Value                    Source
 =========================  =======================  =====================
-Static drop, VDD_SW        0.63%                    run 23 sign-off
-Static drop, VDD_AON       0.13%                    run 23 sign-off
-Static drop, VSS           0.76%                    run 23 sign-off
+Static drop, VDD_SW        0.63%                    run 25 sign-off
+Static drop, VDD_AON       0.13%                    run 25 sign-off
+Static drop, VSS           0.76%                    run 25 sign-off
+Power, total (estimate)    60.1 mW                  run 25 sign-off
 Power, VDD_SW (estimate)   58.2 mW                  run 19 sign-off
 Power, VDD_AON (estimate)  2.7 mW                   run 19 sign-off
 Decap on VDD_SW            1,627 pF (estimate)      run 22 decap cells
@@ -179,7 +179,7 @@ Decap on VDD_AON           39 pF (estimate)         run 22 decap cells
 =========================  =======================  =====================
 
 Power is at the slow corner with the activity of the bench's sustained
-workload, on the earlier layout of run 19, and the SRAMs' share rests on
+workload; the split by supply is that of the earlier layout of run 19. The SRAMs' share rests on
 the kit's Liberty models. The decap figures count the decap cells at the
 capacitance that the kit's SPICE models give at the slow corner.
 
@@ -285,15 +285,15 @@ use.
 The two clocks are asynchronous to each other, and the block assumes no
 phase relation between them. The table gives each clock with the mean
 arrival of its edge at the block's flops after the clock pin, as the
-layout of run 22 has it.
+layout of run 24 has it.
 
 =========  ==================  ==============  ==============  ================  ==================
 Clock      Period, func        Period, shift   Uncertainty     Mean arrival      Sinks
                                                setup / hold    slow / fast
 =========  ==================  ==============  ==============  ================  ==================
-clk_core   8.695 ns (115 MHz)  50 ns (20 MHz)  260 / 50 ps     3.050 / 1.382 ns  7,865 flops,
+clk_core   8.695 ns (115 MHz)  50 ns (20 MHz)  260 / 50 ps     3.042 / 1.378 ns  7,865 flops,
                                                                                  17 SRAM clock pins
-clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.563 / 0.242 ns  215 flops,
+clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.562 / 0.242 ns  215 flops,
                                                                                  1 SRAM clock pin
 =========  ==================  ==============  ==============  ================  ==================
 
@@ -349,7 +349,7 @@ no worse, or the chip's own timing of the block must use the real ones.
 The block has ten scan chains, each within one power domain and one clock.
 Each chain starts at its scan_in pin and ends at its scan_out pin. The
 chains are listed below, from the stitching record of run 10 and the clock
-report of run 22.
+report of run 24.
 
 ======  ===========  ========  ========  ======================
 Chain   Pin bits     Domain    Clock     Flops
@@ -366,15 +366,15 @@ procedure is as follows.
 1. Set test_mode to 1 and supply VDD_SW (section 5.5).
 2. In test mode the reset inputs pass the synchronizer bypasses and reach
    every register of their domain directly. Pulse rst_core_n and rst_host_n
-   low, then hold them high through the test. Release them while both
-   clocks are stopped, because the release paths miss recovery in the
-   shift mode of run 23 (section 9).
+   low, then hold them high through the test. The release paths meet
+   recovery in the shift mode (+0.235 ns of setup and recovery slack at
+   the slow corner in run 25).
 3. Set scan_en to 1 and shift on both clocks at up to 20 MHz. The longest
    chain takes 966 shifts to load.
 
 The scan shift simulation of the netlist shifts a walking one and a
 pattern through all ten chains (2,124 shifts) and passed on the layout of
-run 22.
+run 24.
 
 8. Views
 ========
@@ -390,8 +390,8 @@ File                                  Content                                   
 haugesund_demod.gds                   the layout with the kit's cell and SRAM layouts     chip assembly, DRC and LVS
 haugesund_demod.lef                   abstract with the notched outline, pins and         chip floorplan, placement and
                                       obstructions on Metal1 to TopMetal1, notch free     routing
-haugesund_demod.v                     gate netlist, with and without physical cells       simulation, LVS, flat timing
-                                      (the manifest names both files)
+haugesund_demod.v,                    gate netlist without and with physical cells        simulation, LVS, flat timing
+haugesund_demod_physical.v            (fill, decap, antenna diodes) and supply pins
 haugesund_demod_func_slow.lib,        timing model with both domains on                   chip timing in the run state
 haugesund_demod_func_fast.lib
 haugesund_demod_sw_off_slow.lib,      timing model with VDD_SW off, always-on arcs only   chip timing in the sleep state
@@ -399,37 +399,38 @@ haugesund_demod_sw_off_fast.lib
 haugesund_demod_slow.spef,            parasitics of one extraction, capacitance scaled    flat timing with the netlist
 haugesund_demod_typical.spef,         by 1.12, 1.0 and 0.88
 haugesund_demod_fast.spef
-func.sdc, sw_off.sdc, shift.sdc       constraints of each mode, which read                flat timing, port budgets
-                                      haugesund_demod.sdc
+haugesund_demod_func.sdc,             constraints of each mode written out flat, with     flat timing, port budgets
+haugesund_demod_sw_off.sdc,           the reference pins of the slow corner
+haugesund_demod_shift.sdc
+constraints/                          the source mode files and haugesund_demod.sdc       as the flow reads them
 haugesund_demod.upf                   domains, supplies, states and isolation             chip power intent, power-aware
                                                                                           simulation
 ====================================  ==================================================  ==================================
 
 The Liberty models leave the input drivers out of their arcs, so the chip's
 own drivers apply. Resistance in the three SPEF files is that of the kit's
-nominal extraction rules, and only the capacitance unit differs. The mode
-files read the sign-off tool's sdc.tcl, whose at_mean_arrival picks the
-flop nearest the mean clock arrival as the reference of every port delay.
-A chip flow without that tool must replace those references by the
-latencies of section 6.1.
+nominal extraction rules, and only the capacitance unit differs. The
+source mode files read the sign-off tool's sdc.tcl, whose at_mean_arrival
+picks the flop nearest the mean clock arrival as the reference of every
+port delay. The flat mode files hold those references as written at the
+slow corner and need no other file; at the fast corner the latencies of
+section 6.1 apply.
 
 9. Open items and limits of the checks
 ======================================
 
-The block is not signed off. The sign-off of run 23 left the misses below
-open, each listed in signoff/pending with its figure.
+The complete sign-off of run 25 passed every check with no pending item.
+One fault found afterwards is open.
 
-* Setup misses by 0.097 ns at the slow corner on two endpoints inside the
-  output buffer's write side (func and sw_off). No port path is involved.
-* In the shift mode, the paths from rst_core_n through the synchronizer
-  bypasses miss recovery by 0.157 ns and setup by 0.095 ns. Section 7
-  releases the resets with the clocks stopped for this reason.
-* The always-on clk_core root drives 32 loads against a fanout limit of 8,
-  and two SRAM data inputs of the combiner see 0.649 ns of slew against
-  0.595 ns.
-* The DRC of run 23 finished eight deck parts with no marker, but the
-  part extra0 had given no verdict after 96 minutes. The layout of run 19
-  was DRC clean, without the density checks.
+* 16 antenna diodes (sg13g2_antennanp) stand on VDD_SW rows on nets that
+  always-on cells drive, for example cfg_run. The cell's p+ diode joins the
+  net to its row's VDD, so while VDD_SW is off each of these nets conducts
+  into the unpowered rail. The project's domain check reports them, and
+  the sign-off does not judge them. The chip must not rely on the sleep
+  state's leakage figure until the antenna stage keeps them off switched
+  rows.
+* The kit's extra DRC rule set and the density rules were not part of the
+  sign-off run (runs/25_signoff.rst, section 4).
 
 The checks below were not made, or rest on models that are estimates.
 
@@ -443,10 +444,9 @@ The checks below were not made, or rest on models that are estimates.
 * The decap capacitance and the power figures of section 4.2 are
   estimates. Dynamic drop and the leakage of the sleep state were not
   reported by any run.
-* The hand-off views were not rebuilt for these notes. The abstract of run
-  18 drew the die's bounding box without the notch, so the outline of the
-  delivered LEF must be checked against section 2.1 before the channelizer
-  is placed in the notch.
+* The abstract LEF and the Liberty models were not tried in a chip-level
+  placement or timing run. A tool that ignores the LEF's OVERLAP outline
+  takes the bounding box as the block's outline and blocks the notch.
 * The bench does not drive the power-up, idle or pwr_good fall time-outs,
   nor a fall of pwr_good during a power-down.
 * A clamp edge inside the setup window of the output buffer's first write
@@ -454,5 +454,4 @@ The checks below were not made, or rest on models that are estimates.
   power loss is never stored.
 * Only the scan shift is timed and simulated. The capture cycle, with
   test_mode at 1 and scan_en at 0, has no timing mode of its own.
-* The tables of sections 3 and 4 come from the layout of run 22 and must
-  be written again from the final run.
+* The tables of sections 3 and 4 come from the layout of run 24.

@@ -20,7 +20,10 @@ from synthesis (placement as row 04d); from run 17 on, timing is on
 extracted parasitics with the capacitance scaled by 1.12 (slow) and 0.88
 (fast), as sign-off extracts them. Run 20 tried the clock stage alone on the
 placement of run 15; runs 21 and 22 rebuild the back end from a new
-placement with port buffers. Run 22's area excludes its 54,616 decap cells.
+placement with port buffers. Run 24 repeats the repair loop on run 22's
+routed database, and run 25 is its complete sign-off (SIGNOFF PASS); its
+WNS is the worst of the three modes. Areas from run 22 on exclude the
+54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
 
@@ -53,6 +56,8 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 21   21_port_buffers.rst         placement  +0.446    0.000      -0.615    not kept  n/a   1,265,920, 52.6%
 22   22_rebuild.rst              finish     -0.097    -0.120     +0.051    0         0     1,379,846
 23   23_signoff.rst              sign-off   -0.097    n/a        met       0         0     1,379,846
+24   24_repair_rounds.rst        finish     +0.243    0.000      +0.051    0         0     1,380,288
+25   25_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,288
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -76,4 +81,5 @@ changes. On 8 threads the back end took about 2.5 hours in runs 15 to 18,
 87 minutes of them in routing, and the sign-off run 85 minutes. Run 22 took
 about 4 hours: 10 minutes for the clock stage, 109 for routing and about
 100 for the two repair rounds, each with its own detailed routing and
-antenna rounds.
+antenna rounds. In run 24 the two repair rounds took 67 and 42 minutes,
+and the sign-off run 25 took 54 minutes with the kit's main DRC rules.

@@ -13,7 +13,7 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design (run 22): sample rings along the south,
+The picture shows the routed design (run 24): sample rings along the south,
 engine banks above them, soft-bit memories in the north-west, header and
 traceback memories in the east region, and the always-on fence under the
 north pins. The south-east corner is left to the channelizer. The placed
@@ -21,18 +21,25 @@ design of run 04 is in doc/images/layout_place.png.
 
 ## Status
 
-The block is not signed off. The back end has been rebuilt on the frozen
-RTL (runs 20 to 22) with a buffer at every switching port, a clk_core tree
-built as a designed structure (a driver beside each far-reaching clock
-gate, delay buffers taken out group by group, registers only on leaf
-buffers), repair of the shift mode in its own session, decap cells placed
-before detailed routing, and a repair loop that extracts the routed result
-of each round again. The complete sign-off of that layout (run 23) passes
-the clocks item and the port-buffer item that run 19 failed. It leaves
-slack (setup -0.097 ns on two output-buffer endpoints, and the shift mode's
-reset paths, which routing and the repair loop do not time) and electrical
-(a clock root with 32 loads, two SRAM inputs over their slew limit) open,
-each listed in signoff/pending with its figure.
+The block is signed off: the complete sign-off of the layout of run 24
+(run 25, recorded in runs/signoff.csv) ends in
+
+```
+SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+with signoff/pending empty. The figures below come from that run and from
+the flow at commit a7d42f6 (the layout) and eed9921 (the record). DRC ran
+the kit's main rule set, as the sign-off command does at a release of a
+block of this size; the extra rule set was left out (section 4 of
+runs/25_signoff.rst).
+
+One fault found after that run is open: 16 antenna diodes stand on VDD_SW
+rows on nets that always-on cells drive (for example cfg_run), so while
+VDD_SW is off each conducts through its p+ diode into the unpowered rail.
+The stricter domain check in scripts/check_domains.tcl fails on them, so
+`make checks` fails on check-domains until the antenna stage keeps such
+diodes off switched rows. Sign-off does not judge it.
 
 The table gives the targets against the measured results and the run that
 gave each. Timing is at the slow corner (1.08 V, 125 C) for setup and the
@@ -43,24 +50,27 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clk_core setup after placement | WNS >= -0.43 ns (5% of 8.695 ns) | +0.446 ns, TNS 0 | runs/21 |
-| clk_core setup, routed, func mode | WNS >= 0 | -0.097 ns, 2 endpoints in the output buffer write side (open) | runs/22 |
-| Hold, routed | WNS >= 0 | +0.051 ns fast, +0.096 ns slow | runs/22 |
-| Shift mode, reset bypass paths | slack >= 0 | +0.527 ns after the clock stage; recovery -0.157 ns and setup -0.095 ns after routing (open) | runs/22, runs/23 |
-| clk_host setup, routed | WNS >= 0 | +0.919 ns | runs/22 |
-| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.049 ns slow, 1.381 ns fast | runs/22 |
-| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 539 ps slow, 325 ps fast (open) | runs/22 |
-| Port buffers | a buffer at each switching port | 119 of 119 at their pins; the sign-off item passes | runs/21, runs/23 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | fanout 32 at the always-on clock root, slew 0.649 ns at two SRAM inputs (open) | runs/23 |
-| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | pass | runs/23 |
+| Setup, routed, every mode | WNS >= 0 | +0.243 ns func and sw_off, +0.235 ns shift | runs/25 |
+| Hold, routed, every mode | WNS >= 0 | +0.051 ns fast, +0.138 ns slow | runs/25 |
+| clk_host setup, routed | WNS >= 0 | +2.589 ns | runs/24 |
+| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.044 ns slow, 1.380 ns fast (open) | runs/24 |
+| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 539 ps slow, 325 ps fast (open) | runs/24 |
+| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 226 ps | runs/25 |
+| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/21, runs/25 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/25 |
+| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/25 |
+| Power at the workload | estimate | 60.1 mW | runs/25 |
 | Decoupling capacitance | in the fill where it fits | 1,627 pF on VDD_SW, 39 pF on VDD_AON (estimate) | runs/22 |
 | Spectrum interval per engine | at most 240 cycles | 232 cycles | bench `test=workload` |
 | Search revisit per channel | at most 4,600 cycles | 4,600 cycles | bench `test=workload` |
-| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass, 30.3 s in the bench check | doc/verification.rst |
-| RTL coverage | 90% lines and branches | 97.3% and 95.3% | `make coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | `make mutants` |
+| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass, 30.3 s in the bench check, 42 s inside the complete run | runs/25 |
+| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/25 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/25 |
 | Utilization of the notched core | 52% | 52.6% | runs/21 |
-| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,287 routed without fill and decap | runs/21, runs/22 |
-| Scan shift, four-state reset, domains, power cycles | project checks on the final layout | pass | `make checks`, runs/22 |
+| Die bounding box | at most 6,320,000 um2 | 6,317,540 um2 | runs/25 |
+| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,329 routed without fill and decap | runs/21, runs/24 |
+| Scan shift, four-state reset, power cycles | project checks on the final layout | pass | runs/25 |
+| Clamps and always-on rows | project check on the final layout | 15 of 16 checks pass; 16 antenna diodes on VDD_SW rows hold always-on nets (open) | runs/25 |
 
 ## RTL freeze
 
@@ -84,22 +94,22 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Setup at the slow corner misses by 0.097 ns on two output-buffer write
-  endpoints. The path runs through placement repeaters that the fence's
-  spread along x left 360 um from the gates they join (runs/22).
-- Shift mode: after the clock stage's +0.527 ns, routing and the repair
-  loop, which time the functional mode only, left recovery -0.157 ns and
-  setup -0.095 ns on paths from rst_core_n through the bypasses.
-- The tree builder, with 500 um between buffers, gave the always-on
-  register tree a root with 32 loads against the fanout limit of 8; two
-  SRAM data inputs of the combiner see 0.649 ns of slew against 0.595 ns.
-- The repair loop stops after two rounds: a third stopped in the resizer
-  (RSZ-0074) on a net whose kept global route reached one of its two loads.
+- 16 antenna diodes on VDD_SW rows hold nets that always-on cells drive;
+  the antenna stage must put diodes of such nets on always-on rows or mend
+  those nets with a layer jump (runs/25, section 3).
+- The repair loop is held to two rounds: a third round, which read every
+  mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
+  route reached one of its two loads (runs/24).
 - The switched clk_core flops spread over 539 ps at the slow corner against
-  the plan's 300 ps aim, and their mean insertion delay is 3.05 ns against
+  the plan's 300 ps aim, and their mean insertion delay is 3.04 ns against
   the 3 ns aim.
 - Inside the complete sign-off run the bench runs took 42 s together, with
   every other check running beside them; the bench check alone took 30.3 s.
+- The kit's extra DRC rule set and the density rules are not part of the
+  sign-off run; SRAMs are black boxes in DRC and LVS.
+- The clean rebuild from an empty build folder was not repeated for run 24:
+  its stages up to routing are those of run 22, from the same committed
+  inputs.
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
 
@@ -127,8 +137,11 @@ the floorplan and scan check on the placed database, and `signoff run
 
 Other targets: `make place` (flow to placement), `make gds` (scan
 stitching, clock trees, routing, repair on extracted parasitics, finish and
-GDS), `make views` (abstract LEF, Liberty per corner, netlist, SPEF, GDS and
-SDC in build/flow/10_views), `make signoff` (the whole sign-off on the
+GDS), `make views` (abstract LEF with the notched outline, Liberty models
+for both power states at the slow and fast corners, netlists, SPEF, GDS,
+SDC and UPF in build/flow/10_views), `make handoff` (the views in one
+folder, build/handoff, with a manifest), `make pin-table` (the pin and
+supply tap tables of the integration notes), `make signoff` (the whole sign-off on the
 finished layout, then the project's own checks), `make checks` (scan shift,
 four-state reset, domain and power-cycle checks on the final netlist),
 `make check-floorplan`, `make supply-pins`, `make bench`, `make unit`,
@@ -141,7 +154,11 @@ four-state reset, domain and power-cycle checks on the final netlist),
   arithmetic, units, clocks, resets, power sequence, sizes and margins).
 - doc/interface.rst: ports, register map, protocols and the outcome of
   requests that meet.
-- doc/design_review.rst: faults found in the plan and their fixes.
+- doc/integration.rst: outline, pins, supply taps, power sequence, port
+  budgets, clocks, scan and the hand-off views, for the chip that takes
+  the block.
+- doc/design_review.rst: faults found in the plan and their fixes, and the
+  check of the final sign-off that covers each.
 - doc/verification.rst: the test plan and bench results.
 - runs/README.rst: the run table and a record of each run that decided
   something.
