@@ -265,7 +265,8 @@ The items below are not checked by the top-level testbench.
 * The engines' read-after-write order on every bank address cannot be seen at
   the ports and is left to the unit testbenches.
 * Unknown values are not modelled, since the testbench runs on a two-state
-  simulator. The four-state power-cycle netlist simulation covers them.
+  simulator. The four-state power-cycle simulation of the netlist covers
+  them (section 11).
 * A clamp edge inside the setup window of the output buffer's first write
   register (second-review case S4) cannot be simulated. The bench shows only
   that a frame cut by a power loss is never stored; the three-register
@@ -416,3 +417,253 @@ result waits                               matcher or combiner. No scenario make
                                            wait, and the model treats results that close
                                            together as timing dependent.
 =========================================  ==================================================
+
+11. Power checks on the final layout
+====================================
+
+Two project checks judge the power intent on the finished layout.
+``make power-cycle`` simulates the netlist with four-state values through
+three losses of VDD_SW, and ``make check-domains`` reads the routed database
+for clamps and rows. Both take the database from ``CHECK_DB``, the netlist
+from ``CHECK_NETLIST`` and write into ``CHECK_DIR``, which default to
+build/flow/9_finish and build/checks. The netlist must be the one written
+from that database.
+
+11.1 Switched nets and state
+----------------------------
+
+The switched cells are taken from the database, not from a list. Every cell
+carries the domain that the flow gave it, from the UPF element paths for the
+cells that synthesis named and from their connections for the cells that
+later stages added. scripts/power_cycle_nets.tcl reads the UPF again and
+stops when a cell carries no domain or when a cell named by an RTL path
+carries another domain than the UPF gives that path. The outputs of every
+PD_SW cell, tie cells and macros included, are the switched nets. A netlist
+that holds a literal constant, which no cell drives and the bench could not
+force, stops the check.
+
+While VDD_SW is off, the testbench forces every switched net to unknown,
+writes unknown into every word and read register of the switched memories,
+and changes the notifier of every switched flop and clock gate, which makes
+the state behind each forced output unknown as well. When VDD_SW returns,
+the nets are released, and every switched flop stays unknown until the
+switched reset or a clock edge with known data gives it a value. The script
+also lists the always-on flops, the clamps with the value each holds (0 for
+AND, 1 for OR) and the output buffer pins. The counts on the layout of run
+23 are given below.
+
+==============================  ==========
+Item                            Count
+==============================  ==========
+Switched nets                   96,081
+Switched flops and clock gates  7,730
+Switched memories               12
+Clamps (61 AND, 1 OR)           62
+Always-on flops                 354
+Flops loaded at the start       8,080
+==============================  ==========
+
+11.2 Start from the RTL state
+-----------------------------
+
+The simulation must stay under 40,000 clk_core cycles, and no frame reaches
+the output buffer that soon after a cold start, since the shortest frame is
+26 symbols on air (119,600 cycles). The simulation therefore starts from the
+state of the RTL a few hundred cycles before frame 0 of the clean vectors is
+written. scripts/power_cycle_snapshot_tb.sv runs the RTL on Verilator (two
+values) with the clean vectors from reset and power-up, and at stream cycle
+187,150 writes the value of every flop of the netlist, by the RTL register
+and bit in the flop's name, and every word and read register of the 13
+memories. It then checks that the four words of frame 0 follow and equal the
+model's (words 0 and 1 at 303 and 304 cycles after the state, words 2 and 3
+at 422 and 446). The 40,000-cycle bound counts the clk_core cycles of the
+netlist, the load edges included. The RTL run before them is two-state,
+takes about 6 s and is not counted.
+
+Three properties of the synthesized names are used. A flop with an
+asynchronous set holds the inverse of its RTL bit, because synthesis builds
+it from the kit's reset flop between two inverters. A single index counts
+the bits of the whole register, so an unpacked array such as the engine tags
+is read as a left-to-right stream with element 0 at the top. A state
+register that synthesis re-encodes one-hot (the matcher's and the register
+port's) keeps its name with seven flops for three RTL bits, and flop k is set
+in state k.
+
+The netlist testbench forces the data net of every flop to its value for
+four clock edges of both clocks, with scan_en set so that every clock gate is
+open and with test_mode at 0, since leaving test mode switches the reset
+bypass muxes and their glitch in a zero-delay netlist resets the power
+controller. It then checks that every flop holds its value, writes the
+memories, clears scan_en and starts both clocks at the phase of the RTL run.
+Frame 0 then reaches the output buffer at the same cycle as in the RTL run,
+with the model's words.
+
+11.3 Sequence
+-------------
+
+The steps of the run are listed below. Stream cycles count from the first
+sample of the stream in each step.
+
+====  ==================================  ================================================
+Step  Stimulus                            Checked
+====  ==================================  ================================================
+1     state of the clean vectors at       every flop holds its value
+      stream cycle 187,150
+2     pwr_good lost right after frame 0   words 0 to 2 equal the model's, and after
+      word 2 is written (3 of 4 words)    power-up the power-loss flag is set, OUT_LEVEL
+                                          is 0, OUT_DATA holds no word and OUT_DROPS is 0
+3     power_cycle vectors from round 0    the 13 status registers at stream cycle 8,100
+4     pwr_good lost at stream cycle       power-loss flag after power-up
+      9,260, in the search window of
+      channel 0 at n = 128
+5     power_cycle vectors from round 0    the 13 status registers at stream cycle 8,100
+6     RUN and ON cleared                  the controller reaches OFF
+====  ==================================  ================================================
+
+A loss holds pwr_good low for 1 us. The controller closes the clamps at once
+and powers up again by itself when pwr_good returns. The stream that VDD_SW
+missed stops when it returns, so the next stream starts on a reset datapath.
+``SNAPSHOT_CYCLE`` moves the state point and ``CUT_WORDS`` the number of
+frame 0 words written before the first loss.
+
+11.4 What is compared
+---------------------
+
+From the load to the end of the run, at every falling edge of either clock,
+the checks below hold.
+
+* An always-on flop that has held a known value never turns unknown.
+* reg_ack, reg_irq, pwr_en and scan_out are known, and so is reg_rdata
+  while reg_ack is set.
+* While VDD_SW is off, every clamp output holds its value.
+
+At every clock edge of each output buffer port, the memory enable must be
+known, and when it is set, so must the read and write enables and the
+address, data and mask that they use. One nanosecond after each loss, every
+clamp input must be unknown, which shows that the forcing reached it.
+
+After each power-up the testbench streams the power_cycle vectors (two stray
+chirps of random value, offset and level on every channel, no frame) and
+reads the status registers 0x010 to 0x01C once the 28 search windows of the
+trigger at n = 64 are done and before the next trigger. They must equal the
+model's values under the model's masks. SPECSIG sums every bin of the 28
+spectra, and SOFTSIG every soft result. A payload window needs about 49,000
+cycles after a power-up (sync after 4 symbols, header, then the first
+payload symbol), so in this run SOFTSIG after a power-up is compared with
+the model's 0, and soft bits are compared only through the decoded words of
+frame 0 before the first loss.
+
+The power_cycle vectors are written by ``python3
+scripts/power_cycle_cases.py``, which builds the scenario and writes its
+files with the reference model's own generator functions (model/make_cases.py)
+and refuses to write when the model reports a timing-dependent decision. The
+run also needs the clean vectors of ``make cases``.
+
+11.5 Clamps and rows
+--------------------
+
+scripts/check_domains.tcl reads the UPF once more in an interpreter of its
+own that knows only the UPF commands, so an unknown command or option stops
+the check. It then checks the routed database as follows.
+
+* Every cell carries a domain, and every cell named by an RTL path carries
+  the UPF's.
+* Every load of a switched net is a switched cell, an antenna diode or the
+  data input of a clamp, and no switched net reaches an output pin.
+* Every clamp is an always-on AND or OR with exactly one switched input.
+* Every element of every isolation strategy has its clamps. The clamp of an
+  element is the one whose RTL wrapper carries the element's port name and
+  whose switched source lies in the element's instance. Its cell must belong
+  to the strategy's kit cell (sg13g2_and2 for clamp value 0, sg13g2_or2 for
+  1), and the first isolation signal behind its enable must be the
+  strategy's own. The eight clamps on the tails of the switched scan chains,
+  which scan insertion adds, are named by no strategy and must hold 0.
+* Every always-on logic cell lies in the PD_AON fence and group, and no
+  switched cell overlaps it. The output buffer macro stands south of the
+  fence and is only listed.
+* Every power pin is on its domain's supply, and every cell in rows has its
+  power pin on a Metal1 rail of that supply, which places every always-on
+  cell on VDD_AON rows.
+* Every antenna diode is judged by its row and its net. A diode holds a
+  junction to its row's well, which conducts when the net rises a diode drop
+  above the row's supply. A diode on a row of its net's own supply is
+  counted. A switched net on a VDD_AON row is listed with its row and
+  passes, since VDD_SW never rises above VDD_AON. A net that stays driven
+  while VDD_SW is off (from an always-on cell or an input pin) on a VDD_SW
+  row fails, because it feeds the unpowered rail through the diode and loads
+  its driver.
+
+The sense of each clamp enable is not traced through the gates. The
+power-cycle simulation shows it, since every clamp must hold its value while
+VDD_SW is off.
+
+11.6 Checks seen to fail
+------------------------
+
+``make power-cycle-fault`` copies the netlist into the check folder with the
+clamp ``u_aon_clamps.u_iso_fifo_wr_valid.u_iso`` (``FAULT_CLAMP``) replaced
+by a buffer, runs the same simulation, and passes only when that run fails.
+On the layout of run 23 it failed at the first loss with these lines.
+
+.. code-block:: text
+
+   FAIL always-on flop u_out_fifo.stage_valid[0]$_DFF_PN0_ unknown at 3777.908 ns
+   FAIL clamp u_aon_clamps.u_iso_fifo_wr_valid.u_iso output x while VDD_SW is off, expected 0 at 3777.908 ns
+   FAIL always-on flop u_out_fifo.stage_valid[1]$_DFF_PN0_ unknown at 3786.604 ns
+
+``make check-domains-fault`` writes a copy of the database with the idle
+clamp changed to sg13g2_and2_1, the loads of the status_ack clamp moved onto
+its switched input, and the flop u_pwr_ctrl.pwr_en_q moved onto a VDD_SW row
+below the fence, and passes only when the check reports all three.
+
+.. code-block:: text
+
+   FAIL  crossings_clamped      62 switched nets end on a clamp, 1 reach always-on logic or a pin without one
+         sw_status_ack: u_host_bridge.status_ack$_DFFE_PN0P_ drives u_host_regs.u_ack_sync.meta$_DFF_PN0_/D
+   FAIL  clamp_polarity         1 of 62 clamps differ from their strategy's value, cell or signal
+         u_aon_clamps.u_iso_idle.u_iso is sg13g2_and2_1, iso_host_high clamps to 1 with sg13g2_or2_1
+   FAIL  aon_in_fence           1 of 2410 always-on cells lie outside the fence
+   FAIL  cells_on_rails         1 cells have a power pin off their domain's rails
+         u_pwr_ctrl.pwr_en_q$_DFF_PN0_ (PD_AON, MX) at (2171.04 1882.44) on no VDD_AON rail
+
+A missing database, netlist, state file or vector file, a Tcl error, a build
+warning of the simulator or a run without its PASS line fails each check.
+The two fault targets are not part of ``make checks``.
+
+11.7 Results
+------------
+
+Both checks were run on the finished database and netlist of run 24, the
+layout of the sign-off run 25, with ``CHECK_DIR`` in a folder of their own.
+The fault targets were run on the layout of run 23. The results are listed
+below.
+
+===================  ======  ===================================================
+Check                Result  Figures
+===================  ======  ===================================================
+power-cycle          pass    18,692 clk_core cycles of netlist after 187,150
+                             stream cycles of RTL, 3 off periods, no unknown
+                             sample, SPECSIG 927F8352 and SOFTSIG 0 after both
+                             power-ups as the model; 564 s
+power-cycle-fault    pass    the netlist without the clamp failed (run 23)
+check-domains        fail    15 of 16 checks pass, and 16 antenna diodes on
+                             VDD_SW rows hold always-on nets
+check-domains-fault  pass    all three faults reported (run 23)
+===================  ======  ===================================================
+
+The passing checks of check-domains give these counts. 62 switched nets end
+on a clamp. The 8 UPF elements have 54 clamps (16 for u_viterbi/wr_data, 32
+for u_host_bridge/status_data and 1 for each of the others), and the 8 scan
+tail clamps lie outside the strategies. 61 clamps hold 0 and 1 holds 1. The
+2,436 always-on logic cells lie in the fence, and all 5,501 always-on cells
+in rows (fill and decap included) and all 268,446 switched cells have their
+power pin on their own rails. 54 diodes sit on rows of their own net's
+supply. Four diodes of one switched net (net31386, from wire31387) sit on
+VDD_AON rows in the fence and are reverse biased while VDD_SW is off, so
+they are listed and pass.
+
+The 16 failing diodes hold nets of u_host_regs (cfg_run twice,
+cfg_detect_thr[10] and one decoded enable), of u_out_fifo (rd_ptr[3] and
+stage[7] three times) and of four repeater nets that always-on cells drive (eight diodes).
+They stand between y = 1,353 and 1,905 um, south of the fence, where the
+antenna stage put them beside the switched gates that these nets reach.

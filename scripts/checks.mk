@@ -62,18 +62,49 @@ scan-sim: scripts/scan_shift_tb.sv scripts/netlist_flops.v $(CHECK_CELLS)
 # Clamps and always-on placement on the database
 # ============================================================================
 
-check-domains: scripts/check_domains.tcl
-	@rm -rf $(CHECK_DIR)/domains && mkdir -p $(CHECK_DIR)/domains
-	@echo "check: domains on $(CHECK_DB) -> $(CHECK_DIR)/domains"
-	@test -s $(CHECK_DB) || { echo "check: no database $(CHECK_DB)"; exit 1; }
+# $(1) database, $(2) folder. Passes on a log that ends with no failure.
+define check_domains_run
+	@rm -rf $(2) && mkdir -p $(2)
+	@echo "check: domains on $(1) -> $(2)"
+	@test -s $(1) || { echo "check: no database $(1)"; exit 1; }
 	@start=$$(date +%s); \
-	FLOW_UPF=$(FLOW_UPF) FLOW_ODB=$(CHECK_DB) FLOW_OUT=$(CHECK_DIR)/domains FLOW_REPORTS=$(CHECK_DIR)/domains \
-	  $(OPENROAD) scripts/check_domains.tcl > $(CHECK_DIR)/domains/check_domains.log 2>&1; status=$$?; \
-	echo "check: domains took $$(( $$(date +%s) - start )) s" | tee -a $(CHECK_DIR)/domains/check_domains.log; \
-	grep -E '^(PASS|FAIL|      |checks)|Always-on macro' $(CHECK_DIR)/domains/check_domains.log; \
-	grep -q '^checks: ' $(CHECK_DIR)/domains/check_domains.log || tail -10 $(CHECK_DIR)/domains/check_domains.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^checks: [1-9][0-9]*, failures: 0$$' $(CHECK_DIR)/domains/check_domains.log; then \
+	FLOW_UPF=$(FLOW_UPF) FLOW_ODB=$(1) FLOW_OUT=$(2) FLOW_REPORTS=$(2) \
+	  $(OPENROAD) scripts/check_domains.tcl > $(2)/check_domains.log 2>&1; status=$$?; \
+	echo "check: domains took $$(( $$(date +%s) - start )) s" >> $(2)/check_domains.log; \
+	grep -v -E '^\[INFO (ODB|ORD)' $(2)/check_domains.log; \
+	grep -q '^checks: ' $(2)/check_domains.log || tail -10 $(2)/check_domains.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^checks: [1-9][0-9]*, failures: 0$$' $(2)/check_domains.log; then \
 	  echo "check: domains FAIL"; exit 1; fi
+endef
+
+check-domains: scripts/check_domains.tcl
+	$(call check_domains_run,$(CHECK_DB),$(CHECK_DIR)/domains)
+
+# A copy of the database with a clamp of the wrong polarity, a crossing
+# without its clamp and an always-on flop on a VDD_SW row must fail on all
+# three.
+CHECK_DOMAINS_FAULT = $(CHECK_DIR)/domains_fault
+
+.PHONY: check-domains-fault check-domains-fault-run
+check-domains-fault: scripts/check_domains.tcl scripts/domains_fault.tcl
+	@rm -rf $(CHECK_DOMAINS_FAULT) && mkdir -p $(CHECK_DOMAINS_FAULT)
+	@test -s $(CHECK_DB) || { echo "check: no database $(CHECK_DB)"; exit 1; }
+	@FLOW_UPF=$(FLOW_UPF) FLOW_ODB=$(CHECK_DB) FLOW_OUT=$(CHECK_DOMAINS_FAULT) FLOW_REPORTS=$(CHECK_DOMAINS_FAULT) \
+	  $(OPENROAD) scripts/domains_fault.tcl > $(CHECK_DOMAINS_FAULT)/domains_fault.log 2>&1 \
+	  || { tail -10 $(CHECK_DOMAINS_FAULT)/domains_fault.log; exit 1; }
+	@grep '^Fault' $(CHECK_DOMAINS_FAULT)/domains_fault.log
+	@$(MAKE) --no-print-directory check-domains-fault-run; status=$$?; \
+	log=$(CHECK_DOMAINS_FAULT)/run/check_domains.log; \
+	if [ $$status -eq 0 ]; then echo "check: domains_fault FAIL, the faulted database passed"; exit 1; fi; \
+	for pattern in 'FAIL  clamp_polarity' 'u_iso_idle.u_iso is sg13g2_and2_1' \
+	               'FAIL  crossings_clamped' 'drives u_host_regs' \
+	               'FAIL  cells_on_rails' 'u_pwr_ctrl.pwr_en_q'; do \
+	  grep -q -F "$$pattern" $$log || { echo "check: domains_fault FAIL, no line with '$$pattern'"; exit 1; }; \
+	done; \
+	echo "check: domains_fault PASS, all three faults reported"
+
+check-domains-fault-run:
+	$(call check_domains_run,$(CHECK_DOMAINS_FAULT)/fault.odb,$(CHECK_DOMAINS_FAULT)/run)
 
 # ============================================================================
 # Unknown outputs after reset
@@ -86,15 +117,75 @@ x-check: scripts/xcheck_tb.sv scripts/netlist_flops.v $(CHECK_CELLS)
 # Power cycles with the switched domain unknown while off
 # ============================================================================
 
-# The database names the switched cells; it must be the one the netlist was
-# written from.
-CHECK_NETS = $(CHECK_DIR)/power_cycle_nets
+# The database names the switched cells and every flop by its RTL register,
+# so it must be the one the netlist was written from. A two-state RTL run of
+# the clean vectors writes the state that the netlist starts from, a few
+# hundred cycles before frame 0 reaches the output buffer (RTL word 0 at
+# stream cycle 187,453).
+CHECK_NETS      = $(CHECK_DIR)/power_cycle_nets
+CHECK_SNAPSHOT  = $(CHECK_DIR)/power_cycle_snapshot
+SNAPSHOT_CYCLE ?= 187150
+CUT_WORDS      ?= 3
+FAULT_CLAMP    ?= u_aon_clamps.u_iso_fifo_wr_valid.u_iso
 
-power-cycle: scripts/power_cycle_tb.sv scripts/power_cycle_nets.tcl scripts/netlist_flops.v $(CHECK_CELLS)
-	@rm -rf $(CHECK_NETS) && mkdir -p $(CHECK_NETS)
+# The RTL model is compiled without C++ optimization, since it runs once for
+# about 6 s and then builds in half the time.
+VERILATOR_RTL = verilator --binary --timing -j 1 --timescale 1ns/1ps \
+                -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+                -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+                +define+FUNCTIONAL -Irtl -Iscripts
+
+.PHONY: power-cycle-state power-cycle-fault
+
+power-cycle-state: scripts/power_cycle_nets.tcl scripts/power_cycle_snapshot_tb.sv scripts/power_cycle_stimulus.svh
+	@rm -rf $(CHECK_NETS) $(CHECK_SNAPSHOT) && mkdir -p $(CHECK_NETS) $(CHECK_SNAPSHOT)
 	@test -s $(CHECK_DB) || { echo "check: no database $(CHECK_DB)"; exit 1; }
-	@FLOW_UPF=$(FLOW_UPF) FLOW_ODB=$(CHECK_DB) FLOW_OUT=$(CHECK_NETS) FLOW_REPORTS=$(CHECK_NETS) \
+	@test -s $(CHECK_NETLIST) || { echo "check: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@! grep -n -m 5 -E "[0-9]+'[bh][0-9a-fA-F]" $(CHECK_NETLIST) \
+	  || { echo "check: $(CHECK_NETLIST) holds literal constants that no switched cell drives"; exit 1; }
+	@start=$$(date +%s); \
+	FLOW_UPF=$(FLOW_UPF) FLOW_ODB=$(CHECK_DB) FLOW_OUT=$(CHECK_NETS) FLOW_REPORTS=$(CHECK_NETS) \
 	  $(OPENROAD) scripts/power_cycle_nets.tcl > $(CHECK_NETS)/power_cycle_nets.log 2>&1 \
-	  || { tail -10 $(CHECK_NETS)/power_cycle_nets.log; exit 1; }
-	@grep '^Switched nets' $(CHECK_NETS)/power_cycle_nets.log
-	$(call check_simulate,$(CHECK_DIR)/power_cycle,scripts/power_cycle_tb.sv,,-I$(CHECK_NETS))
+	  || { tail -10 $(CHECK_NETS)/power_cycle_nets.log; exit 1; }; \
+	grep '^Switched nets' $(CHECK_NETS)/power_cycle_nets.log; \
+	echo "check: power_cycle_nets took $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	$(VERILATOR_RTL) -I$(CHECK_NETS) --top-module power_cycle_snapshot_tb -Mdir $(CHECK_SNAPSHOT)/obj \
+	  -o snapshot_tb $(SRAM_FILES) tb/models/kit_cells.sv $(RTL_FILES) scripts/power_cycle_snapshot_tb.sv \
+	  > $(CHECK_SNAPSHOT)/build.log 2>&1 || { grep -E '%Error|error:' $(CHECK_SNAPSHOT)/build.log | head -20; exit 1; }; \
+	$(CHECK_SNAPSHOT)/obj/snapshot_tb +state=$(CHECK_SNAPSHOT)/state.hex +snapshot_cycle=$(SNAPSHOT_CYCLE) \
+	  > $(CHECK_SNAPSHOT)/run.log 2>&1 || { tail -20 $(CHECK_SNAPSHOT)/run.log; exit 1; }; \
+	grep -E '^(NOTE|FAIL|PASS)' $(CHECK_SNAPSHOT)/run.log; \
+	echo "check: power_cycle_snapshot took $$(( $$(date +%s) - start )) s"; \
+	if grep -q '^FAIL' $(CHECK_SNAPSHOT)/run.log || ! grep -q '^PASS' $(CHECK_SNAPSHOT)/run.log; then \
+	  echo "check: power_cycle_snapshot FAIL"; exit 1; fi
+
+POWER_CYCLE_RUN = +state=$(CHECK_SNAPSHOT)/state.hex +flop_names=$(CHECK_NETS)/power_cycle_flops.txt \
+                  +cut_words=$(CUT_WORDS)
+
+power-cycle: power-cycle-state scripts/power_cycle_tb.sv scripts/netlist_flops.v $(CHECK_CELLS)
+	$(call check_simulate,$(CHECK_DIR)/power_cycle,scripts/power_cycle_tb.sv,$(POWER_CYCLE_RUN),-Iscripts -I$(CHECK_NETS))
+
+# The same run on a copy of the netlist whose clamp FAULT_CLAMP is replaced
+# by a buffer, which must fail. The run stops after its first off period.
+CHECK_FAULT   = $(CHECK_DIR)/power_cycle_no_clamp
+FAULT_NETLIST = $(CHECK_DIR)/power_cycle_no_clamp.v
+
+.PHONY: power-cycle-fault-run
+
+power-cycle-fault: power-cycle-state scripts/power_cycle_tb.sv scripts/netlist_flops.v $(CHECK_CELLS)
+	@test -s $(CHECK_NETLIST) || { echo "check: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@awk -v name='\\$(FAULT_CLAMP) ' ' \
+	  index($$0, " " name) && $$1 ~ /^sg13g2_(and|or)2_1$$/ { sub($$1, "sg13g2_buf_1"); inside = 1; hits++ } \
+	  inside { gsub(/\.B\([^()]*\)[,]?/, ""); sub(/,[ \t]*\)/, ")"); if ($$0 ~ /\);[ \t]*$$/) inside = 0 } \
+	  { print } \
+	  END { if (hits != 1) { print "awk: clamp found " hits + 0 " times" > "/dev/stderr"; exit 1 } }' \
+	  $(CHECK_NETLIST) > $(FAULT_NETLIST)
+	@grep -A3 -F '$(FAULT_CLAMP) ' $(FAULT_NETLIST)
+	@$(MAKE) --no-print-directory CHECK_NETLIST=$(FAULT_NETLIST) power-cycle-fault-run; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check: power_cycle_fault FAIL, the netlist without $(FAULT_CLAMP) passed"; exit 1; fi; \
+	grep -q '^FAIL' $(CHECK_FAULT)/run.log || { echo "check: power_cycle_fault FAIL, the run ended with no FAIL line"; exit 1; }; \
+	echo "check: power_cycle_fault PASS, the netlist without $(FAULT_CLAMP) failed"
+
+power-cycle-fault-run:
+	$(call check_simulate,$(CHECK_FAULT),scripts/power_cycle_tb.sv,$(POWER_CYCLE_RUN) +stop_on_failure,-Iscripts -I$(CHECK_NETS))

@@ -8,29 +8,19 @@ module power_cycle_tb;
 
   localparam real CORE_HALF      = 4.3475;
   localparam real HOST_HALF      = 10.0;
-  localparam real HOST_PHASE     = 3.217;
   localparam real REGULATOR_RISE = 230.0;
   localparam real REGULATOR_FALL = 110.0;
   localparam real SUPPLY_LAG     = 2.0;
-  localparam real OUTAGE         = 8000.0;
-  localparam int  ACK_TIMEOUT    = 64;
-  localparam int  POWER_POLLS    = 400;
+  localparam real OUTAGE         = 1000.0;
+  localparam int  CYCLE_LIMIT    = 40000;
+  localparam int  WRITE_WAIT     = 2000;
+  localparam int  LOAD_EDGES     = 4;
 
-  localparam int  CHANNELS       = 28;
-  localparam int  ROUNDS         = 128;
-  localparam int  CUT_ROUND      = 100;
-  localparam int  OFF_ROUNDS     = 8;
-  localparam int  SETTLE_CYCLES  = 2000;
-  localparam int  STATUS_WORDS   = 13;
-
-  localparam logic [9:0] ADDR_CTRL       = 10'h001;
-  localparam logic [9:0] ADDR_PWR_CTRL   = 10'h002;
-  localparam logic [9:0] ADDR_PWR_STATUS = 10'h003;
-  localparam logic [9:0] ADDR_STATUS     = 10'h010;
-  localparam int         STATE_OFF       = 0;
-  localparam int         STATE_ON        = 4;
-  localparam int         BIT_LOST        = 6;
-  localparam int         SPECSIG_INDEX   = 8;
+  // Stream cycles after a power-up. Trigger n = 64 falls at cycle 4,600 and
+  // its last search window ends by cycle 7,950. Trigger n = 128 starts the
+  // search window of channel 0 at cycle 9,202.
+  localparam int  READ_CYCLE     = 8100;
+  localparam int  SEARCH_CUT     = 9260;
 
   // ==========================================================================
   // Design
@@ -38,8 +28,8 @@ module power_cycle_tb;
 
   logic        clk_core   = 1'b0;
   logic        clk_host   = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_host_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_host_n = 1'b1;
   logic        smp_valid  = 1'b0;
   logic [11:0] smp_i      = '0;
   logic [11:0] smp_q      = '0;
@@ -52,7 +42,9 @@ module power_cycle_tb;
   logic [31:0] reg_rdata;
   logic        reg_irq;
   logic        pwr_en;
-  logic        pwr_good   = 1'b0;
+  logic        pwr_good   = 1'b1;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b1;
   logic [9:0]  scan_out;
 
   haugesund_demod dut (
@@ -73,20 +65,65 @@ module power_cycle_tb;
     .reg_irq    (reg_irq),
     .pwr_en     (pwr_en),
     .pwr_good   (pwr_good),
-    .test_mode  (1'b0),
-    .scan_en    (1'b0),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .scan_in    (10'd0),
     .scan_out   (scan_out)
   );
 
-  // Switched nets, always-on flops and output buffer pins of this netlist
+  int failures        = 0;
+  bit stop_on_failure = 1'b0;
+
+  function automatic void fail(input string message);
+    $display("FAIL %s at %0.3f ns", message, $realtime);
+    failures++;
+  endfunction
+
+  `include "power_cycle_stimulus.svh"
+
+  // Switched nets, flops and memories, always-on flops, clamps and output
+  // buffer pins of this netlist, found by domain in its database
   `include "power_cycle_nets.svh"
 
-  always #(CORE_HALF) clk_core = ~clk_core;
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Both clocks start where the RTL run stood at its snapshot, so the
+  // netlist sees the same phase between them.
+  event clocks_start;
+  real  core_first;
+  real  host_first;
+  int   core_cycles = 0;
 
   initial begin
-    #(HOST_PHASE);
-    forever #(HOST_HALF) clk_host = ~clk_host;
+    @(clocks_start);
+    #(core_first);
+    forever begin
+      clk_core = 1'b1;
+      #(CORE_HALF);
+      clk_core = 1'b0;
+      #(CORE_HALF);
+    end
+  end
+
+  initial begin
+    @(clocks_start);
+    #(host_first);
+    forever begin
+      clk_host = 1'b1;
+      #(HOST_HALF);
+      clk_host = 1'b0;
+      #(HOST_HALF);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+  end
+
+  always @(negedge clk_core) begin
+    stream_step();
   end
 
   // ==========================================================================
@@ -94,13 +131,13 @@ module power_cycle_tb;
   // ==========================================================================
 
   // VDD_SW follows pwr_good. Every switched output turns unknown 2 ns after
-  // pwr_good falls, taking the regulator to flag a failing supply before the
-  // logic stops, and stays unknown until pwr_good rises. An outage holds
-  // pwr_good low whatever pwr_en does.
-  bit outage = 1'b0;
-  bit supply_on = 1'b0;
+  // pwr_good falls and stays unknown until pwr_good rises. An outage holds
+  // pwr_good low whatever pwr_en does. The stream that VDD_SW missed stops
+  // when it returns, so the next one starts on a reset datapath.
+  bit outage      = 1'b0;
+  bit supply_on   = 1'b1;
   int off_periods = 0;
-  int forcing_errors = 0;
+  int force_errors = 0;
 
   always @(pwr_en or outage) begin
     if (pwr_en === 1'b1 && !outage) begin
@@ -113,52 +150,49 @@ module power_cycle_tb;
     end
   end
 
-  task automatic lose_power();
+  task automatic lose_power(input string where);
     outage = 1'b1;
     pwr_good = 1'b0;
+    $display("NOTE pwr_good lost %s at %0.3f ns, clk_core cycle %0d", where, $realtime, core_cycles);
   endtask
 
   always @(pwr_good) begin
     if (pwr_good && !supply_on) begin
+      stream_active = 1'b0;
       switched_on();
       supply_on = 1'b1;
-      $display("VDD_SW on at %0.3f ns", $realtime);
+      $display("NOTE VDD_SW on at %0.3f ns", $realtime);
     end else if (!pwr_good && supply_on) begin
       #(SUPPLY_LAG);
       switched_off();
       supply_on = 1'b0;
       off_periods++;
-      $display("VDD_SW off at %0.3f ns", $realtime);
+      $display("NOTE VDD_SW off at %0.3f ns", $realtime);
       #1;
-      if (clamp_inputs !== {CLAMPED{1'bx}}) begin
-        $display("FAIL clamp inputs not all unknown while off: %b", clamp_inputs);
-        forcing_errors++;
+      if (clamp_inputs !== {CLAMPS{1'bx}}) begin
+        fail($sformatf("clamp inputs not all unknown while off: %b", clamp_inputs));
+        force_errors++;
       end
     end
-  end
-
-  // Off from the start
-  initial begin
-    switched_off();
   end
 
   // ==========================================================================
   // Unknown values at always-on flops, the output buffer and the pins
   // ==========================================================================
 
-  // A flop is watched from the first time it holds a known value, since
-  // flops without a reset start unknown
   logic [AON_FLOPS-1:0] watched  = '0;
   logic [AON_FLOPS-1:0] reported = '0;
+  logic [CLAMPS-1:0]    clamp_reported = '0;
   int  flop_unknown   = 0;
   int  buffer_unknown = 0;
+  int  clamp_wrong    = 0;
   int  pin_unknown [4] = '{0, 0, 0, 0};
   int  rdata_unknown  = 0;
-  int  off_unknown    = 0;
   bit  checking       = 1'b0;
 
   string pin_name [4] = '{"reg_ack", "reg_irq", "pwr_en", "scan_out"};
 
+  // A flop is watched from the first time it holds a known value
   task automatic check_flops();
     if (!$isunknown(aon_state)) begin
       watched = '1;
@@ -169,7 +203,7 @@ module power_cycle_tb;
         watched[k] = 1'b1;
       end else if (watched[k]) begin
         if (!reported[k]) begin
-          $display("FAIL always-on flop %s unknown at %0.3f ns", aon_flop_name(k), $realtime);
+          fail($sformatf("always-on flop %s unknown", aon_flop_name(k)));
           reported[k] = 1'b1;
         end
         flop_unknown++;
@@ -186,18 +220,30 @@ module power_cycle_tb;
     for (int i = 0; i < 4; i++) begin
       if (unknown[i]) begin
         if (pin_unknown[i] == 0) begin
-          $display("FAIL %s unknown at %0.3f ns, VDD_SW %s (scan_out %b)", pin_name[i], $realtime,
-                   supply_on ? "on" : "off", scan_out);
+          fail($sformatf("%s unknown, VDD_SW %s", pin_name[i], supply_on ? "on" : "off"));
         end
         pin_unknown[i]++;
-        off_unknown += !supply_on;
       end
     end
     if (reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
       if (rdata_unknown == 0) begin
-        $display("FAIL reg_rdata %b unknown with reg_ack at %0.3f ns", reg_rdata, $realtime);
+        fail($sformatf("reg_rdata %b unknown with reg_ack", reg_rdata));
       end
       rdata_unknown++;
+    end
+  endtask
+
+  // While VDD_SW is off every clamp holds its value: 0 for AND, 1 for OR
+  task automatic check_clamps();
+    for (int k = 0; k < CLAMPS; k++) begin
+      if (clamp_outputs[k] !== CLAMP_VALUES[k]) begin
+        if (!clamp_reported[k]) begin
+          fail($sformatf("clamp %s output %b while VDD_SW is off, expected %b", clamp_name(k),
+                         clamp_outputs[k], CLAMP_VALUES[k]));
+          clamp_reported[k] = 1'b1;
+        end
+        clamp_wrong++;
+      end
     end
   endtask
 
@@ -205,6 +251,9 @@ module power_cycle_tb;
     if (checking) begin
       check_flops();
       check_pins();
+      if (!supply_on) begin
+        check_clamps();
+      end
     end
   end
 
@@ -221,216 +270,253 @@ module power_cycle_tb;
     return $isunknown({wen, ren}) || ((wen || ren) && $isunknown(addr)) || (wen && $isunknown(write_bits));
   endfunction
 
+  int          words_written = 0;
+  int          word_cycle [8];
+  logic [15:0] word_value [8];
+
   always @(posedge buffer_a_clk[0]) begin
     if (checking && port_unknown(buffer_a_men, buffer_a_wen, buffer_a_ren, buffer_a_addr,
                                  {buffer_a_din, buffer_a_bm})) begin
       if (buffer_unknown == 0) begin
-        $display("FAIL output buffer write port unknown at %0.3f ns: men %b wen %b ren %b addr %b din %b bm %b",
-                 $realtime, buffer_a_men, buffer_a_wen, buffer_a_ren, buffer_a_addr, buffer_a_din, buffer_a_bm);
+        fail($sformatf("output buffer write port unknown: men %b wen %b ren %b addr %b din %b bm %b",
+                       buffer_a_men, buffer_a_wen, buffer_a_ren, buffer_a_addr, buffer_a_din, buffer_a_bm));
       end
       buffer_unknown++;
+    end else if (checking && buffer_a_men === 1'b1 && buffer_a_wen === 1'b1) begin
+      if (words_written < 8) begin
+        word_cycle[words_written] = core_cycles;
+        word_value[words_written] = buffer_a_din;
+      end
+      words_written++;
     end
   end
 
   always @(posedge buffer_b_clk[0]) begin
     if (checking && port_unknown(buffer_b_men, buffer_b_wen, buffer_b_ren, buffer_b_addr, 32'd0)) begin
       if (buffer_unknown == 0) begin
-        $display("FAIL output buffer read port unknown at %0.3f ns: men %b wen %b ren %b addr %b",
-                 $realtime, buffer_b_men, buffer_b_wen, buffer_b_ren, buffer_b_addr);
+        fail($sformatf("output buffer read port unknown: men %b wen %b ren %b addr %b",
+                       buffer_b_men, buffer_b_wen, buffer_b_ren, buffer_b_addr));
       end
       buffer_unknown++;
     end
   end
 
   // ==========================================================================
-  // Register port
+  // Checks after a power-up
   // ==========================================================================
 
-  task automatic access(input logic write, input logic [9:0] address,
-                        input logic [31:0] data, output logic [31:0] read_data);
-    int cycles;
-    @(negedge clk_host);
-    reg_req   = 1'b1;
-    reg_we    = write;
-    reg_addr  = address;
-    reg_wdata = data;
-    cycles = 0;
-    do begin
-      @(negedge clk_host);
-      cycles++;
-    end while (reg_ack !== 1'b1 && cycles < ACK_TIMEOUT);
-    if (reg_ack !== 1'b1) begin
-      $display("FAIL no reg_ack for %s of 0x%03h in %0d cycles", write ? "write" : "read", address, cycles);
-      $finish;
+  task automatic check_power_up(input string phase);
+    logic [31:0] status;
+    wait_state(STATE_ON, status);
+    if (!status[BIT_LOST]) begin
+      fail($sformatf("power-loss flag not set %s, PWR_STATUS %h", phase, status));
     end
-    read_data = reg_rdata;
-    reg_req = 1'b0;
-    @(negedge clk_host);
+    write_register(ADDR_PWR_CTRL, 32'd1);
+    $display("NOTE VDD_SW back in ON %s at clk_core cycle %0d", phase, core_cycles);
   endtask
 
-  task automatic write_register(input logic [9:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    access(1'b1, address, data, unused);
-  endtask
-
-  task automatic wait_state(input int state, output logic [31:0] status);
-    int polls;
-    polls = 0;
-    do begin
-      access(1'b0, ADDR_PWR_STATUS, 32'd0, status);
-      polls++;
-    end while (status[2:0] !== 3'(state) && polls < POWER_POLLS);
-    if (status[2:0] !== 3'(state)) begin
-      $display("FAIL power state %b after %0d polls, expected %0d", status[2:0], polls, state);
-      $finish;
-    end
-  endtask
-
-  logic [31:0] status_words [STATUS_WORDS];
-
-  task automatic read_status();
-    logic [31:0] word;
+  // Status registers against the model's values under its masks
+  task automatic compare_status(input string phase);
+    logic [31:0] value;
+    logic [31:0] mask;
     for (int i = 0; i < STATUS_WORDS; i++) begin
-      access(1'b0, ADDR_STATUS + 10'(i), 32'd0, word);
-      status_words[i] = word;
-    end
-  endtask
-
-  // ==========================================================================
-  // Sample stream
-  // ==========================================================================
-
-  // Pseudo-random samples on every channel, the same in every copy. Round r
-  // lasts 71 clk_core cycles when r mod 8 is 0 and 72 otherwise, channel c
-  // is sent in its cycle 2c.
-  function automatic logic [23:0] sample(input int round, input int channel);
-    logic [31:0] x;
-    x = 32'(round * CHANNELS + channel + 1) * 32'h9E37_79B9;
-    x = x ^ (x >> 15);
-    x = x * 32'h85EB_CA6B;
-    x = x ^ (x >> 13);
-    return {{2{x[27]}}, x[27:18], {2{x[11]}}, x[11:2]};
-  endfunction
-
-  task automatic stream(input int first, input int last, input int cut);
-    for (int r = first; r < last; r++) begin
-      for (int cycle = 0; cycle < ((r % 8 == 0) ? 71 : 72); cycle++) begin
-        @(negedge clk_core);
-        if (r == cut && cycle == 37) begin
-          #0.9 lose_power();
-          $display("pwr_good lost in round %0d at %0.3f ns", r, $realtime);
-        end
-        smp_valid = (cycle % 2 == 0) && (cycle / 2 < CHANNELS);
-        smp_chan  = 5'(cycle / 2);
-        {smp_q, smp_i} = smp_valid ? sample(r, cycle / 2) : 24'd0;
+      read_register(ADDR_STATUS + 10'(i), value);
+      mask = status_expect[STATUS_WORDS + i];
+      $display("NOTE %s: status 0x%03h read %08h, model %08h, mask %08h", phase, ADDR_STATUS + 10'(i),
+               value, status_expect[i], mask);
+      if ((value & mask) !== (status_expect[i] & mask)) begin
+        fail($sformatf("status 0x%03h %s reads %08h, the model gives %08h", ADDR_STATUS + 10'(i),
+                       phase, value, status_expect[i]));
       end
     end
-    @(negedge clk_core);
-    smp_valid = 1'b0;
   endtask
 
-  task automatic run_copy();
-    write_register(ADDR_CTRL, 32'd1);
-    repeat (8) @(negedge clk_host);
-    stream(0, ROUNDS, -1);
-    repeat (SETTLE_CYCLES) @(negedge clk_core);
-    read_status();
+  task automatic finish_run();
+    $display("NOTE unknown samples: always-on flops %0d, output buffer %0d, reg_ack %0d, reg_irq %0d, pwr_en %0d, scan_out %0d, reg_rdata %0d",
+             flop_unknown, buffer_unknown, pin_unknown[0], pin_unknown[1], pin_unknown[2], pin_unknown[3],
+             rdata_unknown);
+    $display("NOTE clamp outputs away from their value while off: %0d", clamp_wrong);
+    $display("NOTE always-on flops never known: %0d of %0d", AON_FLOPS - $countones(watched), AON_FLOPS);
+    $display("NOTE off periods: %0d, clk_core cycles: %0d", off_periods, core_cycles);
+    if (off_periods != 3 && !stop_on_failure) begin
+      fail($sformatf("%0d off periods, expected 3", off_periods));
+    end
+    if (core_cycles >= CYCLE_LIMIT) begin
+      fail($sformatf("run of %0d clk_core cycles, limit %0d", core_cycles, CYCLE_LIMIT));
+    end
+    if (failures == 0) begin
+      $display("PASS power cycles: %0d clk_core cycles, no unknown at always-on flops, buffer or pins, %s",
+               core_cycles, "frame 0 words and status after each power-up as the model");
+    end
+    $finish;
   endtask
+
+  // Name of flop k, from the list written beside the include
+  function automatic string flop_name(input int k);
+    string path;
+    string line;
+    int    fd;
+    if (!$value$plusargs("flop_names=%s", path)) begin
+      return $sformatf("number %0d", k);
+    end
+    fd = $fopen(path, "r");
+    for (int i = 0; fd != 0 && i <= k; i++) begin
+      void'($fgets(line, fd));
+    end
+    if (fd != 0) begin
+      $fclose(fd);
+    end
+    return line.substr(0, line.len() - 2);
+  endfunction
 
   // ==========================================================================
   // Run
   // ==========================================================================
 
-  logic [31:0] reference [STATUS_WORDS];
-  logic [31:0] repeated [STATUS_WORDS];
-  logic [31:0] status;
-  int          failures = 0;
-  real         cycles;
+  string       state_path;
+  logic [31:0] value;
+  logic [31:0] detect_thr;
+  logic [31:0] soft_shift;
+  int          frame_length;
+  int          cut_words = 3;
+  int          cycles;
+  int          missed;
+  int          first;
 
   initial begin
-    // Both resets from an all-unknown start, VDD_SW off
-    repeat (6) @(posedge clk_host);
-    #3 rst_core_n = 1'b1;
-    #4 rst_host_n = 1'b1;
-    checking = 1'b1;
-
-    // First power-up and a reference copy of the stream
-    write_register(ADDR_PWR_CTRL, 32'd1);
-    wait_state(STATE_ON, status);
-    run_copy();
-    for (int i = 0; i < STATUS_WORDS; i++) begin
-      reference[i] = status_words[i];
+    stop_on_failure = $test$plusargs("stop_on_failure");
+    void'($value$plusargs("cut_words=%d", cut_words));
+    if (!$value$plusargs("state=%s", state_path)) begin
+      fail("no +state= file named");
+      $finish;
+    end
+    load_scenario("clean");
+    require_file(state_path, STATE_LINES + BENCH_LINES, cycles);
+    if (cycles != STATE_LINES + BENCH_LINES) begin
+      fail($sformatf("%s holds %0d lines, this netlist needs %0d", state_path, cycles, STATE_LINES + BENCH_LINES));
+      $finish;
+    end
+    $readmemh(state_path, state_words);
+    if (state_words[STATE_LINES + 6][2:0] !== 3'b100) begin
+      fail("the state file does not end on a running stream between clock edges");
+      $finish;
     end
 
-    // Second copy, cut by a loss of pwr_good with samples still arriving
-    write_register(ADDR_CTRL, 32'd0);
-    write_register(ADDR_CTRL, 32'd1);
-    repeat (8) @(negedge clk_host);
-    fork
-      stream(0, CUT_ROUND + OFF_ROUNDS, CUT_ROUND);
-      begin
-        #(OUTAGE + CUT_ROUND * 71.875 * 2.0 * CORE_HALF);
-        outage = 1'b0;
+    // Warm start: every flop takes the RTL state at the clock edges of the
+    // load, with scan_en holding every clock gate open and VDD_SW on. Test
+    // mode stays off, because leaving it switches the reset bypass muxes,
+    // which glitch in a zero-delay netlist and reset the controller. A reset
+    // synchronizer takes its state at the first edge and the flops behind it
+    // at the next, so four edges settle every reset tree.
+    load_flops(1'b1);
+    repeat (LOAD_EDGES) begin
+      #10 clk_core = 1'b1;
+      clk_host = 1'b1;
+      #10 clk_core = 1'b0;
+      clk_host = 1'b0;
+    end
+    check_load(missed, first);
+    if (missed > 0) begin
+      fail($sformatf("%0d flops differ from the state after the load, first %s", missed, flop_name(first)));
+    end
+    load_flops(1'b0);
+    load_memories();
+    #10 scan_en = 1'b0;
+    stream_round  = int'(state_words[STATE_LINES]);
+    stream_cycle  = int'(state_words[STATE_LINES + 1]);
+    stream_cycles = int'(state_words[STATE_LINES + 2]);
+    {smp_valid, smp_chan, smp_q, smp_i} = state_words[STATE_LINES + 3][29:0];
+    core_first = real'(state_words[STATE_LINES + 4]) / 1000.0;
+    host_first = real'(state_words[STATE_LINES + 5]) / 1000.0;
+    stream_active = 1'b1;
+    #10 checking = 1'b1;
+    -> clocks_start;
+    $display("NOTE state of stream cycle %0d loaded (round %0d, cycle %0d)", stream_cycles,
+             stream_round, stream_cycle);
+
+    // ------------------------------------------------------------------------
+    // Cut during the write of frame 0 into the output buffer
+    // ------------------------------------------------------------------------
+
+    detect_thr = plan_words[1];
+    soft_shift = plan_words[2];
+    frame_length = 2 + (int'(expect_words[0][8:0]) + 15) / 16;
+    cycles = 0;
+    while (words_written < cut_words && cycles < WRITE_WAIT) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (words_written < cut_words) begin
+      fail($sformatf("frame 0 has %0d words in the buffer %0d cycles after the load", words_written, cycles));
+      finish_run();
+    end
+    #0.9 lose_power($sformatf("with %0d of the %0d words of frame 0 written", words_written, frame_length));
+    if (words_written >= frame_length) begin
+      fail("the cut came after the last word of frame 0");
+    end
+    for (int k = 0; k < words_written && k < frame_length; k++) begin
+      $display("NOTE frame 0 word %0d %04h at clk_core cycle %0d, model %04h", k, word_value[k],
+               word_cycle[k], expect_words[k][15:0]);
+      if (word_value[k] !== expect_words[k][15:0]) begin
+        fail($sformatf("frame 0 word %0d is %04h, the model gives %04h", k, word_value[k],
+                       expect_words[k][15:0]));
       end
-    join
-
-    // The controller powers up again once pwr_good returns
-    wait_state(STATE_ON, status);
-    if (!status[BIT_LOST]) begin
-      $display("FAIL power-loss flag not set after the loss, PWR_STATUS %h", status);
-      failures++;
     end
-    write_register(ADDR_PWR_CTRL, 32'd1);
+    #(OUTAGE) outage = 1'b0;
+    check_power_up("after the cut in the frame write");
 
-    // Third copy after the loss, which must repeat the first
-    write_register(ADDR_CTRL, 32'd0);
-    run_copy();
-    for (int i = 0; i < STATUS_WORDS; i++) begin
-      repeated[i] = status_words[i];
+    // The cut frame is dropped, not committed and not counted as a full buffer
+    read_register(ADDR_OUT_LEVEL, value);
+    if (value[8:0] !== 9'd0) begin
+      fail($sformatf("OUT_LEVEL %0d after the cut frame, expected 0", value[8:0]));
+    end
+    read_register(ADDR_OUT_DATA, value);
+    if (value[16] !== 1'b0) begin
+      fail($sformatf("OUT_DATA %h holds a word of the cut frame", value));
+    end
+    read_register(ADDR_OUT_DROPS, value);
+    if (value[15:0] !== 16'd0) begin
+      fail($sformatf("OUT_DROPS %0d after the cut frame, expected 0", value[15:0]));
+    end
+    if (stop_on_failure && failures > 0) begin
+      finish_run();
     end
 
-    // Commanded power-down at the end
+    // ------------------------------------------------------------------------
+    // Search stream after the first power-up, cut in the next search
+    // ------------------------------------------------------------------------
+
+    load_scenario("power_cycle");
+    if (plan_words[1] !== detect_thr || plan_words[2] !== soft_shift) begin
+      fail("the power_cycle vectors need other DETECT_THR or SOFT_SHIFT values than clean");
+    end
+    repeat (8) @(negedge clk_host);
+    start_stream();
+    wait (stream_cycles >= READ_CYCLE);
+    compare_status("first power-up");
+    wait (stream_cycles >= SEARCH_CUT);
+    @(negedge clk_core);
+    #0.9 lose_power($sformatf("in search slot %0d of trigger n = 128", (stream_cycles - 9202) / 115));
+    #(OUTAGE) outage = 1'b0;
+    check_power_up("after the cut in the search");
+    if (stop_on_failure && failures > 0) begin
+      finish_run();
+    end
+
+    // ------------------------------------------------------------------------
+    // Search stream after the second power-up, then a commanded power-down
+    // ------------------------------------------------------------------------
+
+    repeat (8) @(negedge clk_host);
+    start_stream();
+    wait (stream_cycles >= READ_CYCLE);
+    compare_status("second power-up");
+    stream_active = 1'b0;
     write_register(ADDR_CTRL, 32'd0);
     write_register(ADDR_PWR_CTRL, 32'd0);
-    wait_state(STATE_OFF, status);
-    repeat (100) @(negedge clk_host);
-
-    // Status of the switched domain, reference copy against the copy after the loss
-    $display("Status  Reference  After loss");
-    for (int i = 0; i < STATUS_WORDS; i++) begin
-      $display("0x%03h   %h   %h", ADDR_STATUS + 10'(i), reference[i], repeated[i]);
-      if ($isunknown(reference[i]) || repeated[i] !== reference[i]) begin
-        $display("FAIL status 0x%03h differs after the loss", ADDR_STATUS + 10'(i));
-        failures++;
-      end
-    end
-    if (reference[SPECSIG_INDEX] === 32'd0) begin
-      $display("FAIL no spectrum in the reference copy");
-      failures++;
-    end
-
-    cycles = $realtime / (2.0 * CORE_HALF);
-    $display("Unknown samples: always-on flops %0d, output buffer %0d, reg_ack %0d, reg_irq %0d, pwr_en %0d, scan_out %0d, reg_rdata %0d",
-             flop_unknown, buffer_unknown, pin_unknown[0], pin_unknown[1], pin_unknown[2], pin_unknown[3], rdata_unknown);
-    $display("Pin samples unknown while VDD_SW was off: %0d", off_unknown);
-    $display("Always-on flops never known: %0d of %0d", AON_FLOPS - $countones(watched), AON_FLOPS);
-    $display("Off periods: %0d, clk_core cycles: %0d", off_periods, int'(cycles));
-    failures += flop_unknown + buffer_unknown + rdata_unknown + forcing_errors;
-    if (off_periods != 2) begin
-      $display("FAIL %0d off periods, expected 2", off_periods);
-      failures++;
-    end
-    for (int i = 0; i < 4; i++) begin
-      failures += pin_unknown[i];
-    end
-    if (cycles >= 40000.0) begin
-      $display("FAIL run of %0d clk_core cycles, limit 40,000", int'(cycles));
-      failures++;
-    end
-    if (failures == 0) begin
-      $display("PASS power cycles: no unknown at always-on flops, buffer or pins, status repeated after the loss");
-    end
-    $finish;
+    wait_state(STATE_OFF, value);
+    repeat (50) @(negedge clk_host);
+    finish_run();
   end
 
 endmodule
