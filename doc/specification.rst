@@ -628,9 +628,11 @@ farther than 50 um drives it through an sg13g2_buf_16 placed beside the
 gate. The registers behind each gate form a group, and the groups are
 balanced to the earliest switched group within 0.05 ns by the delay buffers
 that each group's path carries. Registers are clocked from leaf buffers
-only, never from a branch net that also drives tree buffers. The aim is an
-insertion delay under 3 ns and a spread of 300 ps over the switched flops
-at the slow corner.
+only, never from a branch net that also drives tree buffers. No clock net
+drives more than eight loads, the kit's fanout limit, so the repair rounds
+split a net over it among copies of its driver placed by their loads. The
+aim is an insertion delay under 3 ns and a spread of 300 ps over the
+switched flops at the slow corner.
 
 14. Sizes and margins
 =====================
