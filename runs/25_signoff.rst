@@ -98,6 +98,14 @@ conducts from the driven net into the unpowered rail. Antenna repair
 places each diode beside the gate it protects, with no regard to the
 domain of the net's driver. Sign-off does not judge this. It is open.
 
+The 16 diodes sit on nine nets. With them taken out of a scratch copy of
+the database, check_antennas finds a violation on three nets only
+(cfg_run, net28052 and net31375); the other six meet the antenna rule on
+their present wiring, since the diodes were placed on earlier routes.
+The repair of the next run removes such diodes where the net passes without
+them and mends the three nets by a layer jump (repair_antennas
+-jumper_only) or with diodes on always-on rows.
+
 4. Not checked
 --------------
 
