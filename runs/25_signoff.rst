@@ -102,8 +102,8 @@ The 16 diodes sit on nine nets. With them taken out of a scratch copy of
 the database, check_antennas finds a violation on three nets only
 (cfg_run, net28052 and net31375); the other six meet the antenna rule on
 their present wiring, since the diodes were placed on earlier routes.
-The repair of the next run removes such diodes where the net passes without
-them and mends the three nets by a layer jump (repair_antennas
+The next step is to remove such diodes where the net passes without
+them and to mend the three nets by a layer jump (repair_antennas
 -jumper_only) or with diodes on always-on rows.
 
 4. Not checked
