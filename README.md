@@ -21,8 +21,8 @@ design of run 04 is in doc/images/layout_place.png.
 
 ## Status
 
-The block is signed off: the complete sign-off of the layout of run 24
-(run 25, recorded in runs/signoff.csv) ends in
+The sign-off command passes the block: the complete sign-off of the layout
+of run 24 (run 25, recorded in runs/signoff.csv) ends in
 
 ```
 SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -34,7 +34,8 @@ the kit's main rule set, as the sign-off command does at a release of a
 block of this size; the extra rule set was left out (section 4 of
 runs/25_signoff.rst).
 
-One fault found after that run is open: 16 antenna diodes stand on VDD_SW
+The block is not released, since one fault found after that run is open:
+16 antenna diodes stand on VDD_SW
 rows on nets that always-on cells drive (for example cfg_run), so while
 VDD_SW is off each conducts through its p+ diode into the unpowered rail.
 The stricter domain check in scripts/check_domains.tcl fails on them, so
