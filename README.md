@@ -35,12 +35,12 @@ block of this size; the extra rule set was left out (section 4 of
 runs/25_signoff.rst).
 
 The block is not released, since one fault found after that run is open:
-16 antenna diodes stand on VDD_SW
-rows on nets that always-on cells drive (for example cfg_run), so while
-VDD_SW is off each conducts through its p+ diode into the unpowered rail.
-The stricter domain check in scripts/check_domains.tcl fails on them, so
-`make checks` fails on check-domains until the antenna stage keeps such
-diodes off switched rows. Sign-off does not judge it.
+16 antenna diodes stand on VDD_SW rows on nets that always-on cells drive
+(for example cfg_run), so while VDD_SW is off each conducts through its p+
+diode into the unpowered rail. The stricter domain check in
+scripts/check_domains.tcl fails on them, so `make checks` fails on
+check-domains until the antenna stage keeps such diodes off switched rows.
+Sign-off does not judge it.
 
 The table gives the targets against the measured results and the run that
 gave each. Timing is at the slow corner (1.08 V, 125 C) for setup and the
