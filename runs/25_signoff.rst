@@ -101,10 +101,14 @@ domain of the net's driver. Sign-off does not judge this. It is open.
 The 16 diodes sit on nine nets. With them taken out of a scratch copy of
 the database, check_antennas finds a violation on three nets only
 (cfg_run, net28052 and net31375); the other six meet the antenna rule on
-their present wiring, since the diodes were placed on earlier routes.
-The next step is to remove such diodes where the net passes without
-them and to mend the three nets by a layer jump (repair_antennas
--jumper_only) or with diodes on always-on rows.
+their present wiring, since the diodes were placed on earlier routes. In a
+second scratch session on the repair loop's database, the nine nets were
+routed again without their diodes (global routing, then detailed routing
+to 0 violations in about 35 minutes on 8 threads). Eight of them then met
+the antenna rule. cfg_detect_thr[10] still broke it, and did so again
+after repair_antennas -jumper_only and another detailed routing. That net
+needs a diode on an always-on row or another layer assignment. Neither
+session changed the flow or the signed-off layout.
 
 4. Not checked
 --------------
