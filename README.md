@@ -95,9 +95,10 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- 16 antenna diodes on VDD_SW rows hold nets that always-on cells drive;
-  the antenna stage must put diodes of such nets on always-on rows or mend
-  those nets with a layer jump (runs/25, section 3).
+- 16 antenna diodes on VDD_SW rows hold nets that always-on cells drive.
+  Routed again without them on a scratch copy, eight of their nine nets
+  meet the antenna rule; cfg_detect_thr[10] needs a diode on an always-on
+  row (runs/25, section 3).
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
