@@ -165,9 +165,11 @@ coverage:
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off on the finished layout, then the project's own checks
+# The whole sign-off on the finished layout, then the project's own checks.
+# A release run records its figures: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DB) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) check-floorplan
 	$(MAKE) supply-pins
 	$(MAKE) clock-report CLOCK_DB=$(FINAL_DB)

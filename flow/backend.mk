@@ -8,12 +8,14 @@ STITCH_DIR     := $(FLOW_DIR)/6_stitch
 CTS_DIR        := $(FLOW_DIR)/7_cts
 ROUTE_DIR      := $(FLOW_DIR)/8_route
 ECO_DIR        := $(FLOW_DIR)/8_eco
+DIODES_DIR     := $(FLOW_DIR)/8_diodes
 FINISH_DIR     := $(FLOW_DIR)/9_finish
 
 STITCH_DB      := $(STITCH_DIR)/6_stitch.odb
 CTS_DB         := $(CTS_DIR)/7_cts.odb
 ROUTE_DB       := $(ROUTE_DIR)/8_route.odb
 ECO_DB         := $(ECO_DIR)/8_eco.odb
+DIODES_DB      := $(DIODES_DIR)/8_diodes.odb
 FINAL_DB       := $(FINISH_DIR)/6_final.odb
 FINAL_GDS      := $(FINISH_DIR)/6_final.gds
 FINAL_PNG      := $(FINISH_DIR)/layout.png
@@ -31,12 +33,13 @@ define backend_run
 	echo "flow: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(1)/$(2).log
 endef
 
-.PHONY: stitch cts route eco finish gds backend-clean
+.PHONY: stitch cts route eco diodes finish gds backend-clean
 
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+diodes: $(DIODES_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
@@ -91,8 +94,15 @@ $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha
 	cp $$db $(ECO_DB); cp $${db%.odb}.v $(ECO_DIR)/8_eco.v; \
 	echo "flow: eco took $$(( $$(date +%s) - start )) s"
 
+# Antenna diodes on VDD_SW rows that hold always-on nets: re-drive or move
+# into the fence, route again, check the antenna rule (flow/diodes.tcl)
+$(eval $(call stamp_rule,diodes,flow/diodes.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(DIODES_DB): $(ECO_DB) $(STAMPS)/diodes.sha
+	$(call backend_run,$(DIODES_DIR),diodes,FLOW_ODB=$< $(OPENROAD_ROUTE) flow/diodes.tcl)
+	@grep -E "^Re-drive|^Held diodes|^Diode |^Always-on nets" $(DIODES_DIR)/diodes.log
+
 $(eval $(call stamp_rule,finish,flow/finish.tcl flow/finish_settings.tcl flow/eco_settings.tcl flow/parasitics.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
-$(FINAL_DB): $(ECO_DB) $(STAMPS)/finish.sha
+$(FINAL_DB): $(DIODES_DB) $(STAMPS)/finish.sha
 	$(call backend_run,$(FINISH_DIR),finish,FLOW_ODB=$< $(OPENROAD) flow/finish.tcl)
 	@cat $(FINISH_DIR)/clock_skew.rpt $(FINISH_DIR)/timing_final.rpt
 
@@ -113,4 +123,4 @@ clock-report:
 	@cat $(CTS_DIR)/clock_skew.rpt
 
 backend-clean:
-	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINISH_DIR)
+	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(DIODES_DIR) $(FINISH_DIR)
