@@ -407,6 +407,14 @@ haugesund_demod.upf                   domains, supplies, states and isolation   
                                                                                           simulation
 ====================================  ==================================================  ==================================
 
+Every signal pin of the abstract that reaches a cell carries antenna
+values from the finished database: the gate area of the cell inputs on
+its net, the diffusion area of its output buffer and of any antenna diode
+on the net, and the partial metal and cut area of its pin shape and the
+block's own routing, layer by layer. The unused inputs reg_wdata[31:17]
+carry none, and no side areas or antenna ratio limits of the block's own
+are given.
+
 The Liberty models leave the input drivers out of their arcs, so the chip's
 own drivers apply. Resistance in the three SPEF files is that of the kit's
 nominal extraction rules, and only the capacitance unit differs. The

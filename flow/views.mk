@@ -82,6 +82,32 @@ $(VIEWS_LEF) $(VIEWS_NETLISTS) &: $(STAMPS)/views_block.sha $(STAMPS)/views_inpu
 	if [ $$status -ne 0 ]; then rm -f $(VIEWS_LEF); exit 1; fi
 
 # ============================================================================
+# Abstract check on a faulty input
+# ============================================================================
+
+# The raw abstract blocks the notch on every layer and has neither an
+# OVERLAP outline nor antenna values, so the check must fail on it with
+# each of these faults. ABSTRACT_DIR and ABSTRACT_DEF point it at the
+# views of another run.
+ABSTRACT_DIR ?= $(VIEWS_DIR)
+ABSTRACT_DEF ?= $(FINISH_DIR)/6_final.def
+
+.PHONY: check-abstract-fault
+check-abstract-fault: scripts/check_abstract.tcl
+	@test -s $(ABSTRACT_DIR)/abstract_raw.lef || { echo "check: no $(ABSTRACT_DIR)/abstract_raw.lef, which make views writes"; exit 1; }
+	@test -s $(ABSTRACT_DEF) || { echo "check: no DEF $(ABSTRACT_DEF)"; exit 1; }
+	@log=$(ABSTRACT_DIR)/check_abstract_fault.log; \
+	tclsh scripts/check_abstract.tcl $(ABSTRACT_DIR)/abstract_raw.lef $(ABSTRACT_DEF) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check: abstract_fault FAIL, the raw abstract passed"; exit 1; fi; \
+	for pattern in '^FAIL no OVERLAP rectangles' \
+	               '^FAIL Metal1 obstructions cover .* outside the outline \(the notch\)' \
+	               '^FAIL inputs that reach a cell but carry no ANTENNAGATEAREA' \
+	               '^FAIL outputs that carry no ANTENNADIFFAREA'; do \
+	  grep -m 1 -E "$$pattern" $$log || { echo "check: abstract_fault FAIL, no line matching '$$pattern'"; exit 1; }; \
+	done; \
+	echo "check: abstract_fault PASS, all three faults reported"
+
+# ============================================================================
 # Copies
 # ============================================================================
 

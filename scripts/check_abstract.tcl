@@ -1,5 +1,5 @@
 # ============================================================================
-# check_abstract.tcl : notch and outline of the abstract LEF
+# check_abstract.tcl : outline, notch and antenna values of the abstract
 # ============================================================================
 
 if {[llength $argv] != 2} {
@@ -15,7 +15,7 @@ proc fail {message} {
 }
 
 # ============================================================================
-# Outline from the DEF
+# Outline and pin nets from the DEF
 # ============================================================================
 
 set dbu 0
@@ -33,7 +33,6 @@ while {[gets $file line] >= 0} {
     }
   }
 }
-close $file
 foreach {-> x y} [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text] {
   lappend outline [list $x $y]
 }
@@ -47,6 +46,40 @@ if {[llength $outline] == 2} {
   lassign $outline low high
   set outline [list $low [list [lindex $high 0] [lindex $low 1]] $high [list [lindex $low 0] [lindex $high 1]]]
 }
+
+# Cell pins on the net of each block pin. A net's connections run from its
+# name to its first option and can span several lines.
+set data [read $file]
+close $file
+set position [string first "\nNETS " $data]
+set last [string first "\nEND NETS" $data]
+if {$position < 0 || $last < 0} {
+  puts "FAIL no NETS in $def_path"
+  exit 1
+}
+set reached [dict create]
+while {[set position [string first "( PIN " $data $position]] >= 0 && $position < $last} {
+  set begin [string last "- " $data $position]
+  set option [string first "+" $data $position]
+  set end [string first ";" $data $position]
+  if {$option >= 0 && $option < $end} {
+    set end $option
+  }
+  set cells 0
+  set names {}
+  foreach {-> component name} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} [string range $data $begin $end]] {
+    if {$component eq "PIN"} {
+      lappend names $name
+    } else {
+      incr cells
+    }
+  }
+  foreach name $names {
+    dict set reached $name $cells
+  }
+  incr position
+}
+unset data
 
 proc area {points} {
   set twice 0.0
@@ -124,10 +157,14 @@ while {[gets $file line] >= 0} {
     set size [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
   } elseif {[regexp {^PIN\s+(\S+)} $line -> pin]} {
     set section pin
-    dict set pins $pin use SIGNAL
-    dict set pins $pin rects {}
+    dict set pins $pin [dict create use SIGNAL direction "" gate 0.0 diffusion 0.0 rects {}]
   } elseif {$section eq "pin" && [regexp {^USE\s+(\S+)} $line -> use]} {
     dict set pins $pin use $use
+  } elseif {$section eq "pin" && [regexp {^DIRECTION\s+(\S+)} $line -> direction]} {
+    dict set pins $pin direction $direction
+  } elseif {$section eq "pin" && [regexp {^ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+    set kind [dict get {GATE gate DIFF diffusion} $kind]
+    dict set pins $pin $kind [expr {max([dict get $pins $pin $kind], $value)}]
   } elseif {$line eq "OBS"} {
     set section obs
   } elseif {[regexp {^END\s*$} $line] && $section eq "obs"} {
@@ -268,8 +305,69 @@ dict for {key number} $sides {
   puts "Pins: $number on $key"
 }
 
+# ---------------------------------------------------------------- antenna values
+# An input that reaches no cell in the DEF has nothing to protect and must
+# carry no values
+proc examples {names} {
+  set text [join [lrange $names 0 4] ", "]
+  if {[llength $names] > 5} {
+    append text " and [expr {[llength $names] - 5}] more"
+  }
+  return $text
+}
+
+set gate_pins {}
+set diffusion_pins {}
+set open_pins {}
+set no_gate {}
+set no_diffusion {}
+set stray {}
+dict for {pin fields} $pins {
+  dict with fields {}
+  if {$use in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $reached $pin]} {
+    fail "pin $pin is on no net of the DEF"
+    continue
+  }
+  set connected [expr {[dict get $reached $pin] > 0}]
+  if {$direction eq "INPUT" && !$connected} {
+    if {$gate > 0 || $diffusion > 0} {
+      lappend stray $pin
+    } else {
+      lappend open_pins $pin
+    }
+  } elseif {$direction eq "INPUT"} {
+    if {$gate > 0} {
+      lappend gate_pins $pin
+    } else {
+      lappend no_gate $pin
+    }
+  } elseif {$direction eq "OUTPUT"} {
+    if {$diffusion > 0} {
+      lappend diffusion_pins $pin
+    } else {
+      lappend no_diffusion $pin
+    }
+  } else {
+    fail "signal pin $pin has direction '$direction', and only INPUT and OUTPUT are checked"
+  }
+}
+puts "Antenna values: [llength $gate_pins] inputs with gate area, [llength $diffusion_pins] outputs with diffusion area,\
+  [llength $open_pins] inputs connected to nothing without values"
+if {[llength $no_gate]} {
+  fail "inputs that reach a cell but carry no ANTENNAGATEAREA: [llength $no_gate] ([examples $no_gate])"
+}
+if {[llength $no_diffusion]} {
+  fail "outputs that carry no ANTENNADIFFAREA: [llength $no_diffusion] ([examples $no_diffusion])"
+}
+if {[llength $stray]} {
+  fail "inputs connected to nothing that carry antenna values: [llength $stray] ([examples $stray])"
+}
+
 if {[llength $failures]} {
   puts "FAIL $lef_path: [llength $failures] problems"
   exit 1
 }
-puts "PASS $lef_path: obstructions and OVERLAP lie within the notched outline"
+puts "PASS $lef_path: obstructions and OVERLAP lie within the notched outline, and every connected signal pin has its antenna value"
