@@ -136,10 +136,9 @@ build/flow/logs/check_floorplan.log.
 
 The table gives, for each row, the checks of the complete run that show its
 fault, the design they run on, the line that gives their result, and the
-result in run 25 on the layout of run 24 (runs/25_signoff.rst). The
-project's checks of that run are those of scripts/checks.mk; the stricter
-domain check, which fails on antenna diodes (section 5.3), passes every
-item named below.
+result in run 27 on the layout of run 26 (runs/27_signoff.rst). The
+project's checks of that run are those of scripts/checks.mk, and every one
+of them passed.
 
 =====  ====================================  =========================  ====================================================  ========
 Row    Check in the sign-off run             Runs on                    Report line                                           Result
@@ -238,10 +237,11 @@ R11      Utilization script                    make check-floorplan on     goals
 --------
 
 Antenna diodes were not part of the plan's review. In run 25, 16 antenna
-diodes stand on VDD_SW rows on nets that always-on cells drive, and each
-conducts into the unpowered VDD_SW rail while it is off. The domain check
-reports them (diodes_biased) and fails; the antenna stage does not yet
-keep such diodes off switched rows.
+diodes stood on VDD_SW rows on nets that always-on cells drive, and each
+conducted into the unpowered VDD_SW rail while it was off. The domain check
+reported them (diodes_biased). The diodes stage of run 26 re-drives such
+nets from VDD_SW or moves their diodes into the fence, and in run 27 the
+check passes with no such diode left. This row is closed.
 
 The setup-window case of S4 is open. A clamp edge that loads some bits of
 the first always-on write register and holds others cannot be produced by

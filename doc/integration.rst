@@ -20,8 +20,8 @@ the control of the block's power sequencer.
 
 Coordinates are given in microns in the block's own frame, with the lower
 left corner of the die at the origin and north up. They are read from the
-finished database of run 24, the layout that the complete sign-off of run
-25 judged (SIGNOFF PASS). The pin and supply tap tables of sections 3 and 4
+finished database of run 26, the layout that the complete sign-off of run
+27 judged (SIGNOFF PASS). The pin and supply tap tables of sections 3 and 4
 are written from the database by ``make pin-table`` (scripts/pin_table.tcl),
 which reads build/flow/9_finish/6_final.odb unless PIN_TABLE_DB names
 another database. Section 9 lists what is still open.
@@ -168,10 +168,10 @@ block. The table gives the block's figures.
 =========================  =======================  =====================
 Figure                     Value                    Source
 =========================  =======================  =====================
-Static drop, VDD_SW        0.63%                    run 25 sign-off
-Static drop, VDD_AON       0.13%                    run 25 sign-off
-Static drop, VSS           0.76%                    run 25 sign-off
-Power, total (estimate)    60.1 mW                  run 25 sign-off
+Static drop, VDD_SW        0.63%                    run 27 sign-off
+Static drop, VDD_AON       0.13%                    run 27 sign-off
+Static drop, VSS           0.76%                    run 27 sign-off
+Power, total (estimate)    60.1 mW                  run 27 sign-off
 Power, VDD_SW (estimate)   58.2 mW                  run 19 sign-off
 Power, VDD_AON (estimate)  2.7 mW                   run 19 sign-off
 Decap on VDD_SW            1,627 pF (estimate)      run 22 decap cells
@@ -285,13 +285,13 @@ use.
 The two clocks are asynchronous to each other, and the block assumes no
 phase relation between them. The table gives each clock with the mean
 arrival of its edge at the block's flops after the clock pin, as the
-layout of run 24 has it.
+layout of run 26 has it.
 
 =========  ==================  ==============  ==============  ================  ==================
 Clock      Period, func        Period, shift   Uncertainty     Mean arrival      Sinks
                                                setup / hold    slow / fast
 =========  ==================  ==============  ==============  ================  ==================
-clk_core   8.695 ns (115 MHz)  50 ns (20 MHz)  260 / 50 ps     3.042 / 1.378 ns  7,865 flops,
+clk_core   8.695 ns (115 MHz)  50 ns (20 MHz)  260 / 50 ps     3.043 / 1.379 ns  7,865 flops,
                                                                                  17 SRAM clock pins
 clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.562 / 0.242 ns  215 flops,
                                                                                  1 SRAM clock pin
@@ -349,7 +349,7 @@ no worse, or the chip's own timing of the block must use the real ones.
 The block has ten scan chains, each within one power domain and one clock.
 Each chain starts at its scan_in pin and ends at its scan_out pin. The
 chains are listed below, from the stitching record of run 10 and the clock
-report of run 24.
+report of run 26.
 
 ======  ===========  ========  ========  ======================
 Chain   Pin bits     Domain    Clock     Flops
@@ -368,13 +368,13 @@ procedure is as follows.
    every register of their domain directly. Pulse rst_core_n and rst_host_n
    low, then hold them high through the test. The release paths meet
    recovery in the shift mode (+0.235 ns of setup and recovery slack at
-   the slow corner in run 25).
+   the slow corner in run 27).
 3. Set scan_en to 1 and shift on both clocks at up to 20 MHz. The longest
    chain takes 966 shifts to load.
 
 The scan shift simulation of the netlist shifts a walking one and a
 pattern through all ten chains (2,124 shifts) and passed on the layout of
-run 24.
+run 26.
 
 8. Views
 ========
@@ -427,18 +427,13 @@ section 6.1 apply.
 9. Open items and limits of the checks
 ======================================
 
-The complete sign-off of run 25 passed every check with no pending item.
-One fault found afterwards is open.
+The complete sign-off of run 27 passed every check with no pending item,
+and the project's own checks passed on the same layout. The hold slack at
+the fast corner is +0.008 ns, on the path from u_out_fifo.rd_ptr[3] to
+B_ADDR[3] of the output buffer's SRAM in the clk_host domain.
 
-* 16 antenna diodes (sg13g2_antennanp) stand on VDD_SW rows on nets that
-  always-on cells drive, for example cfg_run. The cell's p+ diode joins the
-  net to its row's VDD, so while VDD_SW is off each of these nets conducts
-  into the unpowered rail. The project's domain check reports them, and
-  the sign-off does not judge them. The chip must not rely on the sleep
-  state's leakage figure until the antenna stage keeps them off switched
-  rows.
 * The kit's extra DRC rule set and the density rules were not part of the
-  sign-off run (runs/25_signoff.rst, section 4).
+  sign-off run (runs/27_signoff.rst, section 4).
 
 The checks below were not made, or rest on models that are estimates.
 
@@ -462,4 +457,4 @@ The checks below were not made, or rest on models that are estimates.
   power loss is never stored.
 * Only the scan shift is timed and simulated. The capture cycle, with
   test_mode at 1 and scan_en at 0, has no timing mode of its own.
-* The tables of sections 3 and 4 come from the layout of run 24.
+* The tables of sections 3 and 4 come from the layout of run 26.

@@ -2,8 +2,8 @@
 .. pin_table.rst : pin and supply tap positions of the layout
 .. ===========================================================================
 
-.. Written by scripts/pin_table.tcl (make pin-table) from the layout of run 24, database
-.. build/flow/9_finish/6_final.odb (sha256 2e0cd59dc2b96599). Do not edit by hand.
+.. Written by scripts/pin_table.tcl (make pin-table) from the layout of run 26, database
+.. build/flow/9_finish/6_final.odb (sha256 3bdf690c473da692). Do not edit by hand.
 
 .. start of signal pins
 

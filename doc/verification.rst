@@ -626,17 +626,22 @@ below the fence, and passes only when the check reports all three.
    FAIL  cells_on_rails         1 cells have a power pin off their domain's rails
          u_pwr_ctrl.pwr_en_q$_DFF_PN0_ (PD_AON, MX) at (2171.04 1882.44) on no VDD_AON rail
 
+``make check-abstract-fault`` runs the abstract check of ``make views`` on
+the raw abstract that OpenROAD writes, which has bounding-box obstructions
+over the notch, no OVERLAP outline and no antenna values, and passes only
+when the check reports all three.
+
 A missing database, netlist, state file or vector file, a Tcl error, a build
 warning of the simulator or a run without its PASS line fails each check.
-The two fault targets are not part of ``make checks``.
+The fault targets are not part of ``make checks``.
 
 11.7 Results
 ------------
 
-Both checks were run on the finished database and netlist of run 24, the
-layout of the sign-off run 25, with ``CHECK_DIR`` in a folder of their own.
-The fault targets were run on the layout of run 23. The results are listed
-below.
+Both checks were run on the finished database and netlist of run 26, the
+layout of the sign-off run 27, by ``make signoff``. The fault targets were
+run on the layout of run 23, and check-domains failed on the diodes of run
+24 as described below. The results are listed below.
 
 ===================  ======  ===================================================
 Check                Result  Figures
@@ -644,26 +649,28 @@ Check                Result  Figures
 power-cycle          pass    18,692 clk_core cycles of netlist after 187,150
                              stream cycles of RTL, 3 off periods, no unknown
                              sample, SPECSIG 927F8352 and SOFTSIG 0 after both
-                             power-ups as the model; 564 s
+                             power-ups as the model; 477 s
 power-cycle-fault    pass    the netlist without the clamp failed (run 23)
-check-domains        fail    15 of 16 checks pass, and 16 antenna diodes on
-                             VDD_SW rows hold always-on nets
+check-domains        pass    16 of 16 checks
 check-domains-fault  pass    all three faults reported (run 23)
 ===================  ======  ===================================================
 
-The passing checks of check-domains give these counts. 62 switched nets end
-on a clamp. The 8 UPF elements have 54 clamps (16 for u_viterbi/wr_data, 32
-for u_host_bridge/status_data and 1 for each of the others), and the 8 scan
-tail clamps lie outside the strategies. 61 clamps hold 0 and 1 holds 1. The
-2,436 always-on logic cells lie in the fence, and all 5,501 always-on cells
-in rows (fill and decap included) and all 268,446 switched cells have their
-power pin on their own rails. 54 diodes sit on rows of their own net's
+The checks of check-domains give these counts. 62 switched nets end on a
+clamp. The 8 UPF elements have 54 clamps (16 for u_viterbi/wr_data, 32 for
+u_host_bridge/status_data and 1 for each of the others), and the 8 scan tail
+clamps lie outside the strategies. 61 clamps hold 0 and 1 holds 1. The 2,436
+always-on logic cells lie in the fence, and all 5,498 always-on cells in
+rows (fill and decap included) and all 268,437 switched cells have their
+power pin on their own rails. 67 diodes sit on rows of their own net's
 supply. Four diodes of one switched net (net31386, from wire31387) sit on
 VDD_AON rows in the fence and are reverse biased while VDD_SW is off, so
 they are listed and pass.
 
-The 16 failing diodes hold nets of u_host_regs (cfg_run twice,
-cfg_detect_thr[10] and one decoded enable), of u_out_fifo (rd_ptr[3] and
-stage[7] three times) and of four repeater nets that always-on cells drive (eight diodes).
-They stand between y = 1,353 and 1,905 um, south of the fence, where the
-antenna stage put them beside the switched gates that these nets reach.
+On the layout of run 24 the diode check failed on 16 diodes that held nets
+of u_host_regs (cfg_run twice, cfg_detect_thr[10] and one decoded enable),
+of u_out_fifo (rd_ptr[3] and stage[7] three times) and of four repeater nets
+that always-on cells drive (eight diodes). They stood between y = 1,353 and
+1,905 um, south of the fence, beside the gates that the antenna repair
+protected. The diodes stage of the flow (runs/26_diodes.rst) has since
+re-driven the three nets with switched loads from VDD_SW and moved the other
+nine diodes into the fence.

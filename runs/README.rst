@@ -22,7 +22,8 @@ extracted parasitics with the capacitance scaled by 1.12 (slow) and 0.88
 placement of run 15; runs 21 and 22 rebuild the back end from a new
 placement with port buffers. Run 24 repeats the repair loop on run 22's
 routed database, and run 25 is its complete sign-off (SIGNOFF PASS); its
-WNS is the worst of the three modes. Areas from run 22 on exclude the
+WNS is the worst of the three modes. Run 26 adds the diodes stage to run
+24's repair result, and run 27 is its complete sign-off (SIGNOFF PASS). Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -58,6 +59,8 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 23   23_signoff.rst              sign-off   -0.097    n/a        met       0         0     1,379,846
 24   24_repair_rounds.rst        finish     +0.243    0.000      +0.051    0         0     1,380,288
 25   25_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,288
+26   26_diodes.rst               finish     +0.240    0.000      +0.008    0         0     1,380,316
+27   27_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,316
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -72,8 +75,9 @@ build/flow/reports.
 
 ``make gds`` continues from the placed database: scan stitching
 (build/flow/6_stitch), clock trees and repair (7_cts), routing (8_route),
-extraction and repair on extracted parasitics (8_eco), and finish, GDS and
-layout picture (9_finish), each stage with its log and reports in its own
+extraction and repair on extracted parasitics (8_eco), antenna diodes kept
+off switched rows on always-on nets (8_diodes), and finish, GDS and layout
+picture (9_finish), each stage with its log and reports in its own
 folder. ``make signoff`` runs the sign-off command on the finished layout
 into build/signoff/full and then the project's own checks. A stage runs
 again only when the content of its scripts, settings or constraints
@@ -83,3 +87,6 @@ about 4 hours: 10 minutes for the clock stage, 109 for routing and about
 100 for the two repair rounds, each with its own detailed routing and
 antenna rounds. In run 24 the two repair rounds took 67 and 42 minutes,
 and the sign-off run 25 took 54 minutes with the kit's main DRC rules.
+The diodes stage of run 26 took 71 minutes, most of it in two detailed
+routings, and the sign-off run 27 took 58 minutes, both beside a second
+flow on the same machine.

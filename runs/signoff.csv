@@ -2,16 +2,16 @@ name,figure,value
 haugesund_demod,bench_cycles,1.63834e+06
 haugesund_demod,bench_revisit_cycles,4600
 haugesund_demod,bench_spectrum_cycles,232
-haugesund_demod,cell_area_um2,1.38029e+06
+haugesund_demod,cell_area_um2,1.38032e+06
 haugesund_demod,core_area_um2,6.20591e+06
 haugesund_demod,die_area_um2,6.31754e+06
 haugesund_demod,excepted_endpoints,8606
 haugesund_demod,exceptions,11
-haugesund_demod,hold_slack_ns,0.050627
+haugesund_demod,hold_slack_ns,0.008205
 haugesund_demod,max_delays_ns,8
 haugesund_demod,period_ns,8.695
-haugesund_demod,power_mw,60.0758
-haugesund_demod,setup_slack_ns,0.234766
+haugesund_demod,power_mw,60.0759
+haugesund_demod,setup_slack_ns,0.234805
 haugesund_demod,synth_cells,79543
 haugesund_demod,timed_endpoints,63032
-haugesund_demod,wire_length_um,4.44355e+06
+haugesund_demod,wire_length_um,4.44304e+06

@@ -13,7 +13,7 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design (run 24): sample rings along the south,
+The picture shows the routed design (run 26): sample rings along the south,
 engine banks above them, soft-bit memories in the north-west, header and
 traceback memories in the east region, and the always-on fence under the
 north pins. The south-east corner is left to the channelizer. The placed
@@ -22,25 +22,24 @@ design of run 04 is in doc/images/layout_place.png.
 ## Status
 
 The sign-off command passes the block: the complete sign-off of the layout
-of run 24 (run 25, recorded in runs/signoff.csv) ends in
+of run 26 (run 27, recorded in runs/signoff.csv) ends in
 
 ```
 SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-with signoff/pending empty. The figures below come from that run and from
-the flow at commit a7d42f6 (the layout) and eed9921 (the record). DRC ran
-the kit's main rule set, as the sign-off command does at a release of a
+with signoff/pending empty, and the project's own checks (`make checks`,
+`make check-floorplan`, `make supply-pins`) pass on the same layout. The
+figures below come from the flow at commit d3b70df (the layout, built from
+the repair result of run 24) and from the sign-off at commit 5f251ca. DRC
+ran the kit's main rule set, as the sign-off command does at a release of a
 block of this size; the extra rule set was left out (section 4 of
-runs/25_signoff.rst).
+runs/27_signoff.rst).
 
-The block is not released, since one fault found after that run is open:
-16 antenna diodes stand on VDD_SW rows on nets that always-on cells drive
-(for example cfg_run), so while VDD_SW is off each conducts through its p+
-diode into the unpowered rail. The stricter domain check in
-scripts/check_domains.tcl fails on them, so `make checks` fails on
-check-domains until the antenna stage keeps such diodes off switched rows.
-Sign-off does not judge it.
+Run 26 added a stage that keeps antenna diodes off VDD_SW rows on nets
+that stay driven while VDD_SW is off. It re-drives three such nets from
+VDD_SW and moved nine diodes into the always-on fence (runs/26_diodes.rst).
+The domain check, which failed on 16 such diodes in run 25, now passes.
 
 The table gives the targets against the measured results and the run that
 gave each. Timing is at the slow corner (1.08 V, 125 C) for setup and the
@@ -51,27 +50,27 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clk_core setup after placement | WNS >= -0.43 ns (5% of 8.695 ns) | +0.446 ns, TNS 0 | runs/21 |
-| Setup, routed, every mode | WNS >= 0 | +0.243 ns func and sw_off, +0.235 ns shift | runs/25 |
-| Hold, routed, every mode | WNS >= 0 | +0.051 ns fast, +0.138 ns slow | runs/25 |
-| clk_host setup, routed | WNS >= 0 | +2.589 ns | runs/24 |
-| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.044 ns slow, 1.380 ns fast (open) | runs/24 |
-| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 539 ps slow, 325 ps fast (open) | runs/24 |
-| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 226 ps | runs/25 |
-| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/21, runs/25 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/25 |
-| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/25 |
-| Power at the workload | estimate | 60.1 mW | runs/25 |
+| Setup, routed, every mode | WNS >= 0 | +0.240 ns func and sw_off, +0.235 ns shift | runs/27 |
+| Hold, routed, every mode | WNS >= 0 | +0.008 ns fast, +0.135 ns slow | runs/27 |
+| clk_host setup, routed | WNS >= 0 | +2.689 ns | runs/26 |
+| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.045 ns slow, 1.380 ns fast (open) | runs/26 |
+| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 541 ps slow, 325 ps fast (open) | runs/26 |
+| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 227 ps | runs/27 |
+| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/21, runs/27 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/27 |
+| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/27 |
+| Power at the workload | estimate | 60.1 mW | runs/27 |
 | Decoupling capacitance | in the fill where it fits | 1,627 pF on VDD_SW, 39 pF on VDD_AON (estimate) | runs/22 |
 | Spectrum interval per engine | at most 240 cycles | 232 cycles | bench `test=workload` |
 | Search revisit per channel | at most 4,600 cycles | 4,600 cycles | bench `test=workload` |
-| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass, 30.3 s in the bench check, 42 s inside the complete run | runs/25 |
-| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/25 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/25 |
+| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass, 30.3 s in the bench check (run 25), 45 s inside the complete run | runs/27 |
+| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/27 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/27 |
 | Utilization of the notched core | 52% | 52.6% | runs/21 |
-| Die bounding box | at most 6,320,000 um2 | 6,317,540 um2 | runs/25 |
-| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,329 routed without fill and decap | runs/21, runs/24 |
-| Scan shift, four-state reset, power cycles | project checks on the final layout | pass | runs/25 |
-| Clamps and always-on rows | project check on the final layout | 15 of 16 checks pass; 16 antenna diodes on VDD_SW rows hold always-on nets (open) | runs/25 |
+| Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/27 |
+| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,329 routed without fill and decap | runs/21, runs/26 |
+| Scan shift, four-state reset, power cycles | project checks on the final layout | pass | runs/27 |
+| Clamps and always-on rows | project check on the final layout | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/27 |
 
 ## RTL freeze
 
@@ -95,23 +94,23 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- 16 antenna diodes on VDD_SW rows hold nets that always-on cells drive.
-  Routed again without them on a scratch copy, eight of their nine nets
-  meet the antenna rule; cfg_detect_thr[10] needs a diode on an always-on
-  row (runs/25, section 3).
+- Hold at the fast corner is met by 8 ps, on a clk_host path to the output
+  buffer's SRAM whose net became shorter when its diode moved into the
+  fence (runs/26, runs/27).
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
 - The switched clk_core flops spread over 539 ps at the slow corner against
   the plan's 300 ps aim, and their mean insertion delay is 3.04 ns against
   the 3 ns aim.
-- Inside the complete sign-off run the bench runs took 42 s together, with
-  every other check running beside them; the bench check alone took 30.3 s.
+- Inside the complete sign-off run the bench runs took 45 s together, with
+  every other check and a second flow running beside them; the bench check
+  alone took 30.3 s (run 25).
 - The kit's extra DRC rule set and the density rules are not part of the
   sign-off run; SRAMs are black boxes in DRC and LVS.
-- The clean rebuild from an empty build folder was not repeated for run 24:
-  its stages up to routing are those of run 22, from the same committed
-  inputs.
+- The clean rebuild from an empty build folder was not repeated for runs
+  24 and 26: their stages up to routing are those of run 22, from the same
+  committed inputs.
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
 
