@@ -639,21 +639,24 @@ The fault targets are not part of ``make checks``.
 ------------
 
 Both checks were run on the finished database and netlist of run 26, the
-layout of the sign-off run 27, by ``make signoff``. The fault targets were
-run on the layout of run 23, and check-domains failed on the diodes of run
-24 as described below. The results are listed below.
+layout of the sign-off run 27, by ``make signoff``. The power-cycle and
+domain fault targets were run on the layout of run 23, the abstract fault
+target on the views of run 26, and check-domains failed on the diodes of
+run 24 as described below. The results are listed below.
 
-===================  ======  ===================================================
-Check                Result  Figures
-===================  ======  ===================================================
-power-cycle          pass    18,692 clk_core cycles of netlist after 187,150
-                             stream cycles of RTL, 3 off periods, no unknown
-                             sample, SPECSIG 927F8352 and SOFTSIG 0 after both
-                             power-ups as the model; 477 s
-power-cycle-fault    pass    the netlist without the clamp failed (run 23)
-check-domains        pass    16 of 16 checks
-check-domains-fault  pass    all three faults reported (run 23)
-===================  ======  ===================================================
+====================  ======  ===================================================
+Check                 Result  Figures
+====================  ======  ===================================================
+power-cycle           pass    18,692 clk_core cycles of netlist after 187,150
+                              stream cycles of RTL, 3 off periods, no unknown
+                              sample, SPECSIG 927F8352 and SOFTSIG 0 after both
+                              power-ups as the model; 477 s
+power-cycle-fault     pass    the netlist without the clamp failed (run 23)
+check-domains         pass    16 of 16 checks
+check-domains-fault   pass    all three faults reported (run 23)
+check-abstract-fault  pass    all three faults reported on the raw abstract
+                              of run 26
+====================  ======  ===================================================
 
 The checks of check-domains give these counts. 62 switched nets end on a
 clamp. The 8 UPF elements have 54 clamps (16 for u_viterbi/wr_data, 32 for
