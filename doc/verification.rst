@@ -639,10 +639,10 @@ The fault targets are not part of ``make checks``.
 ------------
 
 Both checks were run on the finished database and netlist of run 26, the
-layout of the sign-off run 27, by ``make signoff``. The power-cycle and
-domain fault targets were run on the layout of run 23, the abstract fault
-target on the views of run 26, and check-domains failed on the diodes of
-run 24 as described below. The results are listed below.
+layout of the sign-off run 27, by ``make signoff``. The power-cycle fault
+target was run on the layout of run 23, the domain and abstract fault
+targets on the layout and views of run 26, and check-domains failed on the
+diodes of run 24 as described below. The results are listed below.
 
 ====================  ======  ===================================================
 Check                 Result  Figures
@@ -653,7 +653,7 @@ power-cycle           pass    18,692 clk_core cycles of netlist after 187,150
                               power-ups as the model; 477 s
 power-cycle-fault     pass    the netlist without the clamp failed (run 23)
 check-domains         pass    16 of 16 checks
-check-domains-fault   pass    all three faults reported (run 23)
+check-domains-fault   pass    all three faults reported (run 26)
 check-abstract-fault  pass    all three faults reported on the raw abstract
                               of run 26
 ====================  ======  ===================================================
