@@ -21,7 +21,18 @@ line:
    SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen,
    rebuilt, levels, faults, record
 
-The run wrote its figures to runs/signoff.csv.
+The run wrote its figures to runs/signoff.csv. A second run on the same
+layout with the release bars (``signoff run
+signoff/haugesund_demod.toml --release -j 6 --out build/signoff/release``,
+74 minutes) compared its figures with that record and ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS haugesund_demod: 30 passed; not applicable: frozen,
+   rebuilt, levels, faults
+
+with the record check passing (18 of 18 figures within 2%) and the same
+verdicts as below.
 
 2. Results
 ----------

@@ -29,7 +29,9 @@ SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen, rebuilt, levels
 ```
 
 with signoff/pending empty, and the project's own checks (`make checks`,
-`make check-floorplan`, `make supply-pins`) pass on the same layout. The
+`make check-floorplan`, `make supply-pins`) pass on the same layout. A
+second run on that layout with the release bars (`--release`) compared its
+figures with the record and passed all 30 checks. The
 figures below come from the flow at commit d3b70df (the layout, built from
 the repair result of run 24) and from the sign-off at commit 5f251ca. DRC
 ran the kit's main rule set, as the sign-off command does at a release of a
