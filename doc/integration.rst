@@ -434,6 +434,9 @@ B_ADDR[3] of the output buffer's SRAM in the clk_host domain.
 
 * The kit's extra DRC rule set and the density rules were not part of the
   sign-off run (runs/27_signoff.rst, section 4).
+* A stricter copy of the kit's antenna deck flags nine gates inside SRAM
+  macros, at their input pins, with cumulative ratios of 201 to 253 against
+  200 (runs/27_signoff.rst, section 5). The sign-off deck passes them.
 
 The checks below were not made, or rest on models that are estimates.
 

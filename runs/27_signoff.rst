@@ -119,3 +119,31 @@ macros were read as black boxes by DRC and LVS, and their timing rests on
 the kit's Liberty views. Decap capacitance figures are estimates from the
 kit's SPICE models. This layout was built from the repair result of run 24
 and not rebuilt from an empty build folder.
+
+5. Probe with a stricter antenna deck
+-------------------------------------
+
+The kit's antenna deck counts a protection diode on a net even where only
+a higher metal joins it. A copy of the deck that counts a diode only where
+it is joined at the layer being judged was run on the GDS of run 26 with
+KLayout on one thread (44 minutes). It reports 18 markers of rule Ant.b
+(cumulative metal to gate area, at most 200) on nine gates, each marker
+repeated on every layer above. All nine gates lie inside SRAM macros, at
+their input pins, so the cumulative ratio sums the macro's own metal and
+the block's routing to the pin.
+
+================================  ==============  ===============  ==========
+Macro                             Gates flagged   Layer            Ratio
+================================  ==============  ===============  ==========
+u_out_fifo.u_ram (VDD_AON)        5               Metal3, Metal4   204 to 236
+u_viterbi.u_ram                   1               Metal3           234
+u_combiner.u_ram_1                1               Metal4           253
+g_engine[0].u_engine.u_bank_a     2               Metal3, Metal4   201 to 203
+================================  ==============  ===============  ==========
+
+OpenROAD's antenna check, which reads the macros' LEF antenna values, and
+the sign-off's deck pass these nets. The probe was not run on an earlier
+layout, so it is not known whether moving the output buffer's diodes into
+the fence (run 26) changed the five gates of u_out_fifo.u_ram. The finding
+is open and is not part of the sign-off.
+

@@ -96,6 +96,10 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
+- A stricter copy of the kit's antenna deck, which counts a diode only
+  where it is joined at the layer judged, flags nine SRAM input gates with
+  cumulative ratios of 201 to 253 against 200 (runs/27, section 5). The
+  sign-off deck and OpenROAD's check pass them.
 - Hold at the fast corner is met by 8 ps, on a clk_host path to the output
   buffer's SRAM whose net became shorter when its diode moved into the
   fence (runs/26, runs/27).
