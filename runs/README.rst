@@ -61,6 +61,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 25   25_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,288
 26   26_diodes.rst               finish     +0.240    0.000      +0.008    0         0     1,380,316
 27   27_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,316
+28   28_clean_rebuild.rst        eco        n/a       n/a        n/a       0         0     not ended
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run

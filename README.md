@@ -114,9 +114,10 @@ is given below. The die adds a 10 um margin to the core on every side.
   alone took 30.3 s (run 25).
 - The kit's extra DRC rule set and the density rules are not part of the
   sign-off run; SRAMs are black boxes in DRC and LVS.
-- The clean rebuild from an empty build folder was not repeated for runs
-  24 and 26: their stages up to routing are those of run 22, from the same
-  committed inputs.
+- `make signoff` from a clean checkout (run 28) has not ended yet. Its
+  results up to routing equal the kept build byte for byte, and its first
+  repair round gave the same netlist, logs and extraction
+  (runs/28_clean_rebuild.rst). Release 1.0 waits for its verdict.
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
 
