@@ -37,13 +37,14 @@ Repair round 1, shift session  log, SPEF of round 1    yes
 Repair round 1                 netlist, log, SPEF of   yes
                                round 2
 Repair round 2, shift session  log                     yes
+Repair round 2, 8_eco.v        sha256, log             yes
 =============================  ======================  ==========================
 
 3. Status
 ---------
 
-Routing took 9,589 s beside the runs 26 and 27 and the release-bar run.
-When this record was written, the second repair round was running, and the
-diodes stage, finish, the sign-off command and the project's checks of this
-run were still to come. No verdict of this run is recorded here, and
+Routing took 9,589 s and the two repair rounds 6,701 s, beside the runs 26
+and 27 and the release-bar run. When this record was written, the diodes
+stage was running, and finish, the sign-off command and the project's
+checks of this run were still to come. No verdict of this run is recorded here, and
 runs/signoff.csv holds the record of run 27.
