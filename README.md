@@ -115,8 +115,8 @@ is given below. The die adds a 10 um margin to the core on every side.
 - The kit's extra DRC rule set and the density rules are not part of the
   sign-off run; SRAMs are black boxes in DRC and LVS.
 - `make signoff` from a clean checkout (run 28) has not ended yet. Its
-  results up to routing equal the kept build byte for byte, and its first
-  two repair rounds gave the same netlists and logs
+  results up to routing equal the kept build byte for byte, and its two
+  repair rounds gave the same netlists and logs
   (runs/28_clean_rebuild.rst). Release 1.0 waits for its verdict.
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
