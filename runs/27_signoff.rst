@@ -142,8 +142,11 @@ g_engine[0].u_engine.u_bank_a     2               Metal3, Metal4   201 to 203
 ================================  ==============  ===============  ==========
 
 OpenROAD's antenna check, which reads the macros' LEF antenna values, and
-the sign-off's deck pass these nets. The probe was not run on an earlier
-layout, so it is not known whether moving the output buffer's diodes into
-the fence (run 26) changed the five gates of u_out_fifo.u_ram. The finding
-is open and is not part of the sign-off.
+the sign-off's deck pass these nets. The same probe on the GDS of run 24
+gave the same 18 markers with the same ratios, so the diodes stage did not
+cause them. On the kit's GDS of RM_IHPSG13_2P_256x16_c2_bm_bist and
+RM_IHPSG13_1P_512x64_c2_bm_bist alone it gave no marker, so the block's
+routing to these pins takes part in each ratio. The finding is open and is
+not part of the sign-off. A repair would need a diode joined below Metal3
+at each pin, for the output buffer's SRAM on a VDD_AON row.
 
