@@ -43,8 +43,19 @@ Repair round 2, 8_eco.v        sha256, log             yes
 3. Status
 ---------
 
-Routing took 9,589 s and the two repair rounds 6,701 s, beside the runs 26
-and 27 and the release-bar run. When this record was written, the diodes
-stage was running, and finish, the sign-off command and the project's
-checks of this run were still to come. No verdict of this run is recorded here, and
-runs/signoff.csv holds the record of run 27.
+The kept build folder and the first start of this run were lost when their
+machine stopped during the diodes stage. The run was started again from an
+empty build folder at the same commit range (flow inputs unchanged), on a
+machine with no earlier build and with nothing else running beside it:
+synthesis to placement took about 13 minutes, scan stitching 203 s, the
+clock stage 704 s and its shift-mode session 106 s, routing 8,298 s and the
+two repair rounds 7,249 s. Its placement report (clk_core WNS +0.446 ns,
+94,278 instances, 52.6%), its decap (1,627.1 pF on VDD_SW, 38.6 pF on
+VDD_AON) and the timing that each repair round read before its changes
+(round 1: -0.91 ns setup, -0.04 ns hold, -0.21 ns shift; round 2: -0.00,
+-0.08 and +0.15 ns, 31 cells and 34 nets) equal those of runs 21, 22 and
+24. The diodes stage made the same moves as in run 26 (7 diodes removed
+behind re-drive buffers, 9 moved into the fence, 12 nets routed again, one
+antenna violation after the first routing). When this record was written,
+the diodes stage was in its second detailed routing; no verdict of this
+run is recorded here, and runs/signoff.csv holds the record of run 27.
