@@ -114,9 +114,11 @@ KIT_LEFS = $(subst $(space),$(comma),$(strip $(shell FLOW_OUT=/tmp FLOW_REPORTS=
 space := $(subst ,, )
 comma := ,
 
-# Picture of the finished layout for the README
+# Picture of the finished layout for the README. FINAL_PNG is set in
+# flow/backend.mk, included below, so the rule names the gds target, which
+# builds the picture with the GDS.
 .PHONY: picture
-picture: $(FINAL_PNG)
+picture: gds
 	cp $(FINAL_PNG) doc/images/layout.png
 
 .PHONY: picture-place
