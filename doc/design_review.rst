@@ -138,7 +138,8 @@ The table gives, for each row, the checks of the complete run that show its
 fault, the design they run on, the line that gives their result, and the
 result in run 27 on the layout of run 26 (runs/27_signoff.rst). The
 project's checks of that run are those of scripts/checks.mk, and every one
-of them passed.
+of them passed. The clean rebuild of run 28 (runs/28_clean_rebuild.rst)
+gave the same layout and the same verdict on every check named here.
 
 =====  ====================================  =========================  ====================================================  ========
 Row    Check in the sign-off run             Runs on                    Report line                                           Result

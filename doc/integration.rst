@@ -21,7 +21,8 @@ the control of the block's power sequencer.
 Coordinates are given in microns in the block's own frame, with the lower
 left corner of the die at the origin and north up. They are read from the
 finished database of run 26, the layout that the complete sign-off of run
-27 judged (SIGNOFF PASS). The pin and supply tap tables of sections 3 and 4
+27 judged (SIGNOFF PASS) and that the clean rebuild of run 28 (release 1.0)
+built again, with the same tables. The pin and supply tap tables of sections 3 and 4
 are written from the database by ``make pin-table`` (scripts/pin_table.tcl),
 which reads build/flow/9_finish/6_final.odb unless PIN_TABLE_DB names
 another database. Section 9 lists what is still open.
@@ -428,7 +429,10 @@ section 6.1 apply.
 ======================================
 
 The complete sign-off of run 27 passed every check with no pending item,
-and the project's own checks passed on the same layout. The hold slack at
+and the project's own checks passed on the same layout. Run 28 rebuilt the
+layout from an empty build folder and passed the same sign-off and checks;
+it is release 1.0, and its hand-off folder is the one described in
+section 8. The hold slack at
 the fast corner is +0.008 ns, on the path from u_out_fifo.rd_ptr[3] to
 B_ADDR[3] of the output buffer's SRAM in the clk_host domain.
 

@@ -639,7 +639,9 @@ The fault targets are not part of ``make checks``.
 ------------
 
 Both checks were run on the finished database and netlist of run 26, the
-layout of the sign-off run 27, by ``make signoff``. The power-cycle fault
+layout of the sign-off run 27, by ``make signoff``, and again on the clean
+rebuild of run 28, the same layout, with the same results (the power-cycle
+check took 1,883 s there, beside the sign-off command). The power-cycle fault
 target was run on the layout of run 23, the domain and abstract fault
 targets on the layout and views of run 26, and check-domains failed on the
 diodes of run 24 as described below. The results are listed below.

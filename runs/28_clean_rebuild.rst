@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. 28_clean_rebuild.rst : make signoff from a clean checkout
+.. 28_clean_rebuild.rst : make signoff from a clean checkout (release 1.0)
 .. ==========================================================================
 
 Run 28: rebuild from a clean checkout
@@ -9,53 +9,105 @@ Run 28: rebuild from a clean checkout
 ------
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the repository
-at commit d3b70df, with build/ linked to an empty folder, on the same
-machine as runs 26 and 27 and beside them. Every stage ran from the
-committed files at the thread counts that the flow pins (4 for most
-stages, 8 for routing, the repair rounds and the diodes stage). Later
-commits of this stop changed only the views scripts and documents, none of
-the inputs of a flow stage.
+at commit c725ab8, with build/ linked to an empty folder, on a machine that
+held no earlier build. Every stage ran from the committed files at the
+thread counts that the flow pins (4 for most stages, 8 for routing, the
+repair rounds and the diodes stage), with nothing else running beside the
+flow. The flow inputs at c725ab8 are those of runs 22, 24 and 26 (commits
+after d3b70df changed only the views scripts and documents). An earlier
+start of the same run on another machine was cut off in its diodes stage
+when that machine stopped; up to there it gave the same databases and logs
+as the kept build of runs 22 to 26.
 
-2. Reproduction
+The sign-off command was started a second time, a minute in, because the
+clone's folder had no copy of the locked limits beside it, so that the lock
+check had nothing to compare (N/A); with it in place the lock check passed.
+No flow stage ran again. While the sign-off command ran, the project's
+checks (``make -k checks``), ``make views`` and ``make handoff RUN="run
+28"`` ran beside it on the same build folder.
+
+=========================================  ======================
+Stage                                      Time
+=========================================  ======================
+Synthesis to placement                     about 13 min
+Scan stitching                             203 s
+Clock trees, then the shift-mode session   704 s, 106 s
+Routing (global, antennas, detailed)       8,298 s
+Two repair rounds                          7,249 s
+Diodes stage                               3,843 s
+Finish, GDS                                294 s, 34 s
+Sign-off command                           3,801 s
+Power-cycle check (beside the sign-off)    1,883 s
+=========================================  ======================
+
+2. Verdict
+----------
+
+.. code-block:: text
+
+   SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+signoff/pending was empty. The run wrote runs/signoff.csv; its 16 figures
+are equal to those that run 27 wrote (the file is unchanged).
+
+3. Reproduction
 ---------------
 
-Each stage's result was compared with the one that runs 22, 24 and 26
-built in the kept build folder. The databases of synthesis up to routing
-are equal byte for byte. From the first repair round on, the databases
-differ in the order of some records only: the netlists and the logs
-(slack, changed cells, router and antenna counts) are equal, and so is
-each round's extraction (the SPEF files differ only in their DATE line).
+The kept build folder of runs 22 to 26 was lost with its machine, so this
+run is compared with the figures that the records of those runs give.
 
-=============================  ======================  ==========================
-Result                         Compared by             Equal to the kept build
-=============================  ======================  ==========================
-1_synth.v                      sha256                  yes
-2_floorplan.odb                sha256                  yes
-6_stitch.odb, 7_cts.odb        sha256                  yes
-8_1_global.odb, 8_route.odb    sha256                  yes
-Repair round 1, shift session  log, SPEF of round 1    yes
-Repair round 1                 netlist, log, SPEF of   yes
-                               round 2
-Repair round 2, shift session  log                     yes
-Repair round 2, 8_eco.v        sha256, log             yes
-=============================  ======================  ==========================
+==============================  =========================================  =================
+Result                          This run                                   Earlier run
+==============================  =========================================  =================
+Placement (report_place)        clk_core WNS +0.446 ns, 94,278 instances,  same (runs/21)
+                                utilization 52.6%
+Decap before routing            1,627.1 pF VDD_SW, 38.6 pF VDD_AON         same (runs/22)
+Repair round 1 as read          func -0.91 / -0.04 ns, shift -0.21 ns      same (runs/24)
+Repair round 2 as read          func -0.00 / -0.08 ns, shift +0.15 ns;     same (runs/24)
+                                31 cells, 34 nets routed again
+Diodes stage                    3 re-drive buffers, 7 diodes removed, 9    same (runs/26)
+                                moved into the fence, 0 left on VDD_SW
+Fill                            121,003 filler cells                       same (runs/26)
+Clock report                    PD_SW 3.045 ns, 541 ps slow;               same (runs/26)
+                                1.380 ns, 325 ps fast
+Layout picture                  byte for byte equal to doc/images          run 26
+Pin and tap tables              equal to doc/pin_table.rst but for the     run 26
+                                header's database checksum
+Sign-off figures                runs/signoff.csv unchanged                 run 27
+==============================  =========================================  =================
 
-3. Status
----------
+4. Results
+----------
 
-The kept build folder and the first start of this run were lost when their
-machine stopped during the diodes stage. The run was started again from an
-empty build folder at the same commit range (flow inputs unchanged), on a
-machine with no earlier build and with nothing else running beside it:
-synthesis to placement took about 13 minutes, scan stitching 203 s, the
-clock stage 704 s and its shift-mode session 106 s, routing 8,298 s and the
-two repair rounds 7,249 s. Its placement report (clk_core WNS +0.446 ns,
-94,278 instances, 52.6%), its decap (1,627.1 pF on VDD_SW, 38.6 pF on
-VDD_AON) and the timing that each repair round read before its changes
-(round 1: -0.91 ns setup, -0.04 ns hold, -0.21 ns shift; round 2: -0.00,
--0.08 and +0.15 ns, 31 cells and 34 nets) equal those of runs 21, 22 and
-24. The diodes stage made the same moves as in run 26 (7 diodes removed
-behind re-drive buffers, 9 moved into the fence, 12 nets routed again, one
-antenna violation after the first routing). When this record was written,
-the diodes stage was in its second detailed routing; no verdict of this
-run is recorded here, and runs/signoff.csv holds the record of run 27.
+Every check of the sign-off command passed with the item counts of run 27
+(runs/27_signoff.rst, section 2): setup +0.240 ns in func and sw_off and
++0.235 ns in shift at the slow corner, hold +0.008 ns at the fast corner
+and +0.135 ns at the slow corner, 28 of 28 electrical items, 24 of 24 clock
+items (62 ps clock-pin slew, 227 ps port skew), IR drop 8.22 mV (0.76%) on
+VSS as the worst net, 60.1 mW at the workload, 0 DRC markers on the main
+rule set, LVS 14 of 14, mutants 90% and 70%, coverage 97.3% and 95.3%, and
+the die bounding box 6,317,539 um2. The bench check passed 13 of 13; its
+nine runs took 58 s in all, with the views and the project's checks
+running beside them.
+
+The project's checks on the same build: scan shift through the ten chains
+(2,124 shifts), the four-state reset simulation (no unknown control output
+after 548 clk_host cycles), check-domains (16 of 16) and the
+power-cycle simulation (18,692 clk_core cycles, no unknown at always-on
+flops, the output buffer or pins, frame 0 and the status words as the model
+after each power-up) all passed.
+
+``make views`` and ``make handoff RUN="run 28"`` wrote build/handoff with
+its MANIFEST.txt naming run 28 and commit c725ab8.
+
+5. Not checked
+--------------
+
+As in run 27 (runs/27_signoff.rst, sections 4 and 5): the kit's extra DRC
+rule set and the density rules were not run, the SRAM macros are black
+boxes in DRC and LVS and their timing rests on the kit's Liberty views,
+decap and power figures are estimates, and the stricter antenna deck's
+nine SRAM input gates stay open. No run with the release bars
+(``--release``) was made on this build; run 27's such run was on the same
+layout.

@@ -23,7 +23,9 @@ placement of run 15; runs 21 and 22 rebuild the back end from a new
 placement with port buffers. Run 24 repeats the repair loop on run 22's
 routed database, and run 25 is its complete sign-off (SIGNOFF PASS); its
 WNS is the worst of the three modes. Run 26 adds the diodes stage to run
-24's repair result, and run 27 is its complete sign-off (SIGNOFF PASS). Areas from run 22 on exclude the
+24's repair result, and run 27 is its complete sign-off (SIGNOFF PASS). Run 28
+rebuilds the design from an empty build folder through sign-off (SIGNOFF
+PASS, release 1.0) and gives the same layout as run 26. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -61,7 +63,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 25   25_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,288
 26   26_diodes.rst               finish     +0.240    0.000      +0.008    0         0     1,380,316
 27   27_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,316
-28   28_clean_rebuild.rst        eco        n/a       n/a        n/a       0         0     not ended
+28   28_clean_rebuild.rst        sign-off   +0.235    n/a        met       0         0     1,380,316
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -90,4 +92,6 @@ antenna rounds. In run 24 the two repair rounds took 67 and 42 minutes,
 and the sign-off run 25 took 54 minutes with the kit's main DRC rules.
 The diodes stage of run 26 took 71 minutes, most of it in two detailed
 routings, and the sign-off run 27 took 58 minutes, both beside a second
-flow on the same machine.
+flow on the same machine. Alone on its machine, the clean rebuild of run 28
+took 5 hours 59 minutes to the GDS: 8,298 s of routing, 7,249 s for the two
+repair rounds and 3,843 s for the diodes stage.

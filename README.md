@@ -13,7 +13,7 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design (run 26): sample rings along the south,
+The picture shows the routed design (run 28, the same layout as run 26): sample rings along the south,
 engine banks above them, soft-bit memories in the north-west, header and
 traceback memories in the east region, and the always-on fence under the
 north pins. The south-east corner is left to the channelizer. The placed
@@ -21,27 +21,42 @@ design of run 04 is in doc/images/layout_place.png.
 
 ## Status
 
-The sign-off command passes the block: the complete sign-off of the layout
-of run 26 (run 27, recorded in runs/signoff.csv) ends in
+The block is signed off, and this is release 1.0. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at commit c725ab8, with
+build/ linked to an empty folder (run 28), rebuilt the design from
+synthesis to GDS and ended in
 
 ```
 SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-with signoff/pending empty, and the project's own checks (`make checks`,
-`make check-floorplan`, `make supply-pins`) pass on the same layout. A
-second run on that layout with the release bars (`--release`) compared its
-figures with the record and passed all 30 checks. The
-figures below come from the flow at commit d3b70df (the layout, built from
-the repair result of run 24) and from the sign-off at commit 5f251ca. DRC
-ran the kit's main rule set, as the sign-off command does at a release of a
+with signoff/pending empty; the same run's floorplan, supply-pin and
+project checks (`make checks`) passed, and it wrote runs/signoff.csv.
+The figures below come from that run (runs/28_clean_rebuild.rst). DRC ran
+the kit's main rule set, as the sign-off command does at a release of a
 block of this size; the extra rule set was left out (section 4 of
-runs/27_signoff.rst).
+runs/27_signoff.rst). Run 28 repeats the layout of run 26, whose sign-off
+run 27 and a second run with the release bars (`--release`, 30 of 30
+checks) passed as well.
 
 Run 26 added a stage that keeps antenna diodes off VDD_SW rows on nets
 that stay driven while VDD_SW is off. It re-drives three such nets from
 VDD_SW and moved nine diodes into the always-on fence (runs/26_diodes.rst).
 The domain check, which failed on 16 such diodes in run 25, now passes.
+
+## Release 1.0
+
+Release 1.0 is the design at commit c725ab8, built by run 28.
+
+- Verdict of the release run: `SIGNOFF PASS haugesund_demod: 29 passed;
+  not applicable: frozen, rebuilt, levels, faults, record`.
+- signoff/pending is empty: no item of the locked limits is open.
+- The hand-off folder is built by `make views` and `make handoff`
+  (build/handoff, listed in its MANIFEST.txt); doc/integration.rst says
+  which view serves which use.
+- Still open, outside the sign-off: the items under "Open items" below,
+  among them the stricter antenna deck's nine SRAM input gates and the 8 ps
+  hold margin at the fast corner.
 
 The table gives the targets against the measured results and the run that
 gave each. Timing is at the slow corner (1.08 V, 125 C) for setup and the
@@ -51,28 +66,28 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup after placement | WNS >= -0.43 ns (5% of 8.695 ns) | +0.446 ns, TNS 0 | runs/21 |
-| Setup, routed, every mode | WNS >= 0 | +0.240 ns func and sw_off, +0.235 ns shift | runs/27 |
-| Hold, routed, every mode | WNS >= 0 | +0.008 ns fast, +0.135 ns slow | runs/27 |
-| clk_host setup, routed | WNS >= 0 | +2.689 ns | runs/26 |
-| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.045 ns slow, 1.380 ns fast (open) | runs/26 |
-| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 541 ps slow, 325 ps fast (open) | runs/26 |
-| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 227 ps | runs/27 |
-| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/21, runs/27 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/27 |
-| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/27 |
-| Power at the workload | estimate | 60.1 mW | runs/27 |
-| Decoupling capacitance | in the fill where it fits | 1,627 pF on VDD_SW, 39 pF on VDD_AON (estimate) | runs/22 |
+| clk_core setup after placement | WNS >= -0.43 ns (5% of 8.695 ns) | +0.446 ns, TNS 0 | runs/28 |
+| Setup, routed, every mode | WNS >= 0 | +0.240 ns func and sw_off, +0.235 ns shift | runs/28 |
+| Hold, routed, every mode | WNS >= 0 | +0.008 ns fast, +0.135 ns slow | runs/28 |
+| clk_host setup, routed | WNS >= 0 | +2.689 ns | runs/28 |
+| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.045 ns slow, 1.380 ns fast (open) | runs/28 |
+| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 541 ps slow, 325 ps fast (open) | runs/28 |
+| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 227 ps | runs/28 |
+| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/28 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/28 |
+| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/28 |
+| Power at the workload | estimate | 60.1 mW | runs/28 |
+| Decoupling capacitance | in the fill where it fits | 1,627 pF on VDD_SW, 39 pF on VDD_AON (estimate) | runs/28 |
 | Spectrum interval per engine | at most 240 cycles | 232 cycles | bench `test=workload` |
 | Search revisit per channel | at most 4,600 cycles | 4,600 cycles | bench `test=workload` |
-| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass, 30.3 s in the bench check (run 25), 45 s inside the complete run | runs/27 |
-| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/27 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/27 |
-| Utilization of the notched core | 52% | 52.6% | runs/21 |
-| Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/27 |
-| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,329 routed without fill and decap | runs/21, runs/26 |
-| Scan shift, four-state reset, power cycles | project checks on the final layout | pass | runs/27 |
-| Clamps and always-on rows | project check on the final layout | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/27 |
+| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass; 30.3 s in the bench check alone (run 25), 58 s inside the complete run 28 with the views built beside it (open) | runs/25, runs/28 |
+| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/28 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/28 |
+| Utilization of the notched core | 52% | 52.6% | runs/28 |
+| Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/28 |
+| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,329 routed without fill and decap | runs/28 |
+| Scan shift, four-state reset, power cycles | project checks on the final layout | pass | runs/28 |
+| Clamps and always-on rows | project check on the final layout | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/28 |
 
 ## RTL freeze
 
@@ -109,15 +124,12 @@ is given below. The die adds a 10 um margin to the core on every side.
 - The switched clk_core flops spread over 539 ps at the slow corner against
   the plan's 300 ps aim, and their mean insertion delay is 3.04 ns against
   the 3 ns aim.
-- Inside the complete sign-off run the bench runs took 45 s together, with
-  every other check and a second flow running beside them; the bench check
-  alone took 30.3 s (run 25).
+- Inside the complete sign-off run 28 the bench runs took 58 s together,
+  with every other check, the project's checks and the hand-off views
+  running beside them; the bench check alone took 30.3 s (run 25). The
+  sign-off command notes the time and passes the bench check.
 - The kit's extra DRC rule set and the density rules are not part of the
   sign-off run; SRAMs are black boxes in DRC and LVS.
-- `make signoff` from a clean checkout (run 28) has not ended yet. Its
-  results up to routing equal the kept build byte for byte, and its two
-  repair rounds gave the same netlists and logs
-  (runs/28_clean_rebuild.rst). Release 1.0 waits for its verdict.
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
 
