@@ -57,6 +57,10 @@ Release 1.0 is the design at commit c725ab8, built by run 28.
 - Still open, outside the sign-off: the items under "Open items" below,
   among them the stricter antenna deck's nine SRAM input gates and the 8 ps
   hold margin at the fast corner.
+- Commits after c725ab8 change documents and records and the `make
+  picture` rule only, none of the inputs of a flow stage.
+
+## Targets
 
 The table gives the targets against the measured results and the run that
 gave each. Timing is at the slow corner (1.08 V, 125 C) for setup and the
