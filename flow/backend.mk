@@ -116,11 +116,14 @@ $(FINAL_PNG): $(FINAL_GDS) $(STAMPS)/picture.sha
 	$(call backend_run,$(FINISH_DIR),picture,$(KLAYOUT) -r flow/layout_picture.py \
 	  -rd gds=$< -rd png=$@)
 
-# Skew and insertion delay of the tree on any checkpoint after it
+# Skew and insertion delay of the tree on any checkpoint after it, on the
+# extracted parasitics beside the database where they exist
+CLOCK_DB  ?= $(CTS_DB)
+CLOCK_DIR ?= $(FLOW_DIR)/clock_report
 .PHONY: clock-report
 clock-report:
-	$(call backend_run,$(CTS_DIR),clock_report,FLOW_ODB=$(or $(CLOCK_DB),$(CTS_DB)) $(OPENROAD) scripts/clock_report.tcl)
-	@cat $(CTS_DIR)/clock_skew.rpt
+	$(call backend_run,$(CLOCK_DIR),clock_report,FLOW_ODB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report_db.tcl)
+	@cat $(CLOCK_DIR)/clock_skew.rpt
 
 backend-clean:
 	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(DIODES_DIR) $(FINISH_DIR)

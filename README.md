@@ -74,8 +74,8 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | Setup, routed, every mode | WNS >= 0 | +0.240 ns func and sw_off, +0.235 ns shift | runs/28 |
 | Hold, routed, every mode | WNS >= 0 | +0.008 ns fast, +0.135 ns slow | runs/28 |
 | clk_host setup, routed | WNS >= 0 | +2.689 ns | runs/28 |
-| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.045 ns slow, 1.380 ns fast (open) | runs/28 |
-| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 541 ps slow, 325 ps fast (open) | runs/28 |
+| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.045 ns slow, 1.380 ns fast (open); finish stage's clock report on extracted parasitics | runs/28 |
+| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 541 ps slow, 325 ps fast (open); same report | runs/28 |
 | Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 227 ps | runs/28 |
 | Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/28 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/28 |
@@ -90,8 +90,18 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | Utilization of the notched core | 52% | 52.6% | runs/28 |
 | Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/28 |
 | Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,329 routed without fill and decap | runs/28 |
-| Scan shift, four-state reset, power cycles | project checks on the final layout | pass | runs/28 |
-| Clamps and always-on rows | project check on the final layout | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/28 |
+| Scan shift, four-state reset | project checks on the final layout | pass (10 chains, 2,124 shifts; 548 clk_host cycles) | runs/28 |
+
+## Exit criteria
+
+The specification's three exit criteria are judged by the checks below,
+on the final layout of run 28.
+
+| Exit criterion | Check | Result | Run |
+|---|---|---|---|
+| Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/28 |
+| A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/28 |
+| Static IR drop met on all three nets | sign-off `ir` | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76%, against 1.6% | runs/28 |
 
 ## RTL freeze
 
@@ -134,6 +144,11 @@ is given below. The die adds a 10 um margin to the core on every side.
   sign-off command notes the time and passes the bench check.
 - The kit's extra DRC rule set and the density rules are not part of the
   sign-off run; SRAMs are black boxes in DRC and LVS.
+- The power-cycle check compares soft bits after a power-up only with the
+  model's 0, since the first payload window comes about 49,000 cycles
+  after a power-up and the simulation is bounded at 40,000. Soft bits are
+  compared only through frame 0's decoded words, before the first loss.
+  Soft-bit results after a power-up are therefore not shown by the check.
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
 
