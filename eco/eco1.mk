@@ -106,11 +106,16 @@ antenna-probe: eco/antenna_probe.py
 # Sign-off, checks and hand-off of release 1.1
 # ============================================================================
 
-# Record a release run with: make signoff-eco1 SIGNOFF_FLAGS=--record
+# The sign-off command and the project's checks run side by side on the
+# ECO's layout. Record a release run with:
+#   make signoff-eco1 SIGNOFF_FLAGS=--record
 signoff-eco1: $(ECO1_DB) $(ECO1_GDS) $(ECO1_PNG)
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1
+	$(MAKE) -k -j2 signoff-eco1-command checks-eco1
 	$(MAKE) clock-report CLOCK_DB=$(ECO1_DB) CLOCK_DIR=$(ECO1_DIR)/clock_report
-	$(MAKE) -k checks-eco1
+
+.PHONY: signoff-eco1-command
+signoff-eco1-command:
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1
 
 checks-eco1:
 	$(MAKE) -k checks CHECK_NETLIST=$(ECO1_FINISH)/6_final.v CHECK_DB=$(ECO1_DB) CHECK_DIR=$(ECO1_DIR)/checks
