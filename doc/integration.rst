@@ -22,7 +22,11 @@ Coordinates are given in microns in the block's own frame, with the lower
 left corner of the die at the origin and north up. They are read from the
 finished database of run 26, the layout that the complete sign-off of run
 27 judged (SIGNOFF PASS) and that the clean rebuild of run 28 (release 1.0)
-built again, with the same tables. The pin and supply tap tables of sections 3 and 4
+built again, with the same tables. Release 1.1 (run 29) adds a hold pad and
+17 antenna diodes to that database by an ECO. Its sign-off holds ports,
+pins, pin order, outline and placement to release 1.0, and ``make
+pin-table`` on the ECO's database writes the same tables, so they stand for
+both releases. The pin and supply tap tables of sections 3 and 4
 are written from the database by ``make pin-table`` (scripts/pin_table.tcl),
 which reads build/flow/9_finish/6_final.odb unless PIN_TABLE_DB names
 another database. Section 9 lists what is still open.
@@ -383,7 +387,9 @@ run 26.
 ``make views`` builds the views from the finished database, and ``make
 handoff`` collects them with the constraints and the UPF in build/handoff.
 The manifest in that folder lists each file with the run that made it.
-The views and their use are listed below.
+For release 1.1, ``make handoff-eco1`` builds the same views from the ECO's
+database (build/eco1/2_finish) into build/eco1/views and collects them in
+build/handoff_eco1. The views and their use are listed below.
 
 ====================================  ==================================================  ==================================
 File                                  Content                                             Use
@@ -416,6 +422,13 @@ block's own routing, layer by layer. The unused inputs reg_wdata[31:17]
 carry none, and no side areas or antenna ratio limits of the block's own
 are given.
 
+Between the two releases the LEF is unchanged, since the ECO touches no
+pin and no net that reaches one. The Liberty models of release 1.1 differ
+from release 1.0's by at most 14 ps at the slow corner and 6 ps at the fast
+corner in any arc or table value. The netlists differ by the ECO's cells,
+and the GDS by those cells, their routes and the fill around them. The
+SPEF files come from a new extraction of the whole layout.
+
 The Liberty models leave the input drivers out of their arcs, so the chip's
 own drivers apply. Resistance in the three SPEF files is that of the kit's
 nominal extraction rules, and only the capacitance unit differs. The
@@ -431,16 +444,14 @@ section 6.1 apply.
 The complete sign-off of run 27 passed every check with no pending item,
 and the project's own checks passed on the same layout. Run 28 rebuilt the
 layout from an empty build folder and passed the same sign-off and checks;
-it is release 1.0, and its hand-off folder is the one described in
-section 8. The hold slack at
-the fast corner is +0.008 ns, on the path from u_out_fifo.rd_ptr[3] to
-B_ADDR[3] of the output buffer's SRAM in the clk_host domain.
+it is release 1.0. Run 29 is release 1.1: ECO 1 on release 1.0's database,
+signed off with the kit's main and extra DRC rules. It raised the worst hold
+slack at the fast corner from +0.008 ns to +0.045 ns, and the stricter
+copy of the kit's antenna deck, which flagged nine gates inside SRAM macros
+at their input pins on release 1.0 (cumulative ratios of 201 to 253
+against 200), finds none on release 1.1 (runs/29_eco1.rst).
 
-* The kit's extra DRC rule set and the density rules were not part of the
-  sign-off run (runs/27_signoff.rst, section 4).
-* A stricter copy of the kit's antenna deck flags nine gates inside SRAM
-  macros, at their input pins, with cumulative ratios of 201 to 253 against
-  200 (runs/27_signoff.rst, section 5). The sign-off deck passes them.
+* The density rules were not part of either release's sign-off run.
 
 The checks below were not made, or rest on models that are estimates.
 

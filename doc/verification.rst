@@ -641,7 +641,12 @@ The fault targets are not part of ``make checks``.
 Both checks were run on the finished database and netlist of run 26, the
 layout of the sign-off run 27, by ``make signoff``, and again on the clean
 rebuild of run 28, the same layout, with the same results (the power-cycle
-check took 1,883 s there, beside the sign-off command). The power-cycle fault
+check took 1,883 s there, beside the sign-off command). ``make
+signoff-eco1`` ran all four checks of ``make checks`` on the database and
+netlist of ECO 1 (run 29, release 1.1) with the same results: scan shift
+through the 10 chains (2,124 shifts), no unknown control output after reset
+(548 clk_host cycles), check-domains 16 of 16, and the power cycles as
+below (1,141 s). The power-cycle fault
 target was run on the layout of run 23, the domain and abstract fault
 targets on the layout and views of run 26, and check-domains failed on the
 diodes of run 24 as described below. The results are listed below.
@@ -669,7 +674,12 @@ rows (fill and decap included) and all 268,437 switched cells have their
 power pin on their own rails. 67 diodes sit on rows of their own net's
 supply. Four diodes of one switched net (net31386, from wire31387) sit on
 VDD_AON rows in the fence and are reverse biased while VDD_SW is off, so
-they are listed and pass.
+they are listed and pass. On the layout of ECO 1 the counts are the same
+but for the ECO's cells: 2,437 always-on logic cells (the hold pad joins
+them), 5,499 always-on and 268,435 switched cells on their own rails, and
+84 diodes on rows of their own net's supply, the 17 diodes of the ECO among
+them (nine on VDD_AON rows for nets of the output buffer's SRAM, eight on
+VDD_SW rows for switched nets).
 
 On the layout of run 24 the diode check failed on 16 diodes that held nets
 of u_host_regs (cfg_run twice, cfg_detect_thr[10] and one decoded enable),

@@ -25,7 +25,9 @@ routed database, and run 25 is its complete sign-off (SIGNOFF PASS); its
 WNS is the worst of the three modes. Run 26 adds the diodes stage to run
 24's repair result, and run 27 is its complete sign-off (SIGNOFF PASS). Run 28
 rebuilds the design from an empty build folder through sign-off (SIGNOFF
-PASS, release 1.0) and gives the same layout as run 26. Areas from run 22 on exclude the
+PASS, release 1.0) and gives the same layout as run 26. Run 29 is ECO 1 on
+run 28's database and its sign-off (release 1.1); its hold column is the
+worst sign-off hold slack of every mode and corner. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -64,6 +66,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 26   26_diodes.rst               finish     +0.240    0.000      +0.008    0         0     1,380,316
 27   27_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,316
 28   28_clean_rebuild.rst        sign-off   +0.235    n/a        met       0         0     1,380,316
+29   29_eco1.rst                 sign-off   +0.225    n/a        +0.045    0         0     1,380,423
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -95,3 +98,11 @@ routings, and the sign-off run 27 took 58 minutes, both beside a second
 flow on the same machine. Alone on its machine, the clean rebuild of run 28
 took 5 hours 59 minutes to the GDS: 8,298 s of routing, 7,249 s for the two
 repair rounds and 3,843 s for the diodes stage.
+
+``make eco1`` runs ECO 1 on the finished release database into build/eco1:
+the hold endpoints of each mode (0_paths), the edit with its routing
+(1_edit) and the release's own finish stage on the result (2_finish).
+``make signoff-eco1`` adds the GDS, the sign-off of
+signoff/haugesund_demod-eco1.toml into build/signoff/eco1 and the
+project's checks into build/eco1/checks. In run 29 the ECO took 34 minutes
+and the sign-off, with the kit's extra DRC rules, 114 minutes.

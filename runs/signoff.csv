@@ -15,3 +15,19 @@ haugesund_demod,setup_slack_ns,0.234805
 haugesund_demod,synth_cells,79543
 haugesund_demod,timed_endpoints,63032
 haugesund_demod,wire_length_um,4.44304e+06
+haugesund_demod-eco1,bench_cycles,1.63834e+06
+haugesund_demod-eco1,bench_revisit_cycles,4600
+haugesund_demod-eco1,bench_spectrum_cycles,232
+haugesund_demod-eco1,cell_area_um2,1.38042e+06
+haugesund_demod-eco1,core_area_um2,6.20591e+06
+haugesund_demod-eco1,die_area_um2,6.31754e+06
+haugesund_demod-eco1,excepted_endpoints,8606
+haugesund_demod-eco1,exceptions,11
+haugesund_demod-eco1,hold_slack_ns,0.044978
+haugesund_demod-eco1,max_delays_ns,8
+haugesund_demod-eco1,period_ns,8.695
+haugesund_demod-eco1,power_mw,60.0752
+haugesund_demod-eco1,setup_slack_ns,0.225429
+haugesund_demod-eco1,synth_cells,79543
+haugesund_demod-eco1,timed_endpoints,63032
+haugesund_demod-eco1,wire_length_um,4.44321e+06

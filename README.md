@@ -13,7 +13,8 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design (run 28, the same layout as run 26): sample rings along the south,
+The picture shows the routed design of release 1.1 (run 29, the layout of
+run 28 with the 18 cells of ECO 1): sample rings along the south,
 engine banks above them, soft-bit memories in the north-west, header and
 traceback memories in the east region, and the always-on fence under the
 north pins. The south-east corner is left to the channelizer. The placed
@@ -21,28 +22,30 @@ design of run 04 is in doc/images/layout_place.png.
 
 ## Status
 
-The block is signed off, and this is release 1.0. `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout at commit c725ab8, with
-build/ linked to an empty folder (run 28), rebuilt the design from
-synthesis to GDS and ended in
+The block is signed off, and this is release 1.1. It is release 1.0 with
+one ECO on its finished database (eco/, runs/29_eco1.rst): a hold pad on
+the output buffer's B_ADDR[3] and 17 antenna diodes beside SRAM inputs
+that a stricter reading of the antenna rule put at risk. `make
+signoff-eco1 SIGNOFF_FLAGS=--record` from a clean checkout at commit
+5f2a0f1 (run 29) ran the ECO and its sign-off configuration
+(signoff/haugesund_demod-eco1.toml), with DRC on the kit's main and extra
+rules, and ended in
 
 ```
-SIGNOFF PASS haugesund_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS haugesund_demod-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 ```
 
-with signoff/pending empty; the same run's floorplan, supply-pin and
-project checks (`make checks`) passed, and it wrote runs/signoff.csv.
-The figures below come from that run (runs/28_clean_rebuild.rst). DRC ran
-the kit's main rule set, as the sign-off command does at a release of a
-block of this size; the extra rule set was left out (section 4 of
-runs/27_signoff.rst). Run 28 repeats the layout of run 26, whose sign-off
-run 27 and a second run with the release bars (`--release`, 30 of 30
-checks) passed as well.
+with signoff/pending empty. The project's checks (`make checks-eco1`)
+passed on the ECO's database and netlist in the same run. The build folder
+of that checkout held only what the clean-checkout `make gds` of release
+1.0 (run 28) wrote, and no release stage ran again.
 
-Run 26 added a stage that keeps antenna diodes off VDD_SW rows on nets
-that stay driven while VDD_SW is off. It re-drives three such nets from
-VDD_SW and moved nine diodes into the always-on fence (runs/26_diodes.rst).
-The domain check, which failed on 16 such diodes in run 25, now passes.
+Release 1.0 stays buildable as it was. The ECO changes no RTL and no flow
+script of it, so every content stamp of the release stages matched in run
+29's checkout, and `make signoff` rebuilds release 1.0 and runs its own
+sign-off configuration (signoff/haugesund_demod.toml), now split into a
+shared part and one file a release with the same settings. That complete
+release 1.0 sign-off was not run again at the release 1.1 commit.
 
 ## Release 1.0
 
@@ -54,11 +57,40 @@ Release 1.0 is the design at commit c725ab8, built by run 28.
 - The hand-off folder is built by `make views` and `make handoff`
   (build/handoff, listed in its MANIFEST.txt); doc/integration.rst says
   which view serves which use.
-- Still open, outside the sign-off: the items under "Open items" below,
-  among them the stricter antenna deck's nine SRAM input gates and the 8 ps
-  hold margin at the fast corner.
-- Commits after c725ab8 change documents and records and the `make
-  picture` rule only, none of the inputs of a flow stage.
+- Still open at release 1.0, outside the sign-off: the stricter antenna
+  deck's nine SRAM input gates, the 8 ps hold margin at the fast corner and
+  the kit's extra DRC rules, which release 1.1 closes, and the items under
+  "Open items" below.
+- Commits after c725ab8 change no input of a release 1.0 flow stage.
+
+## Release 1.1
+
+Release 1.1 is ECO 1 on the database of release 1.0, at commit 5f2a0f1,
+built and signed off by run 29.
+
+- Verdict: `SIGNOFF PASS haugesund_demod-eco1: 30 passed; not
+  applicable: rebuilt, levels, faults, record`.
+- The ECO's own goal, hold slack of at least +0.030 ns in every mode and
+  corner, is met at +0.045 ns (u_combiner.u_ram_1 A_ADDR[8], fast corner).
+  The padded B_ADDR[3] path went from +0.008 ns to +0.097 ns.
+- [frozen] holds ports, logic, clock tree, pins, pin order, outline and
+  placement to release 1.0, and all seven pass: cells_added 1 (the pad; the
+  diodes are not counted as cells), cells removed, resized and moved 0,
+  nets_rerouted 50.
+- DRC ran the kit's main and extra rules on the ECO's GDS: 862 rules, no
+  marker (6,812 s). Release 1.0's GDS was clean under the same rules too.
+- The stricter antenna deck finds no marker on the ECO's GDS; on release
+  1.0 it flags nine gates (runs/29, section 7).
+- Figures that changed against release 1.0 (run 28 to run 29): hold
+  +0.008 to +0.045 ns (fast) and +0.135 to +0.134 ns (slow); setup +0.240
+  ns func and sw_off (within 1 ps), shift recovery +0.235 to +0.225 ns;
+  power 60.08 mW both; IR drop and die area unchanged; cell area 1,380,316 to 1,380,423
+  um2; PD_SW clock spread 541 to 546 ps.
+- The hand-off folder is built by `make handoff-eco1 RUN="run 29"`
+  (build/handoff_eco1, MANIFEST.txt naming run 29 and the commit). Its LEF
+  equals release 1.0's; the Liberty models differ by at most 14 ps (slow)
+  and 6 ps (fast) in their arcs.
+- Still open: the items under "Open items" below.
 
 ## Targets
 
@@ -71,37 +103,39 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clk_core setup after placement | WNS >= -0.43 ns (5% of 8.695 ns) | +0.446 ns, TNS 0 | runs/28 |
-| Setup, routed, every mode | WNS >= 0 | +0.240 ns func and sw_off, +0.235 ns shift | runs/28 |
-| Hold, routed, every mode | WNS >= 0 | +0.008 ns fast, +0.135 ns slow | runs/28 |
-| clk_host setup, routed | WNS >= 0 | +2.689 ns | runs/28 |
-| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.045 ns slow, 1.380 ns fast (open); finish stage's clock report on extracted parasitics | runs/28 |
-| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 541 ps slow, 325 ps fast (open); same report | runs/28 |
-| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 227 ps | runs/28 |
-| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/28 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/28 |
-| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/28 |
-| Power at the workload | estimate | 60.1 mW | runs/28 |
-| Decoupling capacitance | in the fill where it fits | 1,627 pF on VDD_SW, 39 pF on VDD_AON (estimate) | runs/28 |
+| Setup, routed, every mode | WNS >= 0 | +0.240 ns func and sw_off, +0.225 ns shift (recovery) | runs/29 |
+| Hold, routed, every mode | WNS >= 0; ECO 1's goal +0.030 ns | +0.045 ns fast, +0.134 ns slow | runs/29 |
+| clk_host setup, routed | WNS >= 0 | +2.689 ns (finish stage's report) | runs/29 |
+| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.043 ns slow, 1.379 ns fast (open); finish stage's clock report on extracted parasitics, which `make clock-report` on the same database repeats | runs/29 |
+| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 546 ps slow, 325 ps fast (open); same report | runs/29 |
+| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 225 ps | runs/29 |
+| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/29 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/29 |
+| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/29 |
+| Power at the workload | estimate | 60.1 mW | runs/29 |
+| Decoupling capacitance | in the fill where it fits | 1,627 pF on VDD_SW, 39 pF on VDD_AON (estimate); ECO 1 adds none | runs/28 |
+| DRC | no marker of the kit's rules | 0, main and extra rules (862 rules) | runs/29 |
 | Spectrum interval per engine | at most 240 cycles | 232 cycles | bench `test=workload` |
 | Search revisit per channel | at most 4,600 cycles | 4,600 cycles | bench `test=workload` |
-| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass; 30.3 s in the bench check alone (run 25), 58 s inside the complete run 28 with the views built beside it (open) | runs/25, runs/28 |
-| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/28 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/28 |
+| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass; 35.6 s inside the complete run 29 (58 s in run 28, with the views built beside it) | runs/29 |
+| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/29 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/29 |
 | Utilization of the notched core | 52% | 52.6% | runs/28 |
-| Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/28 |
-| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,329 routed without fill and decap | runs/28 |
-| Scan shift, four-state reset | project checks on the final layout | pass (10 chains, 2,124 shifts; 548 clk_host cycles) | runs/28 |
+| Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/29 |
+| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,347 routed without fill and decap (98,329 in release 1.0, before the ECO's pad and 17 diodes) | runs/28, runs/29 |
+| Scan shift, four-state reset | project checks on the final layout | pass (10 chains, 2,124 shifts; 548 clk_host cycles) | runs/29 |
 
 ## Exit criteria
 
 The specification's three exit criteria are judged by the checks below,
-on the final layout of run 28.
+on the final layout of release 1.1 (run 29). Run 28 gave the same results
+on release 1.0.
 
 | Exit criterion | Check | Result | Run |
 |---|---|---|---|
-| Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/28 |
-| A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/28 |
-| Static IR drop met on all three nets | sign-off `ir` | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76%, against 1.6% | runs/28 |
+| Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/29 |
+| A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net, and the ECO's 17 diodes stand on rows of their own net's supply | runs/29 |
+| Static IR drop met on all three nets | sign-off `ir` | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76%, against 1.6% | runs/29 |
 
 ## RTL freeze
 
@@ -125,30 +159,28 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- A stricter copy of the kit's antenna deck, which counts a diode only
-  where it is joined at the layer judged, flags nine SRAM input gates with
-  cumulative ratios of 201 to 253 against 200 (runs/27, section 5). The
-  sign-off deck and OpenROAD's check pass them.
-- Hold at the fast corner is met by 8 ps, on a clk_host path to the output
-  buffer's SRAM whose net became shorter when its diode moved into the
-  fence (runs/26, runs/27).
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
-- The switched clk_core flops spread over 539 ps at the slow corner against
+- The switched clk_core flops spread over 546 ps at the slow corner against
   the plan's 300 ps aim, and their mean insertion delay is 3.04 ns against
-  the 3 ns aim.
-- Inside the complete sign-off run 28 the bench runs took 58 s together,
-  with every other check, the project's checks and the hand-off views
-  running beside them; the bench check alone took 30.3 s (run 25). The
-  sign-off command notes the time and passes the bench check.
-- The kit's extra DRC rule set and the density rules are not part of the
-  sign-off run; SRAMs are black boxes in DRC and LVS.
+  the 3 ns aim (release 1.1; 541 ps and 3.045 ns in release 1.0).
+- The density rules are not part of the sign-off run, and SRAMs are black
+  boxes in DRC and LVS. The kit's extra DRC rules run in release 1.1's
+  sign-off; release 1.0's sign-off ran the main rules only.
 - The power-cycle check compares soft bits after a power-up only with the
   model's 0, since the first payload window comes about 49,000 cycles
   after a power-up and the simulation is bounded at 40,000. Soft bits are
   compared only through frame 0's decoded words, before the first loss.
   Soft-bit results after a power-up are therefore not shown by the check.
+- The bench's nine runs take between 30 and 59 s with the same RTL,
+  depending on what runs beside them: 35.6 s inside run 29, 58 s inside run
+  28 with the views built beside it. The 40 s bound holds on a lightly
+  loaded machine only.
+- The stricter antenna deck is not part of the sign-off. `make
+  antenna-probe` ran it on release 1.1's GDS (no marker), and the ECO's
+  choice of inputs rests on the project's own estimate of that deck's
+  ratio (runs/29).
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
 
@@ -185,7 +217,17 @@ finished layout, then the project's own checks), `make checks` (scan shift,
 four-state reset, domain and power-cycle checks on the final netlist),
 `make check-floorplan`, `make supply-pins`, `make bench`, `make unit`,
 `make cases` (regenerates the test vectors from the reference model),
-`make picture-place`.
+`make picture-place`, and `make clock-report CLOCK_DB=...` (skew and
+insertion delay of any saved database after the clock stage, on the
+extracted parasitics beside it where they exist, as its first line says).
+
+ECO 1 and release 1.1: `make eco1` (the ECO on the release 1.0 database,
+which it builds first when it is missing, into build/eco1), `make eco1-gds`,
+`make signoff-eco1` (the ECO's sign-off configuration and the project's
+checks on its layout), `make checks-eco1`, `make handoff-eco1` (the views
+of the ECO's database in build/handoff_eco1), `make eco1-after` (hold and
+setup of every mode in the flow's own reading) and `make antenna-probe`
+(the stricter antenna deck on the ECO's GDS, or on PROBE_GDS).
 
 ## Documents
 
