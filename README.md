@@ -84,8 +84,8 @@ built and signed off by run 29.
 - Figures that changed against release 1.0 (run 28 to run 29): hold
   +0.008 to +0.045 ns (fast) and +0.135 to +0.134 ns (slow); setup +0.240
   ns func and sw_off (within 1 ps), shift recovery +0.235 to +0.225 ns;
-  power 60.08 mW both; IR drop and die area unchanged; cell area 1,380,316 to 1,380,423
-  um2; PD_SW clock spread 541 to 546 ps.
+  power 60.08 mW both; IR drop and die area unchanged; cell area
+  1,380,316 to 1,380,423 um2; PD_SW clock spread 541 to 546 ps.
 - The hand-off folder is built by `make handoff-eco1 RUN="run 29"`
   (build/handoff_eco1, MANIFEST.txt naming run 29 and the commit). Its LEF
   equals release 1.0's; the Liberty models differ by at most 14 ps (slow)
