@@ -100,14 +100,17 @@ check-floorplan: $(PLACE_DB) scripts/check_floorplan.tcl
 	@grep -E '^(PASS|FAIL)|checks' $(FLOW_LOGS)/check_floorplan.log
 
 # The supply pins of the grid, which must stand in the sign-off
-# configuration as its power sources
+# configuration as its power sources. Both releases take them from the
+# shared part of the configuration.
+SOURCES_CONFIG := signoff/$(DESIGN).base.toml
 .PHONY: supply-pins
 supply-pins: $(PDN_DB)
 	$(call flow_run,supply_pins,FLOW_ODB=$< $(OPENROAD) scripts/supply_pins.tcl)
 	@cat $(FLOW_REPORTS)/supply_pins.toml
-	@missing=$$(grep -v -x -F -f $(SIGNOFF_CONFIG) $(FLOW_REPORTS)/supply_pins.toml); \
-	if [ -n "$$missing" ]; then echo "FAIL supply pins not in $(SIGNOFF_CONFIG):"; echo "$$missing"; exit 1; fi; \
-	echo "PASS supply pins match $(SIGNOFF_CONFIG)"
+	@test -s $(SOURCES_CONFIG) || { echo "FAIL no $(SOURCES_CONFIG)"; exit 1; }
+	@missing=$$(grep -v -x -F -f $(SOURCES_CONFIG) $(FLOW_REPORTS)/supply_pins.toml); \
+	if [ -n "$$missing" ]; then echo "FAIL supply pins not in $(SOURCES_CONFIG):"; echo "$$missing"; exit 1; fi; \
+	echo "PASS supply pins match $(SOURCES_CONFIG)"
 
 # Picture of the placed design for the README (doc/images/layout_place.png)
 KIT_LEFS = $(subst $(space),$(comma),$(strip $(shell FLOW_OUT=/tmp FLOW_REPORTS=/tmp tclsh scripts/kit_lefs.tcl)))
