@@ -270,6 +270,13 @@ names the database.
   a sign-off check either.
 * DRC and LVS read the SRAMs as black boxes, as in release 1.0, and the
   density rules were not run.
-* check-floorplan and supply-pins were not run again: the ECO changes
-  neither the placed database that they read nor the grid, and [frozen]
-  holds ports, pins and outline to release 1.0.
+* check-floorplan and supply-pins were not run in this run: the ECO
+  changes neither the placed database that they read nor the grid, and
+  [frozen] holds ports, pins and outline to release 1.0. At commit 5f2a0f1
+  supply-pins compared the grid's pins with signoff/haugesund_demod.toml,
+  from which the power sources had moved into the shared part of the
+  configuration, so it failed in CI's flow lane; commit d18a91a compares
+  them with the shared part, and the step passes there and fails when
+  pointed at a file without the sources.
+* The release bars (``--release``) were run on the working build's ECO
+  layout, which equals the clean run's, and not in the clean checkout.

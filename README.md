@@ -45,7 +45,10 @@ script of it, so every content stamp of the release stages matched in run
 29's checkout, and `make signoff` rebuilds release 1.0 and runs its own
 sign-off configuration (signoff/haugesund_demod.toml), now split into a
 shared part and one file a release with the same settings. That complete
-release 1.0 sign-off was not run again at the release 1.1 commit.
+release 1.0 sign-off was not run again at the release 1.1 commit. After
+the split, the supply-pin step of `make signoff` still read the release
+file for the power sources, which now stand in the shared part; CI's flow
+lane failed on it, and commit d18a91a points the step at the shared part.
 
 ## Release 1.0
 
