@@ -279,4 +279,9 @@ names the database.
   them with the shared part, and the step passes there and fails when
   pointed at a file without the sources.
 * The release bars (``--release``) were run on the working build's ECO
-  layout, which equals the clean run's, and not in the clean checkout.
+  layout, which equals the clean run's, and not in the clean checkout. That
+  run ended in ``SIGNOFF PASS haugesund_demod-eco1: 31 passed; not
+  applicable: rebuilt, levels, faults``, with its figures within the
+  record's 2% of run 29's. At a release of this size the command runs the
+  kit's main DRC rules only; the extra rules are covered by the clean run
+  above. CI ran beside it, and its bench runs took 43 s.

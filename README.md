@@ -93,6 +93,9 @@ built and signed off by run 29.
   (build/handoff_eco1, MANIFEST.txt naming run 29 and the commit). Its LEF
   equals release 1.0's; the Liberty models differ by at most 14 ps (slow)
   and 6 ps (fast) in their arcs.
+- A run with the release bars (`--release`) on the same layout in the
+  working build ended in `SIGNOFF PASS haugesund_demod-eco1: 31 passed;
+  not applicable: rebuilt, levels, faults` (runs/29, section 9).
 - Still open: the items under "Open items" below.
 
 ## Targets
@@ -177,8 +180,9 @@ is given below. The die adds a 10 um margin to the core on every side.
   compared only through frame 0's decoded words, before the first loss.
   Soft-bit results after a power-up are therefore not shown by the check.
 - The bench's nine runs take between 30 and 59 s with the same RTL,
-  depending on what runs beside them: 35.6 s inside run 29, 58 s inside run
-  28 with the views built beside it. The 40 s bound holds on a lightly
+  depending on what runs beside them: 35.6 s inside run 29, 43 s in its
+  release-bar run with CI beside it, 58 s inside run 28 with the views
+  built beside it. The 40 s bound holds on a lightly
   loaded machine only.
 - The stricter antenna deck is not part of the sign-off. `make
   antenna-probe` ran it on release 1.1's GDS (no marker), and the ECO's
