@@ -255,3 +255,59 @@ Two details of the fixes are not checked. The complete run shows that every
 macro supply pin reaches its grid (R12), but not that two straps cross each
 pin band. It shows that every clamp is an always-on cell inside the fence
 (R7), but not that it sits on the fence edge that faces its source.
+
+6. Clock gating and tree review
+===============================
+
+Register clock gating and the rebuilt clock tree changed the clocking
+architecture, so the changed specification was reviewed by the method of
+section 1 before the build, from the requirements and the specification
+only. The cases worked were a gate's enable timing across the tree, scan
+shift through a gated branch, a gate and its enable while VDD_SW powers down
+and up, reset of one domain with gates closed, and the always-on registers'
+share of the tree. The review also worked through gating hold, two gates in
+series, the switched gate's enable, capture with closed unit gates, latch
+state at power-up, registers without reset, Gray pointers behind a gate and
+the reset bypass in test mode, and found them handled. The faults it found
+are listed below.
+
+=====  =============================================================  ========  ===============================================  ===================================
+Row    Failing case                                                   Severity  Fix                                              Covered by
+=====  =============================================================  ========  ===============================================  ===================================
+C1     The group balance cannot reach 0.05 ns by removing delay       high      The 0.05 ns figure is the step of the delay-     Clock report of the clock stage and
+       buffers alone. A register behind the switched gate, a unit               buffer removal, not a target. The tree builder   of the finish stage (make clock-
+       gate and a register gate passes two more gate stages than an             balances every gate's branch, its own tree       report), switched flops at the slow
+       ungated register, and the earliest group has nothing to                  included, and the 300 ps spread is the only      corner; sign-off clocks, port
+       remove.                                                                  aim. No register gates behind the decoder's      registers within 300 ps of the mean
+                                                                                gate, so no branch holds three gates.
+C2     The always-on branch starts one root buffer from its           high      The branch carries delay buffers at its head in  Clock stage log line of the always-
+       registers, so holding it within 0.15 ns of the switched mean             the fence, added while it is early (done by the  on branch; clock report PD_AON
+       needs delay that the structure did not allow.                            clock stage since run 15). Always-on registers   rows; sign-off timing func hold at
+                                                                                get no register gates.                           the fast corner and the pwr_good
+                                                                                                                                 bound
+C3     An always-on register gate whose enable follows a clamp or     medium    No register gates in the always-on domain.       Synthesis report of inferred gates
+       the power-loss flag samples an asynchronous edge in its                  Synthesis skips the output buffer, registers,    (none under an always-on unit);
+       latch, so a whole group can see a runt clock pulse.                      power controller, clamps and core_clocks.        power-cycle check with cuts during
+                                                                                                                                 a frame write; sign-off crossings
+C4     The specification did not say where clock buffers are placed.  high      Every clock buffer takes the domain of the       make check-domains on the finished
+       A buffer of the always-on branch on a VDD_SW row loses its               registers it clocks and is placed on that        database (cells on rows of their
+       supply when VDD_SW is off.                                               domain's rows (the clock stage sets the domain   own supply)
+                                                                                of each new buffer).
+C5     The power shares in the clock section named no run, and        medium    Shares now name release 1.1's sign-off power     Power reading of the clock stage
+       gating can cost power at full load, where most enables are               check as estimates. Gates are inferred only for  against release 1.1; sign-off power
+       high, while the IR budget was derived without gates.                     groups of four or more registers. The IR check   and ir. Full-load power is not
+                                                                                runs at the new workload power.                  simulated (open)
+C6     The 150 ps clock-pin slew limit is given at the typical        low       Every clock net also meets the kit's slew limit  Clock stage electrical report at
+       corner, which the flow does not time, and a gate of drive 1              at the slow corner. The tree builder buffers     the slow corner; sign-off
+       can carry several leaves.                                                every gate's net like any other clock net.       electrical and clocks (typical
+                                                                                                                                 clock-pin slew)
+C7     A leaf that holds seven registers and both clock pins of a     low       An SRAM clock pin joins the nearest leaf with    Sign-off electrical, fanout on
+       two-port SRAM would have nine loads.                                     fewer than eight loads (the clock stage's rule   clock nets
+                                                                                since run 15).
+C8     The capture cycle (scan_en low, test_mode high) is in no       low       None. At 20 MHz the scan-port budget leaves      Not covered (open)
+       timing mode, so the fall of scan_en at the gates' SCE pins               more than 20 ns. Listed as a limit of the
+       ahead of a capture edge is not timed.                                    checks.
+C9     clk_host registers have no latency aim, so their port budgets  low       clk_host budgets count from its own mean         Clock report, clk_host rows; sign-
+       count from an arrival that the specification did not give.               arrival, which the clock report gives. There     off timing port budgets in func
+                                                                                are no register gates on clk_host.
+=====  =============================================================  ========  ===============================================  ===================================

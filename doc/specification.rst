@@ -524,6 +524,28 @@ domain while the power controller's gate-open command, synchronized to
 clk_core, is set. The engines and the decoder gate their own clocks while
 idle. Every unit gate is held open while the switched reset is asserted.
 
+Switched registers that load under an enable are clocked through a clock
+gate instead of holding their value through a multiplexer. Synthesis gives
+each group of at least four registers of one module that share a clock and
+an enable one sg13g2_slgcp_1, whose GATE is the load enable and whose SCE
+follows scan_en. Smaller groups keep the multiplexer, and so do the
+always-on units and the decoder. Some always-on enables follow the clamps
+and the power-loss flag, which change at any time in a cycle, and a gate's
+latch must not be the first to sample them. The decoder's own gate is open
+for under 1% of the workload, so register gates behind it would save
+nothing. A register and its gate are always in the same module, domain and
+clock, so gating adds no crossing, and a gate may stand behind an engine's
+unit gate. Gated registers hold their value between loads exactly as
+behind the multiplexer, so the netlist is proven equivalent to the RTL with
+each gate read as an enable.
+
+The gate latches GATE while its clock input is low and passes the next
+rising edge only if GATE was 1. GATE must therefore settle before the rising
+edge at the gate, which comes earlier than at the registers by the delay of
+the buffers below the gate. That check (the clock gating setup and hold) is
+timed at every gate in every mode. A register group without a reset keeps
+unknown contents until its first load, as it does behind a multiplexer.
+
 11.2 Resets
 -----------
 
@@ -578,6 +600,48 @@ in its own clock domain. The datapath idle flag is set while CTRL.RUN (as
 seen in clk_core) is 0, no engine or decoder is busy and the decoder queue is
 empty. It crosses through an OR clamp, so it reads as idle while clamped.
 
+11.4 Clock tree
+---------------
+
+clk_core enters on the north edge over the fence. Its root buffer in the
+fence drives the always-on branch (output buffer write side, clamps'
+clk_core copies and synchronizers) and the always-on clock gate, which
+drives the switched tree. clk_host reaches always-on registers only. Each
+gate behind the switched gate, unit or register gate alike, starts a branch
+of its own, and the registers behind one gate form a group.
+
+The tree is built for power as well as for skew, because its buffers and
+the registers' clock pins drew about 44% and 35% of release 1.1's power at
+the workload (estimates of the sign-off power check, slow corner). The
+structure is set as follows.
+
+* Registers are clocked from leaf buffers only, never from a net that also
+  drives tree buffers. A leaf serves at most seven registers within 60 um.
+  An SRAM clock pin joins the nearest leaf that has fewer than eight
+  loads, the kit's fanout limit.
+* The tree builder uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 at
+  every other level, the root included, and places no dummy load.
+* The tree builder builds a tree behind every gate and balances each
+  gate's branch, the gate's own tree included, against the others.
+* A gate whose registers lie more than 50 um away drives them through an
+  sg13g2_buf_8 placed beside the gate.
+* Groups are balanced further by taking out the delay buffers that a late
+  group's path carries, down to 0.05 ns above the earliest switched group.
+* The always-on branch is held within 0.15 ns of the mean arrival of the
+  clk_core registers, because the port budgets count from that mean and
+  the output buffer's first write registers lie on port paths from
+  pwr_good. Delay buffers at the head of the branch, in the fence, bring
+  it later where it is early.
+* Every clock buffer belongs to the domain of the registers it clocks and
+  is placed on that domain's rows. The always-on branch and clk_host stay
+  in the fence.
+
+The aims for the switched clk_core registers on the extracted layout at
+the slow corner are a mean insertion delay under 3.0 ns and a spread of at
+most 300 ps. The clock-pin slew limit is 150 ps at the typical corner, and
+every clock net also meets the kit's slew limit at the slow corner.
+clk_host has no aim. Its port budgets count from its own mean arrival.
+
 12. Test mode
 =============
 
@@ -615,24 +679,7 @@ VSS pins stands in the fence's east end, because the fence's own VSS straps
 meet the core's only through its Metal1 rails and the output buffer's grid.
 The four VDD_AON pins are spread along the fence.
 
-clk_core enters on the north edge over the fence. Its always-on branch
-drives the output buffer's write side and the synchronizers in the fence,
-and the switched tree starts behind the always-on clock gate. The port
-budgets count from the mean clock arrival at the clk_core registers, and the
-output buffer's first write registers lie on port paths from pwr_good, so
-the always-on branch is held within 0.15 ns of that mean at the slow corner.
-SRAM clock pins hang on leaves of the register tree.
-
-Every clock gate is the kit's single size, so a gate whose output runs
-farther than 50 um drives it through an sg13g2_buf_16 placed beside the
-gate. The registers behind each gate form a group, and the groups are
-balanced to the earliest switched group within 0.05 ns by the delay buffers
-that each group's path carries. Registers are clocked from leaf buffers
-only, never from a branch net that also drives tree buffers. No clock net
-drives more than eight loads, the kit's fanout limit, so the repair rounds
-split a net over it among copies of its driver placed by their loads. The
-aim is an insertion delay under 3 ns and a spread of 300 ps over the
-switched flops at the slow corner.
+The clock trees are described in section 11.4.
 
 14. Sizes and margins
 =====================

@@ -57,9 +57,10 @@ foreach inst [[$block findGroup PD_AON] getInsts] {
 # switched branch starts behind u_core_clocks.u_sw_gate. clk_host reaches
 # always-on flops alone.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance
+  -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load
 foreach inst $fenced_gates {
   $inst setPlacementStatus PLACED
 }

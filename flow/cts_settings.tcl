@@ -3,8 +3,13 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- tree
-set cts_buffers            {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer        sg13g2_buf_16
+# Leaves of sg13g2_buf_4 and every other level of sg13g2_buf_8, with no
+# dummy loads. Left to its own choice the tree builder used sg13g2_buf_16
+# throughout, and those buffers drew 23 mW of release 1.1's 60 mW.
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8}
+set cts_tree_buffer        sg13g2_buf_8
+set cts_sink_buffer        sg13g2_buf_4
+set cts_root_buffer        sg13g2_buf_8
 set cts_wire_layers        Metal2-TopMetal1
 
 # Liberty limits every net to a fanout of 8, clocks included. Leaf clusters
@@ -18,7 +23,7 @@ set cts_buffer_distance    500
 set cts_macro_clock_pins   {A_CLK B_CLK}
 
 # Gate drivers, group balance and leaf buffers after the tree
-set cts_gate_driver        sg13g2_buf_16
+set cts_gate_driver        sg13g2_buf_8
 set cts_gate_reach         50
 set cts_group_tolerance    0.05
 set cts_delay_step         0.09

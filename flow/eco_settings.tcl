@@ -14,7 +14,9 @@ set eco_slew_margin    10
 set eco_cap_margin     10
 set eco_sram_reach     200.0
 set eco_sram_buffer    sg13g2_buf_4
-set eco_setup_margin   0.05
+# The release's setup goal is 0.100 ns, and the last round's edits are
+# not extracted again, so the rounds repair to 50 ps above it
+set eco_setup_margin   0.15
 set eco_hold_margin    0.05
 set eco_hold_cells     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

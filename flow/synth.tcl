@@ -36,6 +36,15 @@ chformal -remove
 splitnets
 yosys rename -wire t:*DFF*
 
+# Clock gates for enable registers
+set gated_modules [list *]
+foreach pattern $synth_gate_skip {
+  lappend gated_modules $pattern %d
+}
+clockgate -pos {*}$synth_clock_gate -tie_lo SCE -min_net_size $synth_gate_min_registers {*}$gated_modules
+yosys rename -enumerate -pattern clock_gate_% t:$synth_clock_gate_cell n:\$auto*
+tee -q -o $reports_dir/synth_clock_gates.txt select -count t:$synth_clock_gate_cell
+
 # Mapping
 set dont_use_args {}
 foreach cell $kit_dont_use {
@@ -64,6 +73,16 @@ yosys rename -enumerate -pattern cell_% t:*
 flatten
 opt_clean -purge
 splitnets
+
+# The inferred gates come with SCE tied low. Every gate's test enable
+# follows scan_en, so that each chain shifts through a closed gate.
+tee -q -o $out_dir/clock_gates.txt select -list t:$synth_clock_gate_cell
+set gate_file [open $out_dir/clock_gates.txt]
+set gate_names [split [string trim [read $gate_file]] \n]
+close $gate_file
+foreach gate $gate_names {
+  connect -port [lindex [split $gate /] 1] SCE \scan_en
+}
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 insbuf -buf {*}$kit_min_buf
 opt_clean -purge

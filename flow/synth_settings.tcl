@@ -23,3 +23,24 @@ set synth_abc_script {
 }
 set synth_abc_driver   sg13g2_buf_4
 set synth_abc_load_ff  6.0
+
+# Enable registers share a clock gate per enable and module. Groups under
+# the minimum keep the enable multiplexer.
+set synth_clock_gate_cell     sg13g2_slgcp_1
+set synth_clock_gate          [list $synth_clock_gate_cell GATE:CLK:GCLK]
+set synth_gate_min_registers  4
+
+# No register gates in the always-on domain, where some enables follow the
+# clamps and the power-loss flag, which change at any time in a cycle. The
+# decoder's unit gate is open for under 1% of the workload, so gates behind
+# it would only lengthen its branch.
+set synth_gate_skip {
+  haugesund_demod
+  *.u_out_fifo*
+  *.u_host_regs*
+  *.u_pwr_ctrl*
+  *.u_aon_clamps*
+  *.u_core_clocks*
+  *.u_host_rst*
+  *.u_viterbi*
+}
