@@ -42,7 +42,6 @@ foreach pattern $synth_gate_skip {
   lappend gated_modules $pattern %d
 }
 clockgate -pos {*}$synth_clock_gate -tie_lo SCE -min_net_size $synth_gate_min_registers {*}$gated_modules
-yosys rename -enumerate -pattern clock_gate_% t:$synth_clock_gate_cell n:\$auto*
 tee -q -o $reports_dir/synth_clock_gates.txt select -count t:$synth_clock_gate_cell
 
 # Mapping
