@@ -223,4 +223,4 @@ ci-flow:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FLOW_CORES) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early
 
 include scripts/doc.mk
-include eco/eco1.mk
+include scripts/antenna.mk

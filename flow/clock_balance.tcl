@@ -239,3 +239,143 @@ proc clock_branch_sinks {root buffer_cell diameter} {
   }
   utl::report "Registers moved off branch nets: $moved, on $added leaf buffers"
 }
+
+# Switched registers far from the driver of their leaf net, as a gated
+# group's leaf can hold registers from opposite ends of the die. The
+# always-on branch is balanced apart. Those within the
+# cluster diameter of each other share a new leaf buffer placed among them.
+proc clock_far_sinks {root buffer_cell reach diameter} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pending [list $root]
+  set far_sinks {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set output [$inst getFirstOutput]
+      if {[string match *gcp* [$master getName]] || [string match sg13g2_buf* [$master getName]]
+          || [string match sg13g2_inv* [$master getName]]} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && [domain_get $inst] eq "PD_SW"} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $sinks]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set far {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach * $dbu} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far]} {
+      lappend far_sinks [list $net $far]
+    }
+  }
+
+  set moved 0
+  set added 0
+  foreach entry $far_sinks {
+    lassign $entry net sinks
+    while {[llength $sinks]} {
+      set first [lindex $sinks 0]
+      lassign [[$first getInst] getLocation] fx fy
+      set cluster {}
+      set rest {}
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        if {[llength $cluster] < 7 && abs($x - $fx) + abs($y - $fy) <= $diameter * $dbu
+            && [domain_get [$iterm getInst]] eq [domain_get [$first getInst]]} {
+          lappend cluster $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set sinks $rest
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $cluster {
+        set inst [$iterm getInst]
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $cluster]
+      set x [expr {$sum_x / $count / $dbu}]
+      set y [expr {$sum_y / $count / $dbu}]
+      # A leaf buffer of its own two levels up, since the wire to the far
+      # registers takes about as long as a level
+      set feed [clock_parent_net $net 2]
+      if {$feed eq ""} {
+        set feed [clock_parent_net $net 1]
+      }
+      if {$feed ne ""} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clock_far_$added]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block clock_far_net_$added]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $leaf
+        foreach iterm $cluster {
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+      } else {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell \
+          -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
+          -buffer_name clock_far -net_name clock_far_net]]
+      }
+      set domain [domain_get [$first getInst]]
+      domain_set $buffer $domain
+      if {$domain eq "PD_AON"} {
+        [$block findGroup PD_AON] addInst $buffer
+      }
+      incr moved $count
+      incr added
+    }
+  }
+  utl::report "Registers far from their leaf driver: $moved, on $added leaf buffers"
+}
+
+# The net some levels above a leaf, through its driving buffers, while it
+# has room under the fanout limit
+proc clock_parent_net {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads < 8 ? $net : ""}]
+}

@@ -137,6 +137,54 @@ foreach entry $macro_clocks {
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }
 
+# ============================================================================
+# Unit clock gates at the head of their parent tree
+# ============================================================================
+
+# A unit's own clock gate drives a whole tree of its registers, and some
+# of those registers sit behind register gates of their own. Clocked from
+# a leaf of the parent tree, such a gate set the slowest branch, and the
+# tree builder padded every other branch to it with delay buffers. The
+# unit gates take their clock from the net below the parent tree's root
+# buffer instead.
+proc tree_head_net {net} {
+  set path [list $net]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set path [linsert $path 0 $net]
+  }
+  # path runs from the tree's root net down to the gate's own net
+  if {[llength $path] >= 2} {
+    return [lindex $path 1]
+  }
+  return [lindex $path 0]
+}
+
+foreach pattern $cts_unit_gates {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set head [tree_head_net $leaf]
+    if {$head ne $leaf} {
+      $clock_pin disconnect
+      $clock_pin connect $head
+      utl::report "Unit gate [$inst getName] from [$leaf getName] to [$head getName]"
+    }
+  }
+}
+
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -161,6 +209,7 @@ clock_balance_groups $core_root $cts_group_tolerance $cts_delay_step $cts_balanc
 foreach clock {clk_core clk_host} {
   clock_branch_sinks [[$block findBTerm $clock] getNet] $cts_leaf_buffer $cts_cluster_diameter
 }
+clock_far_sinks [[$block findBTerm clk_core] getNet] $cts_leaf_buffer $cts_leaf_reach $cts_cluster_diameter
 backend_legalize
 
 # ============================================================================

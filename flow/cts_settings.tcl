@@ -22,6 +22,9 @@ set cts_buffer_distance    500
 # their own
 set cts_macro_clock_pins   {A_CLK B_CLK}
 
+# Unit clock gates, clocked from the head of their parent tree
+set cts_unit_gates         {*.u_clk_gate.u_icg}
+
 # Gate drivers, group balance and leaf buffers after the tree
 set cts_gate_driver        sg13g2_buf_8
 set cts_gate_reach         50
@@ -29,6 +32,11 @@ set cts_group_tolerance    0.05
 set cts_delay_step         0.09
 set cts_balance_rounds     4
 set cts_leaf_buffer        sg13g2_buf_4
+
+# A gated group's leaf can span the die when its registers do. Registers
+# farther than this from their leaf's driver get a leaf buffer of their
+# own, since one such leaf broke the clock slew limit.
+set cts_leaf_reach         300
 
 # Always-on clk_core flops against the mean of all clk_core registers
 set cts_aon_tolerance      0.15

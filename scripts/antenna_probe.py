@@ -2,7 +2,7 @@
 # antenna_probe.py : markers of the stricter antenna deck, by rule
 # ============================================================================
 
-# Usage: python3 eco/antenna_probe.py REPORT.lyrdb
+# Usage: python3 scripts/antenna_probe.py REPORT.lyrdb
 # Prints each cumulative-ratio marker (rules Ant.b and Ant.e) with the
 # centre of its gate, and a count for every rule that has markers. Exits
 # with 1 on any Ant.b or Ant.e marker, and with 2 on a report that is

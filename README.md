@@ -22,33 +22,36 @@ design of run 04 is in doc/images/layout_place.png.
 
 ## Status
 
-The block is signed off, and this is release 1.1. It is release 1.0 with
-one ECO on its finished database (eco/, runs/29_eco1.rst): a hold pad on
-the output buffer's B_ADDR[3] and 17 antenna diodes beside SRAM inputs
-that a stricter reading of the antenna rule put at risk. `make
-signoff-eco1 SIGNOFF_FLAGS=--record` from a clean checkout at commit
-5f2a0f1 (run 29) ran the ECO and its sign-off configuration
-(signoff/haugesund_demod-eco1.toml), with DRC on the kit's main and extra
-rules, and ended in
+The block is signed off, and the released design is release 1.1 (below).
+Release 1.2, a new build of the block for lower power, is in progress at
+the newest commit and is not signed off.
+
+Release 1.2 infers register clock gates in the switched units and builds
+the clock tree from smaller buffers (doc/specification.rst, sections 11.1
+and 11.4; runs/30 and runs/31). Its sign-off configuration is
+signoff/haugesund_demod-lp.toml, which includes the same locked limits and
+adds the goals of the release: power at the workload at most 51.0 mW (15%
+under release 1.1's 60.08 mW), hold slack at least +0.030 ns, setup slack
+at least +0.100 ns, and DRC with the kit's main and extra rules. `make
+gds` and `make signoff` at the newest commit build and judge release 1.2.
+The release is marked here only on SIGNOFF PASS of that configuration from
+a clean checkout with `--record`, with `make checks` passing on its
+database. Until then the figures below stay those of release 1.1.
+
+Release 1.1 stays buildable at its own commit. Its flow, ECO scripts and
+sign-off configurations were removed from the newest commit, since they
+would now start from release 1.2's database. To rebuild release 1.1:
 
 ```
-SIGNOFF PASS haugesund_demod-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+git checkout 6e1cb2a
+make gds                                # release 1.0's flow
+make signoff-eco1 SIGNOFF_FLAGS=--record  # ECO 1, its sign-off and checks
+make handoff-eco1 RUN="..."             # its hand-off views
 ```
 
-with signoff/pending empty. The project's checks (`make checks-eco1`)
-passed on the ECO's database and netlist in the same run. The build folder
-of that checkout held only what the clean-checkout `make gds` of release
-1.0 (run 28) wrote, and no release stage ran again.
-
-Release 1.0 stays buildable as it was. The ECO changes no RTL and no flow
-script of it, so every content stamp of the release stages matched in run
-29's checkout, and `make signoff` rebuilds release 1.0 and runs its own
-sign-off configuration (signoff/haugesund_demod.toml), now split into a
-shared part and one file a release with the same settings. That complete
-release 1.0 sign-off was not run again at the release 1.1 commit. After
-the split, the supply-pin step of `make signoff` still read the release
-file for the power sources, which now stand in the shared part; CI's flow
-lane failed on it, and commit d18a91a points the step at the shared part.
+Commit 6e1cb2a holds the release 1.1 build of commit 5f2a0f1 with
+documents and records only added (and the supply-pin step of commit
+d18a91a, which reads no flow input).
 
 ## Release 1.0
 
@@ -228,13 +231,12 @@ four-state reset, domain and power-cycle checks on the final netlist),
 insertion delay of any saved database after the clock stage, on the
 extracted parasitics beside it where they exist, as its first line says).
 
-ECO 1 and release 1.1: `make eco1` (the ECO on the release 1.0 database,
-which it builds first when it is missing, into build/eco1), `make eco1-gds`,
-`make signoff-eco1` (the ECO's sign-off configuration and the project's
-checks on its layout), `make checks-eco1`, `make handoff-eco1` (the views
-of the ECO's database in build/handoff_eco1), `make eco1-after` (hold and
-setup of every mode in the flow's own reading) and `make antenna-probe`
-(the stricter antenna deck on the ECO's GDS, or on PROBE_GDS).
+`make antenna-probe` runs the stricter antenna deck on the final GDS (or
+on PROBE_GDS) and fails on any cumulative-ratio marker, and `make
+power-estimate POWER_DB=...` reads power on workload activity at any
+saved database from the clock stage on. ECO 1's targets (`make eco1`,
+`make signoff-eco1`, `make handoff-eco1` and the rest) belong to release
+1.1 and are run from its commit, as given under Status.
 
 ## Documents
 
