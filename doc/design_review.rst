@@ -311,3 +311,11 @@ C9     clk_host registers have no latency aim, so their port budgets  low       
        count from an arrival that the specification did not give.               arrival, which the clock report gives. There     off timing port budgets in func
                                                                                 are no register gates on clk_host.
 =====  =============================================================  ========  ===============================================  ===================================
+
+Two rules were added to section 11.4 of the specification after this
+review, from the clock stage's group table and run 32's slew miss: unit
+gates clocked from the head of their parent tree, and leaf buffers of
+their own for switched registers far from their leaf driver (run 31,
+section 4). They were not reviewed. Row C6's slew case is the one that
+run 32 met at the typical corner (157 ps at one register of a gated
+leaf that spanned 1 mm).

@@ -623,6 +623,16 @@ structure is set as follows.
   every other level, the root included, and places no dummy load.
 * The tree builder builds a tree behind every gate and balances each
   gate's branch, the gate's own tree included, against the others.
+* A unit's own clock gate (the engines', the decoder's and the trellis's)
+  takes its clock from the net below the root buffer of its parent tree,
+  not from a leaf. Those gates lead the deepest branches, since register
+  gates sit behind the engines' gates, and a leaf tap made them the
+  slowest branch to which every other branch was padded.
+* A switched register more than 300 um from the driver of its leaf moves
+  to a leaf buffer of its own, placed among such registers and fed from
+  two levels above the leaf where there is room. A register gate serves
+  registers wherever they lie, and a leaf that spans the die breaks the
+  clock-pin slew limit.
 * A gate whose registers lie more than 50 um away drives them through an
   sg13g2_buf_8 placed beside the gate.
 * Groups are balanced further by taking out the delay buffers that a late

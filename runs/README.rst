@@ -27,7 +27,11 @@ WNS is the worst of the three modes. Run 26 adds the diodes stage to run
 rebuilds the design from an empty build folder through sign-off (SIGNOFF
 PASS, release 1.0) and gives the same layout as run 26. Run 29 is ECO 1 on
 run 28's database and its sign-off (release 1.1); its hold column is the
-worst sign-off hold slack of every mode and corner. Areas from run 22 on exclude the
+worst sign-off hold slack of every mode and corner. Run 30 reads run 29's
+power without building anything. Run 31's row is its chosen clock stage
+(row i, placement parasitics), and run 32 is the first full build of
+release 1.2 (commit 163cf07), whose WNS and hold are sign-off's on the
+finished layout. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -67,6 +71,9 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 27   27_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,316
 28   28_clean_rebuild.rst        sign-off   +0.235    n/a        met       0         0     1,380,316
 29   29_eco1.rst                 sign-off   +0.225    n/a        +0.045    0         0     1,380,423
+30   30_power_analysis.rst       analysis   n/a       n/a        n/a       n/a       n/a   n/a
+31   31_clock_stage.rst          cts        +0.130    0.000      +0.028    n/a       n/a   not read
+32   32_release12_build1.rst     finish     +0.317    0.000      +0.011    0         n/r   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -99,10 +106,12 @@ flow on the same machine. Alone on its machine, the clean rebuild of run 28
 took 5 hours 59 minutes to the GDS: 8,298 s of routing, 7,249 s for the two
 repair rounds and 3,843 s for the diodes stage.
 
-``make eco1`` runs ECO 1 on the finished release database into build/eco1:
+At release 1.1's commit, ``make eco1`` runs ECO 1 on the finished release database into build/eco1:
 the hold endpoints of each mode (0_paths), the edit with its routing
 (1_edit) and the release's own finish stage on the result (2_finish).
 ``make signoff-eco1`` adds the GDS, the sign-off of
 signoff/haugesund_demod-eco1.toml into build/signoff/eco1 and the
 project's checks into build/eco1/checks. In run 29 the ECO took 34 minutes
-and the sign-off, with the kit's extra DRC rules, 114 minutes.
+and the sign-off, with the kit's extra DRC rules, 114 minutes. Run 32's
+``make gds`` of release 1.2 took 1 hour 59 minutes, 3,036 s of it in
+routing and 2,764 s in the two repair rounds.
