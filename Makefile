@@ -145,6 +145,7 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 
 include tb/unit/unit.mk
 -include scripts/checks.mk
+include scripts/power.mk
 
 .PHONY: model-test cases bench mutants coverage early signoff
 

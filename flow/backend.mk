@@ -94,12 +94,43 @@ $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha
 	cp $$db $(ECO_DB); cp $${db%.odb}.v $(ECO_DIR)/8_eco.v; \
 	echo "flow: eco took $$(( $$(date +%s) - start )) s"
 
-# Antenna diodes on VDD_SW rows that hold always-on nets: re-drive or move
-# into the fence, route again, check the antenna rule (flow/diodes.tcl)
-$(eval $(call stamp_rule,diodes,flow/diodes.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+# Antenna diodes and fast hold, closed before finish. The first session of
+# flow/diodes.tcl takes diodes of always-on nets off the VDD_SW rows and
+# puts diodes beside SRAM inputs at antenna risk. Each mode's hold is read
+# on the extraction of its result, the second session pads the endpoints
+# under the target's margin, and the padded layout is extracted and read
+# again, which fails under the target.
+DIODES_MODES   := func sw_off shift
+DIODES_ANTENNA := $(DIODES_DIR)/1_antenna
+DIODES_HOLD    := $(DIODES_DIR)/2_hold
+DIODES_PADS    := $(DIODES_DIR)/3_pads
+DIODES_CHECK   := $(DIODES_DIR)/4_check
+
+# Extraction of a database and fast hold of each mode in a folder
+define diodes_hold
+	$(call backend_run,$(1),extract,FLOW_ODB=$(2) $(OPENROAD) flow/extract.tcl)
+	@for mode in $(DIODES_MODES); do \
+	  echo "flow: hold of $$mode -> $(1)/hold_$$mode.log"; \
+	  $(FLOW_ENV) FLOW_OUT=$(1) FLOW_REPORTS=$(1) FLOW_ODB=$(2) FLOW_SPEF_DIR=$(1) FLOW_MODE_SDC=constraints/$$mode.sdc $(3) \
+	    $(OPENROAD) flow/hold_paths.tcl > $(1)/hold_$$mode.log 2>&1 || { tail -30 $(1)/hold_$$mode.log; exit 1; }; \
+	done
+	@cat $(foreach mode,$(DIODES_MODES),$(1)/slack_$(mode).rpt)
+endef
+
+$(eval $(call stamp_rule,diodes,flow/diodes.tcl flow/diodes_settings.tcl flow/antenna_sram.tcl flow/hold_paths.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(DIODES_DB): $(ECO_DB) $(STAMPS)/diodes.sha
-	$(call backend_run,$(DIODES_DIR),diodes,FLOW_ODB=$< $(OPENROAD_ROUTE) flow/diodes.tcl)
-	@grep -E "^Re-drive|^Held diodes|^Diode |^Always-on nets" $(DIODES_DIR)/diodes.log
+	@rm -rf $(DIODES_DIR)
+	@mkdir -p $(DIODES_DIR) && date +%s > $(DIODES_DIR)/start.txt
+	$(call backend_run,$(DIODES_ANTENNA),diodes,FLOW_ODB=$< FLOW_CHECKPOINT=8_1_antenna $(OPENROAD_ROUTE) flow/diodes.tcl)
+	@grep -E "^Re-drive|^Held diodes|^Diode |^Always-on nets|^Pass |^SRAM inputs" $(DIODES_ANTENNA)/diodes.log
+	$(call diodes_hold,$(DIODES_HOLD),$(DIODES_ANTENNA)/8_1_antenna.odb)
+	$(call backend_run,$(DIODES_PADS),diodes,FLOW_ODB=$(DIODES_ANTENNA)/8_1_antenna.odb FLOW_HOLD_DIR=$(DIODES_HOLD) \
+	  FLOW_HOLD_MODES="$(DIODES_MODES)" FLOW_CHECKPOINT=8_diodes $(OPENROAD_ROUTE) flow/diodes.tcl)
+	@grep -E "^Hold |^Pass |^SRAM inputs" $(DIODES_PADS)/diodes.log
+	$(call diodes_hold,$(DIODES_CHECK),$(DIODES_PADS)/8_diodes.odb,FLOW_HOLD_CHECK=1)
+	cp $(DIODES_PADS)/8_diodes.odb $(DIODES_DB)
+	cp $(DIODES_PADS)/8_diodes.v $(DIODES_DIR)/8_diodes.v
+	@echo "flow: diodes stage took $$(( $$(date +%s) - $$(cat $(DIODES_DIR)/start.txt) )) s"
 
 $(eval $(call stamp_rule,finish,flow/finish.tcl flow/finish_settings.tcl flow/eco_settings.tcl flow/parasitics.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(FINAL_DB): $(DIODES_DB) $(STAMPS)/finish.sha

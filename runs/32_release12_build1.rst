@@ -98,3 +98,26 @@ Run 32 shows the power goal met with 18.6 mW to spare. It is not a
 release candidate: hold is under its goal, one net is open or partly
 extracted, one clock pin breaks the slew limit and the clock aims are
 missed. Run 33 builds commit a9bc6cf.
+
+5. Run 33: clean build of commit a9bc6cf (stopped)
+--------------------------------------------------
+
+``make gds`` in a fresh clone at commit a9bc6cf with an empty build folder
+reached the end of the repair rounds: clock stage 203 s (switched
+clk_core registers 2.867 ns mean, 0.660 ns spread at the slow corner on
+placement parasitics), routing 2,503 s, the two repair rounds 2,738 s,
+ending at a worst setup slack of +0.17 ns and a worst hold slack of
++0.05 ns in the flow's own reading. The diodes stage of that commit then
+stopped with a segmentation fault in OpenROAD right after the global
+router reported one antenna violation:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 1 antenna violations.
+   Signal 11 received
+
+No finished layout, GDS, extraction or sign-off exists for run 33, so the
+clock aims on extracted parasitics, the clock-pin slew and hold at the
+finish stage were not read. The rewritten diodes stage (antenna diodes at
+SRAM inputs and hold pads read per mode on extracted parasitics) is in the
+newest commit but has not run on any database.

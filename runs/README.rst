@@ -74,6 +74,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 30   30_power_analysis.rst       analysis   n/a       n/a        n/a       n/a       n/a   n/a
 31   31_clock_stage.rst          cts        +0.130    0.000      +0.028    n/a       n/a   not read
 32   32_release12_build1.rst     finish     +0.317    0.000      +0.011    0         n/r   not read
+33   32_release12_build1.rst     eco        +0.17     n/a        +0.05     0         n/r   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run

@@ -1,0 +1,31 @@
+# ============================================================================
+# diodes_settings.tcl : antenna diodes and hold pads after repair
+# ============================================================================
+
+# ---------------------------------------------------------------- passes
+# Insertion and routing passes, each on what the pass before left
+set diodes_passes        3
+
+# ---------------------------------------------------------------- always-on nets
+# Re-drive buffer: a long net with a few loads, at a flop's former drive
+set diodes_redrive_cell  sg13g2_buf_4
+
+# ---------------------------------------------------------------- SRAM inputs
+# The deck's cumulative ratio limit. An input gets the router's diode cell
+# beside its pin once the layer-by-layer estimate reaches this share of it,
+# since the estimate came within 2% of the stricter reading of the deck on
+# the nine gates that it flagged in release 1.0.
+set diodes_antenna_limit 200.0
+set diodes_antenna_share 0.90
+set diodes_antenna_top   TopMetal1
+
+# ---------------------------------------------------------------- hold
+# Fast-corner target of every mode on extracted parasitics, and the margin
+# above it under which an endpoint is padded. The pad goes in only where
+# the path has this much setup slack at the slow corner before it.
+set diodes_hold_target   0.030
+set diodes_hold_margin   0.010
+set diodes_hold_cell     sg13g2_dlygate4sd1_1
+set diodes_setup_keep    0.500
+# Slow-corner setup that every mode keeps after the pads
+set diodes_setup_target  0.100

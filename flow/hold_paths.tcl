@@ -1,0 +1,83 @@
+# ============================================================================
+# hold_paths.tcl : fast-corner hold of one mode, extracted
+# ============================================================================
+
+source flow/backend.tcl
+source flow/diodes_settings.tcl
+
+backend_read_checkpoint $::env(FLOW_ODB)
+domain_read_upf $::env(FLOW_UPF)
+
+# One session a mode, since a port's input delay with a reference pin
+# cannot be unset. The mode is read as sign-off reads it, test inputs held.
+set ::clock_tree_built 1
+flow_read_sdc $::env(FLOW_MODE_SDC) 0
+read_spef -corner slow $::env(FLOW_SPEF_DIR)/route_slow.spef
+read_spef -corner fast $::env(FLOW_SPEF_DIR)/route_fast.spef
+set mode [file rootname [file tail $::env(FLOW_MODE_SDC)]]
+
+# ============================================================================
+# Worst slack
+# ============================================================================
+
+set report [open $flow_reports/slack_$mode.rpt w]
+puts $report [format "%-6s %-6s %-6s %9s" Mode Check Corner "WNS (ns)"]
+foreach {check delay corner} {setup max slow setup max fast hold min fast hold min slow} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  if {$worst >= 1e29} {
+    close $report
+    utl::error FLW 52 "No $check path timed at the $corner corner in $mode"
+  }
+  set worst_slack($check,$corner) $worst
+  puts $report [format "%-6s %-6s %-6s %9.4f" $mode $check $corner $worst]
+}
+close $report
+utl::report [exec cat $flow_reports/slack_$mode.rpt]
+
+# ============================================================================
+# Endpoints near the target
+# ============================================================================
+
+# Each endpoint under the target and margin at the fast corner, with its
+# worst setup slack at the slow corner. A new path search frees the path
+# ends of the one before, so the endpoints are read out first.
+set limit [expr {$diodes_hold_target + $diodes_hold_margin}]
+set ends {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $limit \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set points [get_property $path points]
+  lappend ends [list [get_property [lindex $points end] pin] [get_property $path slack] \
+    [get_full_name [get_property [lindex $points 0] pin]]]
+}
+
+set list [open $flow_out/hold_$mode.txt w]
+set missed {}
+foreach end $ends {
+  lassign $end pin slack start
+  set setup_slack 1e30
+  foreach path [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set setup_slack [expr {min($setup_slack, [get_property $path slack])}]
+  }
+  set name [get_full_name $pin]
+  puts $list [format "%s %.4f %.4f %s" $name $slack $setup_slack $start]
+  if {$slack < $diodes_hold_target} {
+    lappend missed [format "%s (%.4f ns)" $name $slack]
+  }
+}
+close $list
+utl::report "Hold endpoints under $limit ns at the fast corner in $mode: [llength $ends]"
+utl::report [exec cat $flow_out/hold_$mode.txt]
+
+# The reading after the pads must meet both targets
+if {[info exists ::env(FLOW_HOLD_CHECK)]} {
+  if {[llength $missed]} {
+    utl::error FLW 53 "Fast hold under $diodes_hold_target ns in $mode at [llength $missed] endpoints: [join $missed {, }]"
+  }
+  if {$worst_slack(setup,slow) < $diodes_setup_target} {
+    utl::error FLW 54 "Slow setup of $mode is [format %.4f $worst_slack(setup,slow)] ns, under $diodes_setup_target ns"
+  }
+  utl::report "Targets met in $mode: fast hold [format %.4f $worst_slack(hold,fast)] ns, slow setup [format %.4f $worst_slack(setup,slow)] ns"
+}
