@@ -38,6 +38,18 @@ The release is marked here only on SIGNOFF PASS of that configuration from
 a clean checkout with `--record`, with `make checks` passing on its
 database. Until then the figures below stay those of release 1.1.
 
+Where release 1.2 stands (runs/32_release12_build1.rst): the first full
+build (run 32, commit 163cf07) read 32.43 mW in the sign-off power check
+(release 1.1: 60.08 mW) with setup at +0.317 ns, but missed hold (+0.011
+ns at the fast corner), left one re-drive net partly extracted, broke the
+typical clock-pin slew limit at one register (157 ps against 150) and
+missed both clock aims (3.291 ns mean, 0.710 ns spread, slow corner,
+extracted). The clock stage of the newest flow brings the switched mean
+to 2.867 ns on placement parasitics, with the spread still at 0.660 ns
+(runs/31_clock_stage.rst). Its clean build (run 33) stopped in the diodes
+stage with a segmentation fault. The rewritten diodes stage and `make
+power-estimate` are committed but have not run.
+
 Release 1.1 stays buildable at its own commit. Its flow, ECO scripts and
 sign-off configurations were removed from the newest commit, since they
 would now start from release 1.2's database. To rebuild release 1.1:
