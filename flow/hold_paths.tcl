@@ -73,11 +73,15 @@ utl::report [exec cat $flow_out/hold_$mode.txt]
 
 # The reading after the pads must meet both targets
 if {[info exists ::env(FLOW_HOLD_CHECK)]} {
+  set failures {}
   if {[llength $missed]} {
-    utl::error FLW 53 "Fast hold under $diodes_hold_target ns in $mode at [llength $missed] endpoints: [join $missed {, }]"
+    lappend failures "fast hold under $diodes_hold_target ns at [llength $missed] endpoints: [join $missed {, }]"
   }
   if {$worst_slack(setup,slow) < $diodes_setup_target} {
-    utl::error FLW 54 "Slow setup of $mode is [format %.4f $worst_slack(setup,slow)] ns, under $diodes_setup_target ns"
+    lappend failures "slow setup [format %.4f $worst_slack(setup,slow)] ns, under $diodes_setup_target ns"
+  }
+  if {[llength $failures]} {
+    utl::error FLW 53 "Targets missed in $mode: [join $failures {; }]"
   }
   utl::report "Targets met in $mode: fast hold [format %.4f $worst_slack(hold,fast)] ns, slow setup [format %.4f $worst_slack(setup,slow)] ns"
 }

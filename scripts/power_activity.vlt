@@ -1,11 +1,13 @@
 // ===========================================================================
-// power_activity.vlt : Verilator settings for the traced netlist bench
+// power_activity.vlt : Verilator settings for the netlist workload run
 // ===========================================================================
 
 `verilator_config
 
-// With the trace on, Verilator 5.046 stops on the gate netlist with an
-// internal error in V3Localize ("AstVarRef not under function" at the
-// bench's reader_loop call) once an input port buffer is present. Public
-// bench variables are kept out of the substitution that leads to it.
-public_flat_rw -module "haugesund_demod_tb" -var "*"
+// Toggle counts of the netlist's own nets only
+coverage_off -file "*tb/haugesund_demod_tb.sv"
+coverage_off -file "*tb/models/kit_cells.sv"
+coverage_off -file "*scripts/power_activity_tb.sv"
+coverage_off -file "*/cells.v"
+coverage_off -file "*/probes.sv"
+coverage_off -file "*_bm_bist*.v"
