@@ -1,5 +1,5 @@
 # ============================================================================
-# antenna_sram.tcl : cumulative antenna ratio of SRAM inputs by layer
+# antenna_sram.tcl : cumulative antenna ratio of gates by layer
 # ============================================================================
 
 # The kit's deck counts a diffusion on a net even where only a higher metal
@@ -149,24 +149,28 @@ proc antenna_touch {a b} {
   return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
 }
 
-# Cumulative ratio at each routing level for the gate of one macro input, as
-# {layer ratio protected}; protected is 1 from the level at which a
-# diffusion joins the pin
-proc antenna_pin_ratios {iterm figures top_level dbu} {
-  set net [$iterm getNet]
+# Cumulative ratio at each routing level of every gate on a net, as a dict
+# of iterm to a list of {layer ratio protected}; protected is 1 from the
+# level at which a diffusion joins the gate. A net whose metal could not
+# bring any of its gates to the floor is left out early and gives an empty
+# dict.
+proc antenna_net_ratios {net figures top_level dbu {floor 0.0}} {
   lassign [antenna_wire_shapes $net] wires vias
+  set scale [expr {double($dbu) * $dbu}]
 
-  # Nodes: wire shapes, then the pins of the net
-  set nodes {}
-  set kinds {}
+  # Nodes: wire shapes, then the pins of the net, then via pads
+  set nodes $wires
+  set kinds [lrepeat [llength $wires] wire]
+  set total 0.0
   foreach shape $wires {
-    lappend nodes $shape
-    lappend kinds wire
+    lassign $shape level x0 y0 x1 y1
+    set total [expr {$total + ($x1 - $x0) * ($y1 - $y0) / $scale}]
   }
-  set self -1
-  foreach other [$net getITerms] {
-    set mterm [$other getMTerm]
-    set master [[$other getInst] getMaster]
+  set gate_pins {}
+  set least_gate 1e30
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    set master [[$iterm getInst] getMaster]
     set level 1
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
@@ -175,14 +179,25 @@ proc antenna_pin_ratios {iterm figures top_level dbu} {
         }
       }
     }
-    set box [$other getBBox]
-    if {$other eq $iterm} {
-      set self [llength $nodes]
-    }
-    lappend nodes [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set diff [antenna_figure $figures [$master getName] [$mterm getName] diff]
     set gate [antenna_figure $figures [$master getName] [$mterm getName] gate]
-    lappend kinds [list pin $diff $gate]
+    set partial [dict create]
+    if {[dict exists $figures [$master getName]/[$mterm getName] metal]} {
+      set partial [dict get $figures [$master getName]/[$mterm getName] metal]
+      foreach area [dict values $partial] {
+        set total [expr {$total + $area}]
+      }
+    }
+    if {$gate > 0.0 && [$iterm isInputSignal]} {
+      lappend gate_pins [list $iterm [llength $nodes] $gate]
+      set least_gate [expr {min($least_gate, $gate)}]
+    }
+    set box [$iterm getBBox]
+    lappend nodes [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend kinds [list pin $diff $gate $partial]
+  }
+  if {![llength $gate_pins] || $total < $floor * $least_gate} {
+    return {}
   }
 
   # A via is a pad on its lower and on its upper layer, joined once the
@@ -195,27 +210,23 @@ proc antenna_pin_ratios {iterm figures top_level dbu} {
     lappend kinds pad pad
   }
 
-  set master [[$iterm getInst] getMaster]
-  set pin [[$iterm getMTerm] getName]
-  set gate_area [antenna_figure $figures [$master getName] $pin gate]
-  if {$gate_area <= 0.0} {
-    return {}
-  }
-
   set count [llength $nodes]
+  set by_level [dict create]
   for {set i 0} {$i < $count} {incr i} {
     set parent($i) $i
+    dict lappend by_level [lindex $nodes $i 0] $i
   }
-  set ratios {}
-  set cumulative 0.0
-  set protected 0
+  set ratios [dict create]
+  foreach entry $gate_pins {
+    lassign $entry iterm node gate
+    set cumulative($node) 0.0
+    set protected($node) 0
+  }
   for {set level 1} {$level <= $top_level} {incr level} {
     # Shapes of this level joined by overlap, then the vias that end here
     set here {}
-    for {set i 0} {$i < $count} {incr i} {
-      if {[lindex $nodes $i 0] == $level} {
-        lappend here $i
-      }
+    if {[dict exists $by_level $level]} {
+      set here [dict get $by_level $level]
     }
     foreach i $here {
       foreach j $here {
@@ -231,44 +242,68 @@ proc antenna_pin_ratios {iterm figures top_level dbu} {
       }
     }
 
-    # The piece that holds the pin: its metal on this level, its gates and
-    # its diffusions
-    set root [antenna_find parent $self]
-    set metal 0.0
-    set gates 0.0
-    set diff 0.0
+    # Each piece built so far: its metal on this level, with the macros'
+    # own metal of that layer, its gates and its diffusions. Pins count
+    # from the start, since gates and diffusions are there before any metal.
+    set layer_name [[[ord::get_db_tech] findRoutingLayer $level] getName]
+    array unset piece_metal
+    array unset piece_gates
+    array unset piece_diff
     for {set i 0} {$i < $count} {incr i} {
-      if {[lindex $nodes $i 0] > $level || [antenna_find parent $i] ne $root} {
+      set node_level [lindex $nodes $i 0]
+      set kind [lindex $kinds $i]
+      if {$kind eq "pad" || ($kind eq "wire" && $node_level > $level)} {
         continue
       }
-      set kind [lindex $kinds $i]
-      if {$kind eq "pad"} {
-        continue
+      set root [antenna_find parent $i]
+      if {![info exists piece_metal($root)]} {
+        set piece_metal($root) 0.0
+        set piece_gates($root) 0.0
+        set piece_diff($root) 0.0
       }
       if {$kind eq "wire"} {
-        if {[lindex $nodes $i 0] == $level} {
+        if {$node_level == $level} {
           lassign [lindex $nodes $i] l x0 y0 x1 y1
-          set metal [expr {$metal + ($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
+          set piece_metal($root) [expr {$piece_metal($root) + ($x1 - $x0) * ($y1 - $y0) / $scale}]
         }
       } else {
-        lassign $kind pin_kind pin_diff pin_gate
-        set diff [expr {$diff + $pin_diff}]
-        set gates [expr {$gates + $pin_gate}]
+        lassign $kind pin_kind pin_diff pin_gate partial
+        set piece_diff($root) [expr {$piece_diff($root) + $pin_diff}]
+        set piece_gates($root) [expr {$piece_gates($root) + $pin_gate}]
+        if {[dict exists $partial $layer_name]} {
+          set piece_metal($root) [expr {$piece_metal($root) + [dict get $partial $layer_name]}]
+        }
       }
     }
-    set layer_name [[[ord::get_db_tech] findRoutingLayer $level] getName]
-    set metal [expr {$metal + [antenna_figure_layer $figures [$master getName] $pin $layer_name]}]
 
     # The deck's own bound for a protecting diffusion
-    if {$diff > 0.16} {
-      set protected 1
+    foreach entry $gate_pins {
+      lassign $entry iterm node gate
+      set root [antenna_find parent $node]
+      if {$piece_diff($root) > 0.16} {
+        set protected($node) 1
+      }
+      if {!$protected($node)} {
+        set cumulative($node) [expr {$cumulative($node) + $piece_metal($root) / max($piece_gates($root), $gate)}]
+      }
+      dict lappend ratios $iterm [list $layer_name [format %.1f $cumulative($node)] $protected($node)]
     }
-    if {!$protected} {
-      set cumulative [expr {$cumulative + $metal / max($gates, $gate_area)}]
-    }
-    lappend ratios [list $layer_name [format %.1f $cumulative] $protected]
   }
   return $ratios
+}
+
+# The worst ratio over the unprotected levels, as {ratio layer}
+proc antenna_worst {ratios} {
+  set worst 0.0
+  set worst_layer ""
+  foreach entry $ratios {
+    lassign $entry layer ratio protected
+    if {!$protected && $ratio > $worst} {
+      set worst $ratio
+      set worst_layer $layer
+    }
+  }
+  return [list $worst $worst_layer]
 }
 
 # ---------------------------------------------------------------- query
@@ -281,6 +316,7 @@ proc antenna_sram_inputs {figures top_layer} {
   set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
   set found {}
   set macros 0
+  set nets [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -291,17 +327,14 @@ proc antenna_sram_inputs {figures top_layer} {
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
       }
-      set ratios [antenna_pin_ratios $iterm $figures $top_level $dbu]
-      set worst 0.0
-      set worst_layer ""
-      foreach entry $ratios {
-        lassign $entry layer ratio protected
-        if {!$protected && $ratio > $worst} {
-          set worst $ratio
-          set worst_layer $layer
-        }
+      if {![dict exists $nets $net]} {
+        dict set nets $net [antenna_net_ratios $net $figures $top_level $dbu]
       }
-      lappend found [list $iterm $worst $worst_layer $ratios]
+      if {![dict exists [dict get $nets $net] $iterm]} {
+        continue
+      }
+      set ratios [dict get $nets $net $iterm]
+      lappend found [list $iterm {*}[antenna_worst $ratios] $ratios]
     }
   }
   if {!$macros || ![llength $found]} {
@@ -319,4 +352,34 @@ proc antenna_sram_at_risk {figures top_layer floor} {
     }
   }
   return $risky
+}
+
+# Standard-cell inputs whose estimate reaches the floor, as {iterm ratio
+# layer ratios}, worst first. Every routed signal net is read, and a net
+# too short to reach the floor is left after its wire is read.
+proc antenna_cell_inputs_at_risk {figures top_layer floor} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  set found {}
+  set read 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr read
+    dict for {iterm ratios} [antenna_net_ratios $net $figures $top_level $dbu $floor] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [antenna_worst $ratios] worst layer
+      if {$worst >= $floor} {
+        lappend found [list $iterm $worst $layer $ratios]
+      }
+    }
+  }
+  if {!$read} {
+    utl::error FLW 55 "No routed net found for the antenna estimate"
+  }
+  return [lsort -real -decreasing -index 1 $found]
 }

@@ -122,11 +122,12 @@ $(DIODES_DB): $(ECO_DB) $(STAMPS)/diodes.sha
 	@rm -rf $(DIODES_DIR)
 	@mkdir -p $(DIODES_DIR) && date +%s > $(DIODES_DIR)/start.txt
 	$(call backend_run,$(DIODES_ANTENNA),diodes,FLOW_ODB=$< FLOW_CHECKPOINT=8_1_antenna $(OPENROAD_ROUTE) flow/diodes.tcl)
-	@grep -E "^Re-drive|^Held diodes|^Diode |^Always-on nets|^Pass |^SRAM inputs" $(DIODES_ANTENNA)/diodes.log
+	@grep -E "^Re-drive|^Held diodes|^Diode |^Always-on nets|^Pass |^SRAM inputs|^Nets without|^Detailed route" $(DIODES_ANTENNA)/diodes.log
 	$(call diodes_hold,$(DIODES_HOLD),$(DIODES_ANTENNA)/8_1_antenna.odb)
 	$(call backend_run,$(DIODES_PADS),diodes,FLOW_ODB=$(DIODES_ANTENNA)/8_1_antenna.odb FLOW_HOLD_DIR=$(DIODES_HOLD) \
 	  FLOW_HOLD_MODES="$(DIODES_MODES)" FLOW_CHECKPOINT=8_diodes $(OPENROAD_ROUTE) flow/diodes.tcl)
-	@grep -E "^Hold |^Pass |^SRAM inputs" $(DIODES_PADS)/diodes.log
+	@grep -E "^Hold |^Pass |^SRAM inputs|^Nets without|^Detailed route" $(DIODES_PADS)/diodes.log
+	@cat $(DIODES_PADS)/stage_cells.rpt
 	$(call diodes_hold,$(DIODES_CHECK),$(DIODES_PADS)/8_diodes.odb,FLOW_HOLD_CHECK=1)
 	cp $(DIODES_PADS)/8_diodes.odb $(DIODES_DB)
 	cp $(DIODES_PADS)/8_diodes.v $(DIODES_DIR)/8_diodes.v

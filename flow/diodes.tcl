@@ -1,5 +1,5 @@
 # ============================================================================
-# diodes.tcl : antenna diodes by supply, SRAM inputs, hold pads
+# diodes.tcl : antenna diodes by supply and at gates, hold pads
 # ============================================================================
 #
 # An antenna diode (sg13g2_antennanp) holds a p+ junction from its net to
@@ -152,7 +152,11 @@ proc diodes_redrive {net driver loads} {
     $iterm disconnect
     $iterm connect $output
   }
-  lassign [$driver getLocation] x y
+  if {$driver eq "port"} {
+    set x [[[lindex [$net getBTerms] 0] getBBox] xMin]
+  } else {
+    lassign [$driver getLocation] x y
+  }
   $buffer setLocation $x [expr {[$fence yMin] - [$master getHeight]}]
   $buffer setPlacementStatus PLACED
   domain_set $buffer PD_SW
@@ -319,12 +323,71 @@ proc diodes_add_sram {risky pass} {
 }
 
 # ============================================================================
+# Standard-cell inputs
+# ============================================================================
+
+# A cell input whose estimate reaches the floor gets a diode at its cell,
+# which the legalizer moves to the nearest free site. Inputs of one net
+# within the reach of a diode placed in this pass share it. A switched
+# cell on an always-on net has no always-on row near it, so the net's
+# switched loads are first moved behind a re-drive buffer, and the diode
+# goes on the buffer's switched net. Returns the new cells and the nets to
+# route again.
+proc diodes_add_cells {risky pass} {
+  set master [[ord::get_db] findMaster $::route_antenna_cell]
+  set reach [expr {$::diodes_cell_reach * $::dbu}]
+  set added {}
+  set nets {}
+  set placed [dict create]
+  foreach entry $risky {
+    lassign $entry iterm worst layer ratios
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set domain [diodes_net_domain $net]
+    if {$domain eq "PD_AON" && [domain_get $inst] eq "PD_SW"} {
+      lappend nets $net
+      lassign [diodes_redrive $net [diodes_held_by $net] [diodes_switched_loads $net]] buffer net
+      lappend added $buffer
+      set domain PD_SW
+    } elseif {[domain_get $inst] ne $domain} {
+      utl::warn FLW 56 "[diodes_pin_name $iterm] ($worst) is a [domain_get $inst] cell on a $domain net and gets no diode"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set shared ""
+    if {[dict exists $placed $net]} {
+      foreach point [dict get $placed $net] {
+        lassign $point diode_name px py
+        if {abs($x - $px) + abs($y - $py) <= $reach} {
+          set shared $diode_name
+        }
+      }
+    }
+    if {$shared ne ""} {
+      utl::report [format "Pass %d: %-58s %6.1f at %-9s -> shares %s" \
+        $pass [diodes_pin_name $iterm] $worst $layer $shared]
+      continue
+    }
+    set diode [odb::dbInst_create $::block $master [diodes_new_name gate_diode]]
+    [$diode findITerm A] connect $net
+    diodes_place $diode [$inst getLocation] $domain
+    dict lappend placed $net [list [$diode getName] $x $y]
+    lappend added $diode
+    lappend nets $net
+    utl::report [format "Pass %d: %-58s %6.1f at %-9s -> %s on a %s row at (%s %s)" \
+      $pass [diodes_pin_name $iterm] $worst $layer [$diode getName] $domain \
+      [diodes_um [lindex [$inst getLocation] 0]] [diodes_um [lindex [$inst getLocation] 1]]]
+  }
+  return [list $added $nets]
+}
+
+# ============================================================================
 # Hold pads
 # ============================================================================
 
 # Endpoints under the target and margin in any mode, from the per-mode
-# lists of the extracted layout, as name {mode hold setup}. An endpoint
-# listed in several modes keeps its least hold and least setup slack.
+# lists of the extracted layout, as name {modes hold setup}, with the
+# least hold and least setup slack over the modes that list it
 proc diodes_hold_ends {} {
   set limit [expr {$::diodes_hold_target + $::diodes_hold_margin}]
   set modes $::env(FLOW_HOLD_MODES)
@@ -349,14 +412,9 @@ proc diodes_hold_ends {} {
         continue
       }
       if {[dict exists $ends $name]} {
-        lassign [dict get $ends $name] first first_hold first_setup
-        if {$first_hold < $hold} {
-          set mode_kept $first
-          set hold $first_hold
-        } else {
-          set mode_kept $mode
-        }
-        dict set ends $name [list $mode_kept $hold [expr {min($setup, $first_setup)}]]
+        lassign [dict get $ends $name] listed least_hold least_setup
+        dict set ends $name [list [concat $listed $mode] [expr {min($hold, $least_hold)}] \
+          [expr {min($setup, $least_setup)}]]
       } else {
         dict set ends $name [list $mode $hold $setup]
       }
@@ -374,17 +432,18 @@ proc diodes_pad {ends} {
   set pads {}
   set nets {}
   set report [open $::flow_reports/hold_pads.rpt w]
-  puts $report [format "%-58s %-7s %9s %10s  %s" Endpoint Mode "Hold (ns)" "Setup (ns)" Pad]
+  puts $report [format "%-58s %-18s %9s %10s  %s" Endpoint Modes "Hold (ns)" "Setup (ns)" Pad]
   dict for {name entry} $ends {
-    lassign $entry mode hold setup
+    lassign $entry modes hold setup
+    set modes [join $modes ,]
     if {$setup < $::diodes_setup_keep} {
-      utl::warn FLW 47 "$name is not padded: hold $hold ns in $mode, setup slack $setup ns"
-      puts $report [format "%-58s %-7s %9.4f %10.4f  none, setup" $name $mode $hold $setup]
+      utl::warn FLW 47 "$name is not padded: hold $hold ns in $modes, setup slack $setup ns"
+      puts $report [format "%-58s %-18s %9.4f %10.4f  none, setup" $name $modes $hold $setup]
       continue
     }
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
       utl::warn FLW 48 "$name is a port and is not padded"
-      puts $report [format "%-58s %-7s %9.4f %10.4f  none, port" $name $mode $hold $setup]
+      puts $report [format "%-58s %-18s %9.4f %10.4f  none, port" $name $modes $hold $setup]
       continue
     }
     set load_inst [$::block findInst $inst_name]
@@ -413,7 +472,7 @@ proc diodes_pad {ends} {
     diodes_place $pad $location $domain
     lappend pads $pad
     lappend nets $net $pad_net
-    puts $report [format "%-58s %-7s %9.4f %10.4f  %s (%s) at (%s %s)" $name $mode $hold $setup \
+    puts $report [format "%-58s %-18s %9.4f %10.4f  %s (%s) at (%s %s)" $name $modes $hold $setup \
       $pad_name $::diodes_hold_cell [diodes_um [lindex $location 0]] [diodes_um [lindex $location 1]]]
   }
   close $report
@@ -560,14 +619,19 @@ if {[info exists ::env(FLOW_HOLD_DIR)]} {
 set held_start [dict size [diodes_held]]
 utl::report "Always-on nets with diodes on VDD_SW rows: $held_start"
 set sram_diodes {}
+set cell_diodes {}
 set pads {}
 set routed_nets {}
+set settled 0
 for {set pass 1} {$pass <= $diodes_passes} {incr pass} {
   set held [diodes_held]
   set risky [antenna_sram_at_risk $antenna_figures $diodes_antenna_top $antenna_floor]
+  set cell_risky [antenna_cell_inputs_at_risk $antenna_figures $diodes_antenna_top $antenna_floor]
   set padding [expr {$pass == 1 && [dict size $hold_ends]}]
-  utl::report "Pass $pass: [dict size $held] held nets, [llength $risky] SRAM inputs at or over [format %.0f $antenna_floor]"
-  if {![dict size $held] && ![llength $risky] && !$padding} {
+  utl::report "Pass $pass: [dict size $held] held nets, [llength $risky] SRAM inputs and\
+    [llength $cell_risky] cell inputs at or over [format %.0f $antenna_floor]"
+  if {![dict size $held] && ![llength $risky] && ![llength $cell_risky] && !$padding} {
+    set settled 1
     break
   }
 
@@ -583,7 +647,11 @@ for {set pass 1} {$pass <= $diodes_passes} {incr pass} {
   lappend nets {*}$held_nets
   set added [diodes_add_sram $risky $pass]
   lappend sram_diodes {*}$added
+  lassign [diodes_add_cells $cell_risky $pass] added_cells cell_nets
+  lappend cell_diodes {*}[lmap inst $added_cells {expr {[diodes_is_diode $inst] ? $inst : [continue]}}]
+  lappend added {*}$added_cells
   lappend free {*}$added
+  lappend nets {*}$cell_nets
   diodes_route $free $nets
   diodes_check_rows [concat $pads $added]
 
@@ -637,6 +705,20 @@ foreach name $redrive {
 }
 utl::report "Re-drive buffers: [llength $redrive]; always-on nets with diodes on VDD_SW rows: $held_start before, [dict size $left] after"
 
+# Cells of this stage where the legalizer left them
+set report [open $flow_reports/stage_cells.rpt w]
+puts $report [format "%-16s %-22s %-8s %10s %10s  %s" Cell Master Supply "x (um)" "y (um)" Net]
+foreach inst [$block getInsts] {
+  if {![regexp {^(sram_diode|gate_diode|hold_pad|sw_redrive)_\d+$} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts $report [format "%-16s %-22s %-8s %10s %10s  %s" [$inst getName] [[$inst getMaster] getName] \
+    [diodes_supply $inst] [diodes_um $x] [diodes_um $y] [[[diodes_signal_iterm $inst] getNet] getName]]
+}
+close $report
+utl::report [exec cat $flow_reports/stage_cells.rpt]
+
 # Every SRAM input at the floor or with a diode of this stage, with the
 # layer at which a diffusion first joins it
 set report [open $flow_reports/antenna_inputs.rpt w]
@@ -674,16 +756,86 @@ utl::report [exec cat $flow_reports/antenna_inputs.rpt]
 utl::report [format "SRAM inputs: %d diodes added in this session, worst estimate %.1f (%s), %d at or over %.0f" \
   [llength $sram_diodes] $worst_ratio $worst_input [llength $at_risk] $antenna_floor]
 
+# Cell inputs at the floor, and the inputs on every net with a diode of
+# this stage at a cell. The last pass's reading stands when nothing was
+# changed after it.
+if {!$settled} {
+  set cell_risky [antenna_cell_inputs_at_risk $antenna_figures $diodes_antenna_top $antenna_floor]
+}
+set top_level [[[ord::get_db_tech] findLayer $diodes_antenna_top] getRoutingLevel]
+set rows [dict create]
+foreach entry $cell_risky {
+  dict set rows [lindex $entry 0] [lrange $entry 1 end]
+}
+foreach inst [$block getInsts] {
+  if {![string match gate_diode_* [$inst getName]]} {
+    continue
+  }
+  set net [[diodes_signal_iterm $inst] getNet]
+  dict for {iterm ratios} [antenna_net_ratios $net $antenna_figures $top_level $dbu] {
+    if {![[[$iterm getInst] getMaster] isBlock] && ![diodes_is_diode [$iterm getInst]]} {
+      dict set rows $iterm [list {*}[antenna_worst $ratios] $ratios]
+    }
+  }
+}
+set report [open $flow_reports/antenna_cells.rpt w]
+puts $report [format "%-58s %9s %-10s %-10s %s" Input Ratio Layer "Joined at" Diodes]
+set cell_at_risk {}
+dict for {iterm entry} $rows {
+  lassign $entry worst layer ratios
+  set joined ""
+  foreach step $ratios {
+    if {[lindex $step 2] && $joined eq ""} {
+      set joined [lindex $step 0]
+    }
+  }
+  set diodes {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[string match gate_diode_* [[$other getInst] getName]]} {
+      lappend diodes [[$other getInst] getName]
+    }
+  }
+  puts $report [format "%-58s %9.1f %-10s %-10s %s" [diodes_pin_name $iterm] $worst $layer $joined [join $diodes ,]]
+  if {$worst >= $antenna_floor} {
+    lappend cell_at_risk [format "%s (%.1f)" [diodes_pin_name $iterm] $worst]
+  }
+}
+close $report
+utl::report [exec cat $flow_reports/antenna_cells.rpt]
+utl::report [format "Cell inputs: %d diodes added in this session, %d at or over %.0f" \
+  [llength $cell_diodes] [llength $cell_at_risk] $antenna_floor]
+
+# Every miss is listed before the stage stops
+set failures {}
+if {[llength $routed_nets]} {
+  if {![file exists $flow_reports/route_drc.rpt]} {
+    lappend failures "the detailed router wrote no $flow_reports/route_drc.rpt"
+  } else {
+    set handle [open $flow_reports/route_drc.rpt]
+    set route_violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    utl::report "Detailed route violations left: $route_violations"
+    if {$route_violations || [file size $flow_reports/route_drc.rpt]} {
+      lappend failures "$route_violations violations of the detailed router, see $flow_reports/route_drc.rpt"
+    }
+  }
+}
 if {[llength $unrouted] || [llength $open]} {
-  utl::error FLW 38 "Open nets after routing: [join [concat $unrouted $open] {; }]"
+  lappend failures "open nets after routing: [join [concat $unrouted $open] {; }]"
 }
 if {[dict size $left]} {
-  utl::error FLW 40 "Always-on nets still held by diodes on VDD_SW rows: [dict keys $left]"
+  lappend failures "always-on nets still held by diodes on VDD_SW rows: [join [dict keys $left] {, }]"
 }
 if {$violations} {
-  utl::error FLW 41 "Antenna violations left after the diode passes, see $flow_reports/antenna.rpt"
+  lappend failures "antenna violations of the router's rule, see $flow_reports/antenna.rpt"
 }
 if {[llength $at_risk]} {
-  utl::error FLW 39 "SRAM inputs still at or over the estimated ratio of [format %.0f $antenna_floor]: [join $at_risk {, }]"
+  lappend failures "SRAM inputs at or over the estimated ratio of [format %.0f $antenna_floor]: [join $at_risk {, }]"
+}
+if {[llength $cell_at_risk]} {
+  lappend failures "cell inputs at or over the estimated ratio of [format %.0f $antenna_floor]: [join $cell_at_risk {, }]"
+}
+if {[llength $failures]} {
+  utl::error FLW 39 "Diodes stage failed:\n[join $failures \n]"
 }
 backend_write_checkpoint $::env(FLOW_CHECKPOINT)

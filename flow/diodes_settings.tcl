@@ -10,14 +10,17 @@ set diodes_passes        3
 # Re-drive buffer: a long net with a few loads, at a flop's former drive
 set diodes_redrive_cell  sg13g2_buf_4
 
-# ---------------------------------------------------------------- SRAM inputs
-# The deck's cumulative ratio limit. An input gets the router's diode cell
-# beside its pin once the layer-by-layer estimate reaches this share of it,
-# since the estimate came within 2% of the stricter reading of the deck on
-# the nine gates that it flagged in release 1.0.
+# ---------------------------------------------------------------- antenna
+# The deck's cumulative ratio limit. An SRAM or cell input gets the
+# router's diode cell beside it once the layer-by-layer estimate reaches
+# this share of it, since the estimate came within 2% of the stricter
+# reading of the deck on the nine gates that it flagged in release 1.0.
 set diodes_antenna_limit 200.0
 set diodes_antenna_share 0.90
 set diodes_antenna_top   TopMetal1
+# Inputs of one net at a cell that lie this close (um) to a diode of the
+# same pass share it
+set diodes_cell_reach    20.0
 
 # ---------------------------------------------------------------- hold
 # Fast-corner target of every mode on extracted parasitics, and the margin
