@@ -312,10 +312,67 @@ C9     clk_host registers have no latency aim, so their port budgets  low       
                                                                                 are no register gates on clk_host.
 =====  =============================================================  ========  ===============================================  ===================================
 
-Two rules were added to section 11.4 of the specification after this
-review, from the clock stage's group table and run 32's slew miss: unit
-gates clocked from the head of their parent tree, and leaf buffers of
-their own for switched registers far from their leaf driver (run 31,
-section 4). They were not reviewed. Row C6's slew case is the one that
-run 32 met at the typical corner (157 ps at one register of a gated
-leaf that spanned 1 mm).
+6.1 Later tree rules
+--------------------
+
+Two rules were added to section 11.4 after the review above, from the
+clock stage's group table and run 32's slew miss: unit gates clocked from
+the head of their parent tree, and leaf buffers of their own for switched
+registers far from their leaf driver (run 31, section 4). They were
+reviewed by the same method, from the requirements and the specification
+only. The cases worked were a unit gate's enable timing across the tree,
+scan shift through a tapped branch and a far leaf, VDD_SW power-down and
+power-up, reset of one domain with gates closed, the balance and slew
+aims, and the always-on registers' share of the tree. Scan shift, power
+sequencing and reset were found handled as written. The faults are listed
+below. Rows D1, D5 and D7 are fixed in the wording of the specification,
+since the flow already did what the corrected text says.
+
+=====  =============================================================  ========  ===============================================  ===================================
+Row    Failing case                                                   Severity  Fix                                              Covered by
+=====  =============================================================  ========  ===============================================  ===================================
+D1     Section 11.4 named the root buffer of a unit gate's parent     high      The parent tree is the one behind the gate that  Clock stage log (each unit gate's
+       tree without saying which tree. Read as the clk_core root in             heads it (the switched gate, or the decoder's    former and new clock net). No check
+       the fence, the engines and the decoder would run while the               gate for the trellis), and the tap is the net    traces the path on the database
+       switched gate is closed, with VDD_SW off or coming up.                   below its first buffer. The flow walks up        (open).
+                                                                                through buffers only and stops at a gate, as
+                                                                                the specification now says.
+D2     Where the level above a far register's leaf is a gate, the     high      None in the flow. A far leaf is fed only from a  Sign-off electrical and clocks
+       far leaf buffer is fed from the gate's own output net, so a              buffer inside its own gate's branch or from      (slew at the slow and typical
+       gate of drive 1 drives the wire to a distant leaf.                       that gate's output net, so the register stays    corners) on the final layout
+                                                                                gated, but the gate's load is not bounded.
+                                                                                Listed as a limit of the tree.
+D3     The tap of a unit gate can be one long net from the parent     medium    The clock stage repairs every clock net after    Sign-off electrical (slew,
+       tree's first buffer, at risk of the clock-pin slew limit.                the taps move (repair_clock_nets), which         capacitance, fanout) and clocks
+                                                                                buffers a long tap.
+D4     A unit gate now sees its clock earlier than the leaves by      medium    None needed in the design. The gating setup      Sign-off timing, setup in func,
+       most of the insertion delay, which shortens its enable path              check at every gate is timed in every mode with  sw_off and shift at the slow corner
+       (estimated 6.0 to 6.4 ns left of 8.695 ns). The switched                 the tree's real arrival, and the switched
+       reset feeds that enable.                                                 reset's release into the gates is a clk_core
+                                                                                path like any other.
+D5     A trellis gate was named in section 11.4 but defined nowhere:  medium    Section 11.1 now describes the trellis gate      Top-level testbench decode runs;
+       its enable, parent tree, reset hold-open and test enable.                (behind the decoder's gate, open while a frame   make scan-sim through the decoder's
+                                                                                starts or a step runs, held open in reset, SCE   chains
+                                                                                from scan_en).
+D6     A far leaf sits one buffer level higher than the leaf it       medium    None. The order is tree, unit-gate taps, gate    make clock-report on the final
+       left, and the far-leaf pass runs after the group balance, so             drivers, group balance, far leaves, then the     database, switched mean and spread
+       it can move a group's arrival after that group was balanced.             always-on branch. The spread is judged on the    at the slow and fast corners
+                                                                                finished layout.
+D7     The 60 um leaf rule and the 300 um far-register rule looked    medium    Section 11.4 now says that 60 um is the tree     Sign-off electrical, fanout on
+       contradictory, and 'where there is room' had no meaning.                 builder's cluster size, that it may leave        clock nets
+                                                                                registers far out, and that room means fewer
+                                                                                than eight loads on the feed net, else one
+                                                                                level up.
+D8     A switched root or far leaf buffer placed near the fence       medium    Every clock buffer takes the domain of its       make check-domains (every cell's
+       could land on VDD_AON rows.                                              registers (row C4), and the legalizer keeps it   power pin on its own domain's
+                                                                                on that domain's rows.                           rails, both domains)
+D9     The taps and the far leaves lower the switched mean, which     low       The always-on branch is balanced last in the     make clock-report PD_AON rows at
+       leaves a previously tuned always-on branch late against the              clock stage, against the mean of all clk_core    the slow and fast corners; sign-off
+       port budgets.                                                            registers at the slow corner.                    port budgets
+D10    The spread aim is given at the slow corner only, so hold       low       None. Shift and functional hold are timed at     Sign-off timing, hold in shift and
+       between neighbouring scan flops on different branches is not             the fast corner on every path.                   func at the fast corner; make
+       bounded by it.                                                                                                            clock-report gives the fast spread
+D11    The figure of under 1% for the decoder's gate, which is the    low       The duty of every gate at the workload is read   Gate table of make power-estimate
+       reason for no register gates in the decoder, is not shown by             from the gate-level workload run (make power-
+       any run.                                                                 estimate).
+=====  =============================================================  ========  ===============================================  ===================================

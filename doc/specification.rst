@@ -522,7 +522,12 @@ clk_host   20 ns      registers, power controller, output buffer read
 The always-on clock gate in core_clocks passes clk_core to the switched
 domain while the power controller's gate-open command, synchronized to
 clk_core, is set. The engines and the decoder gate their own clocks while
-idle. Every unit gate is held open while the switched reset is asserted.
+idle. Behind the decoder's gate, the trellis array has a gate of its own,
+which is open while a frame starts or a trellis step runs, so the path
+metrics hold during tracebacks and between frames. These four unit gates
+are instances of the clk_gate wrapper, each an sg13g2_slgcp_1 whose SCE
+follows scan_en. Every unit gate is held open while the switched reset is
+asserted.
 
 Switched registers that load under an enable are clocked through a clock
 gate instead of holding their value through a multiplexer. Synthesis gives
@@ -616,7 +621,9 @@ the workload (estimates of the sign-off power check, slow corner). The
 structure is set as follows.
 
 * Registers are clocked from leaf buffers only, never from a net that also
-  drives tree buffers. A leaf serves at most seven registers within 60 um.
+  drives tree buffers. The tree builder forms leaves of at most seven
+  registers within a 60 um cluster, but it may leave a register far from
+  its leaf driver, which the far-register rule below corrects.
   An SRAM clock pin joins the nearest leaf that has fewer than eight
   loads, the kit's fanout limit.
 * The tree builder uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 at
@@ -624,13 +631,18 @@ structure is set as follows.
 * The tree builder builds a tree behind every gate and balances each
   gate's branch, the gate's own tree included, against the others.
 * A unit's own clock gate (the engines', the decoder's and the trellis's)
-  takes its clock from the net below the root buffer of its parent tree,
-  not from a leaf. Those gates lead the deepest branches, since register
+  takes its clock from the net below the first buffer of its parent tree,
+  not from a leaf. The parent tree is the one behind the gate that heads
+  it: the switched gate for the engines and the decoder, the decoder's gate
+  for the trellis. The walk up from the leaf passes buffers only and stops
+  at a gate, so every switched clock path still passes the switched gate. Those gates lead the deepest branches, since register
   gates sit behind the engines' gates, and a leaf tap made them the
   slowest branch to which every other branch was padded.
 * A switched register more than 300 um from the driver of its leaf moves
-  to a leaf buffer of its own, placed among such registers and fed from
-  two levels above the leaf where there is room. A register gate serves
+  to a leaf buffer of its own, placed among such registers (at most seven
+  within 60 um) and fed from two buffer levels above the leaf where that
+  net has fewer than eight loads, else from one level above. The walk up
+  stops at a gate, so the register stays behind its own gate. A register gate serves
   registers wherever they lie, and a leaf that spans the die breaks the
   clock-pin slew limit.
 * A gate whose registers lie more than 50 um away drives them through an
