@@ -195,7 +195,9 @@ proc diodes_fix_held {held} {
       lappend free $buffer
       lappend nets $output
       foreach inst $diodes {
-        odb::dbInst_destroy $inst
+        set iterm [diodes_signal_iterm $inst]
+        $iterm disconnect
+        $iterm connect $output
         incr removed
       }
     } else {
@@ -207,7 +209,7 @@ proc diodes_fix_held {held} {
       }
     }
   }
-  utl::report "Held diodes: $removed removed behind re-drive buffers, $moved moved into the fence, [llength $nets] nets to route"
+  utl::report "Held diodes: $removed moved behind re-drive buffers, $moved moved into the fence, [llength $nets] nets to route"
   return [list $free $nets]
 }
 
@@ -584,8 +586,10 @@ proc diodes_unjoined_pins {net} {
 
 # The router names its diodes ANTENNA_N from the first free N that it
 # finds when a session first repairs, and crashes on a name taken further
-# up. Diodes removed here leave such gaps, so the highest of these names
-# are moved into them before every repair.
+# up. The highest of these names are moved into any gaps before the
+# session's first routing, since the detailed router loses an instance
+# renamed after it has read the design (DRT-0297). No diode is removed
+# later in the session: a held diode joins its re-drive buffer's output.
 proc diodes_close_name_gaps {} {
   set taken [dict create]
   foreach inst [$::block getInsts] {
@@ -616,6 +620,7 @@ if {[info exists ::env(FLOW_HOLD_DIR)]} {
   set hold_ends [diodes_hold_ends]
   utl::report "Hold endpoints to pad: [dict size $hold_ends]"
 }
+diodes_close_name_gaps
 set held_start [dict size [diodes_held]]
 utl::report "Always-on nets with diodes on VDD_SW rows: $held_start"
 set sram_diodes {}
@@ -656,7 +661,6 @@ for {set pass 1} {$pass <= $diodes_passes} {incr pass} {
   diodes_check_rows [concat $pads $added]
 
   if {[check_antennas]} {
-    diodes_close_name_gaps
     repair_antennas $route_antenna_cell -iterations $route_antenna_rounds \
       -ratio_margin $route_antenna_margin
     backend_tag_new_cells 1
