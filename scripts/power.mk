@@ -6,17 +6,19 @@
 # example
 #   make power-estimate POWER_DB=build/flow/7_cts/7_cts.odb
 # Without POWER_SPEF the database is read on placement parasitics.
-POWER_DB            ?= $(FINAL_DB)
+POWER_DB            ?= $(CTS_DB)
 POWER_NETLIST       ?= $(basename $(POWER_DB)).v
 POWER_SPEF          ?=
 POWER_DIR           ?= $(BUILD)/power
 POWER_MIN_ANNOTATED ?= 95
+POWER_JOBS          ?= 4
 
 POWER_SIM     = $(POWER_DIR)/sim
 POWER_OBJ     = $(POWER_SIM)/obj
 POWER_CELLS   = $(POWER_SIM)/cells.v
 POWER_GATES   = $(POWER_SIM)/netlist.v
-POWER_PROBES  = $(POWER_SIM)/probes.sv
+POWER_SAMPLER = $(POWER_SIM)/sampler.sv
+POWER_NAMES   = $(POWER_SIM)/nets.txt
 POWER_TOGGLES = $(POWER_SIM)/toggles.dat
 POWER_DUTY    = $(POWER_SIM)/duty.txt
 POWER_STEPS   = $(POWER_DIR)/steps.tsv
@@ -36,8 +38,11 @@ POWER_KIT_CELLS := $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/models
 # Toggles are counted by Verilator's toggle coverage on the netlist module
 # alone (scripts/power_activity.vlt), with no trace. Names that start with
 # an underscore are counted, since the netlist names most nets that way.
+# Duty comes from a sampler module written from the netlist's own net list
+# (scripts/power_duty.awk). A probe bound to every cell output, sampled each
+# cycle, took half of a 22-minute run; the sampler adds one line a net.
 VERILATOR_POWER = verilator --cc --exe --main --timing --coverage-toggle --coverage-underscore \
-                  --output-split-cfuncs 1000 --output-groups 0 --verilate-jobs 4 --timescale 1ns/1ps \
+                  --output-split-cfuncs 1000 --output-groups 0 --verilate-jobs $(POWER_JOBS) --timescale 1ns/1ps \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                   +define+FUNCTIONAL --top-module power_activity_tb
 
@@ -47,7 +52,7 @@ VERILATOR_POWER = verilator --cc --exe --main --timing --coverage-toggle --cover
 # the precompiled header, which g++ refuses across optimization levels. The
 # netlist itself is built at -O2. Verilator's grouping of files into larger
 # ones is off, since it would put the bench into a group built at -O2.
-POWER_MAKE = $(MAKE) --no-print-directory -j 4 -C $(POWER_OBJ) -f Vpower_activity_tb.mk -f bench.mk \
+POWER_MAKE = $(MAKE) --no-print-directory -j $(POWER_JOBS) -C $(POWER_OBJ) -f Vpower_activity_tb.mk -f bench.mk \
              OPT_FAST=-O2 OPT_SLOW=-O0
 
 # Each step's wall time goes to steps.tsv
@@ -72,16 +77,12 @@ define power_simulate
 	  > /dev/null 2>&1 || { tail -20 $(POWER_SIM)/cells.log; exit 1; }
 	@test $$(grep -c '^module sg13g2_' $(POWER_CELLS)) -gt 70 || { echo "power: too few cell models in $(POWER_CELLS)"; exit 1; }
 	@awk '!/^ sg13g2_(fill|decap)_[0-9]+ [^ ]+ \(\);$$/' $(POWER_NETLIST) > $(POWER_GATES)
-
-	@awk '/^module / { cell = $$2; sub(/\(.*/, "", cell) } \
-	  /^[ \t]*output/ { port = $$NF; gsub(/[;,]/, "", port); \
-	    printf "bind %s power_duty_probe duty_%s (.value(%s));\n", cell, port, port }' \
-	  $(POWER_CELLS) tb/models/kit_cells.sv > $(POWER_PROBES)
-	@test $$(grep -c '^bind ' $(POWER_PROBES)) -gt 80 || { echo "power: too few probes in $(POWER_PROBES)"; exit 1; }
+	@awk -v names_file=$(POWER_NAMES) -f scripts/power_duty.awk $(POWER_GATES) > $(POWER_SAMPLER)
+	@echo "power: $$(wc -l < $(POWER_NAMES)) nets sampled for duty"
 
 	$(call power_step,verilate,$(VERILATOR_POWER) -Mdir $(POWER_OBJ) -o power_sim scripts/power_activity.vlt \
 	  $(SRAM_FILES) tb/models/kit_cells.sv $(POWER_CELLS) $(POWER_GATES) tb/haugesund_demod_tb.sv \
-	  scripts/power_activity_tb.sv $(POWER_PROBES) > $(POWER_SIM)/verilate.log 2>&1 \
+	  scripts/power_activity_tb.sv $(POWER_SAMPLER) > $(POWER_SIM)/verilate.log 2>&1 \
 	  || { grep -E '%Error' $(POWER_SIM)/verilate.log | head -20; false; })
 	@for file in $$(grep -l '^VlCoroutine' $(POWER_OBJ)/Vpower_activity_tb___024root__*.cpp); do \
 	  object=$$(basename $$file .cpp).o; \
@@ -118,19 +119,20 @@ define power_report
 	@echo "power: $(POWER_DB) -> $(POWER_DIR)"
 	$(call power_step,report,FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$(POWER_DIR) FLOW_REPORTS=$(POWER_DIR) \
 	  POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_TOGGLES=$(POWER_TOGGLES) POWER_DUTY=$(POWER_DUTY) \
-	  POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+	  POWER_NAMES=$(POWER_NAMES) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
 	  $(OPENROAD) scripts/power_estimate.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 	  grep -E '^\[ERROR' $(POWER_DIR)/power.log; \
 	  [ $$status -eq 0 ] && grep -q '^Power estimate: ' $(POWER_DIR)/power.log \
 	  || { tail -5 $(POWER_DIR)/power.log; echo "power: report FAIL"; false; })
 	@column -t -s "$$(printf '\t')" $(POWER_DIR)/groups.tsv
 	@column -t -s "$$(printf '\t')" $(POWER_DIR)/units.tsv
+	@cat $(POWER_DIR)/clock_gates_summary.txt
 	@grep '^Power estimate: ' $(POWER_DIR)/power.log
 endef
 
 .PHONY: power-estimate power-report
 
-power-estimate: scripts/power_estimate.tcl scripts/power_activity_tb.sv scripts/power_activity.vlt
+power-estimate: scripts/power_estimate.tcl scripts/power_activity_tb.sv scripts/power_activity.vlt scripts/power_duty.awk
 	$(power_simulate)
 	$(power_report)
 
@@ -138,3 +140,25 @@ power-estimate: scripts/power_estimate.tcl scripts/power_activity_tb.sv scripts/
 # netlist, for example with other parasitics
 power-report: scripts/power_estimate.tcl
 	$(power_report)
+
+# ============================================================================
+# Failure on cut counts
+# ============================================================================
+
+# The counts of an earlier power-estimate, with the toggle file cut to its
+# first 40 % as a crashed run would leave it, must stop the report on its
+# annotated share (FLW-0114).
+POWER_FAULT = $(POWER_DIR)/fault
+
+.PHONY: power-estimate-fault
+power-estimate-fault: scripts/power_estimate.tcl
+	@test -s $(POWER_TOGGLES) || { echo "power: no counts in $(POWER_SIM), run power-estimate first"; exit 1; }
+	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)/sim
+	@cp $(POWER_SIM)/netlist.sha256 $(POWER_NAMES) $(POWER_DUTY) $(POWER_FAULT)/sim/
+	@lines=$$(wc -l < $(POWER_TOGGLES)); head -n $$(( lines * 2 / 5 )) $(POWER_TOGGLES) > $(POWER_FAULT)/sim/toggles.dat
+	@if $(MAKE) --no-print-directory power-report POWER_DB=$(POWER_DB) POWER_DIR=$(POWER_FAULT) \
+	  > $(POWER_FAULT)/make.log 2>&1; then \
+	  echo "FAIL power-report passed on a toggle file cut to 40 %"; exit 1; fi
+	@grep -h 'FLW-0114' $(POWER_FAULT)/power.log | head -1 \
+	  || { tail -5 $(POWER_FAULT)/make.log; echo "FAIL power-report stopped, but not on the annotated share"; exit 1; }
+	@echo "PASS power-report refused a toggle file cut to 40 %"

@@ -9,5 +9,5 @@ coverage_off -file "*tb/haugesund_demod_tb.sv"
 coverage_off -file "*tb/models/kit_cells.sv"
 coverage_off -file "*scripts/power_activity_tb.sv"
 coverage_off -file "*/cells.v"
-coverage_off -file "*/probes.sv"
+coverage_off -file "*/sampler.sv"
 coverage_off -file "*_bm_bist*.v"

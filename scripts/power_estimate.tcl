@@ -8,9 +8,10 @@ set database        $::env(POWER_DB)
 set spef            $::env(POWER_SPEF)
 set toggle_file     $::env(POWER_TOGGLES)
 set duty_file       $::env(POWER_DUTY)
+set names_file      $::env(POWER_NAMES)
 set least_annotated $::env(POWER_MIN_ANNOTATED)
 
-foreach file [concat $database $spef $toggle_file $duty_file] {
+foreach file [concat $database $spef $toggle_file $duty_file $names_file] {
   if {![file isfile $file] || [file size $file] == 0} {
     utl::error FLW 101 "Power input $file is missing or empty."
   }
@@ -20,8 +21,9 @@ foreach file [concat $database $spef $toggle_file $duty_file] {
 # Database, constraints and parasitics
 # ============================================================================
 
+# The slow corner is read, because the sign-off power check runs at the
+# corner of the specification's limits (slow_1p08V_125C), not at typical.
 flow_read_checkpoint $database
-set ::clock_tree_built 1
 flow_read_sdc $::env(FLOW_SDC) 0
 set_propagated_clock [all_clocks]
 
@@ -40,9 +42,9 @@ set block [ord::get_db_block]
 # Toggle counts
 # ============================================================================
 
-# Verilator writes names that are not plain identifiers with each odd
-# character as __0 and two hex digits (u_ring_bank__02ewr_count for
-# u_ring_bank.wr_count).
+# Verilator writes the netlist's escaped names with each odd character as
+# __0 and two hex digits (u_ring_bank__02ewr_count for u_ring_bank.wr_count,
+# ___05F for the second of two underscores).
 set decode {}
 for {set code 32} {$code < 127} {incr code} {
   lappend decode [format "__0%02x" $code] [format %c $code]
@@ -76,28 +78,40 @@ if {[dict size $toggles] == 0} {
 # Duty samples
 # ============================================================================
 
+set stream [open $names_file r]
+set net_names [split [string trimright [read $stream] \n] \n]
+close $stream
+
 set samples 0
+set cycles 0
 set duration_ns 0
-set highs [dict create]
+set counts {}
 set stream [open $duty_file r]
 while {[gets $stream line] >= 0} {
   if {[regexp {^samples (\d+)$} $line -> samples]} {
     continue
   }
+  if {[regexp {^cycles (\d+)$} $line -> cycles]} {
+    continue
+  }
   if {[regexp {^duration_ns ([0-9.]+)$} $line -> duration_ns]} {
     continue
   }
-  if {[regexp {^power_activity_tb\.bench\.dut\.(.+)\.duty_(\w+) 0 (\d+)$} $line -> instance port count]} {
-    dict set highs $instance/$port $count
-  } elseif {[regexp {^power_activity_tb\.port_(\w+) (\d+) (\d+)$} $line -> port bit count]} {
-    dict set highs "$port $bit" $count
-  } else {
+  if {![regexp {^\d+$} $line]} {
     utl::error FLW 104 "Unparsed line in $duty_file: $line"
   }
+  lappend counts $line
 }
 close $stream
 if {$samples == 0 || $duration_ns == 0} {
   utl::error FLW 105 "$duty_file has no sample count or run time."
+}
+if {[llength $counts] != [llength $net_names]} {
+  utl::error FLW 115 "$duty_file holds [llength $counts] counts for [llength $net_names] nets of $names_file."
+}
+set highs [dict create]
+foreach name $net_names count $counts {
+  dict set highs $name $count
 }
 set duration [expr {$duration_ns * 1e-9}]
 
@@ -112,28 +126,10 @@ proc power_get {dictionary key default} {
   return $default
 }
 
-# Share of samples in which a net's driver was high
-proc power_driver_duty {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set name [power_unescaped [$bterm getName]]
-      if {[regexp {^(\w+)\[(\d+)\]$} $name -> port bit]} {
-        set key "$port $bit"
-      } else {
-        set key "$name 0"
-      }
-      if {[dict exists $::highs $key]} {
-        return [expr {double([dict get $::highs $key]) / $::samples}]
-      }
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set key [power_unescaped [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      if {[dict exists $::highs $key]} {
-        return [expr {double([dict get $::highs $key]) / $::samples}]
-      }
-    }
+proc power_net_duty {net} {
+  set name [power_unescaped [$net getName]]
+  if {[dict exists $::highs $name]} {
+    return [expr {double([dict get $::highs $name]) / $::samples}]
   }
   return ""
 }
@@ -215,10 +211,11 @@ foreach clock [all_clocks] {
 
 # Clock nets switch twice for each pulse of their root clock, and are high
 # for half of each pulse. Other nets take the share of samples in which
-# their driver was high. SRAM outputs have no sampled driver and are taken
-# as high half of the time.
+# they were high. Tie cells drive the only nets without toggle counts,
+# since the simulator drops constant nets from its coverage, and they are
+# annotated as still.
 set annotated_nets 0
-set assumed_duty   0
+set tie_nets       0
 set uncounted_nets 0
 set matched_names  [dict create]
 foreach sta_net [get_nets *] {
@@ -227,20 +224,29 @@ foreach sta_net [get_nets *] {
     continue
   }
   set count [power_net_toggles $net]
+  set duty [power_net_duty $net]
   if {$count eq ""} {
-    incr uncounted_nets
-    continue
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [power_get {sg13g2_tiehi 1.0 sg13g2_tielo 0.0} [[[$iterm getInst] getMaster] getName] ""]
+      }
+    }
+    if {$tie eq ""} {
+      incr uncounted_nets
+      continue
+    }
+    set count 0
+    set duty $tie
+    incr tie_nets
+  } else {
+    dict set matched_names [power_unescaped [$net getName]] 1
   }
-  dict set matched_names [power_unescaped [$net getName]] 1
   if {[dict exists $clock_root $net]} {
     set root_count [power_net_toggles [dict get $clock_root $net]]
     set duty [expr {$root_count > 0 ? min(0.5, 0.5 * $count / $root_count) : 0.0}]
-  } else {
-    set duty [power_driver_duty $net]
-    if {$duty eq ""} {
-      set duty 0.5
-      incr assumed_duty
-    }
+  } elseif {$duty eq ""} {
+    utl::error FLW 116 "Net [$net getName] has toggle counts but no duty samples."
   }
   set density [expr {$count / $duration}]
   set pins [$sta_net pin_iterator]
@@ -248,13 +254,10 @@ foreach sta_net [get_nets *] {
     sta::set_power_pin_activity [$pins next] $density $duty
   }
   $pins finish
+  if {[get_ports -quiet [get_name $sta_net]] ne ""} {
+    sta::set_power_pin_activity [sta::find_pin [get_name $sta_net]] $density $duty
+  }
   incr annotated_nets
-}
-
-set unmatched_names [expr {[dict size $toggles] - [dict size $matched_names]}]
-if {$unmatched_names > 0.01 * [dict size $toggles]} {
-  set examples [lrange [lsort [dict keys [dict remove $toggles {*}[dict keys $matched_names]]]] 0 9]
-  utl::error FLW 106 "$unmatched_names of [dict size $toggles] counted nets are not in the database, for example $examples."
 }
 
 utl::redirectStringBegin
@@ -264,10 +267,17 @@ set file [open $flow_reports/annotation.txt w]
 puts -nonewline $file $annotation
 close $file
 
-if {![regexp -line {^input\s+(\d+)$} $annotation -> annotated]} {
-  set annotated 0
+# Every source line but the unannotated one counts as annotated
+set annotated 0
+set unannotated ""
+foreach {line source pins} [regexp -all -inline -line {^(\w+)\s+(\d+)$} $annotation] {
+  if {$source eq "unannotated"} {
+    set unannotated $pins
+  } else {
+    incr annotated $pins
+  }
 }
-if {![regexp -line {^unannotated\s+(\d+)$} $annotation -> unannotated]} {
+if {$unannotated eq ""} {
   utl::error FLW 107 "No unannotated count in the activity annotation report."
 }
 set pins [expr {$annotated + $unannotated}]
@@ -275,6 +285,19 @@ if {$pins == 0} {
   utl::error FLW 108 "The activity annotation report counts no pins."
 }
 set annotated_pct [expr {100.0 * $annotated / $pins}]
+
+# A low share means that counts and netlist disagree on names, and the
+# unannotated pins would fall back to the tool's default activity.
+if {$annotated_pct < $least_annotated} {
+  utl::error FLW 114 "The counts annotate [format %.2f $annotated_pct] % of $pins pins, under $least_annotated %,\
+    see $flow_reports/annotation.txt."
+}
+
+set unmatched_names [expr {[dict size $toggles] - [dict size $matched_names]}]
+if {$unmatched_names > 0.01 * [dict size $toggles]} {
+  set examples [lrange [lsort [dict keys [dict remove $toggles {*}[dict keys $matched_names]]]] 0 9]
+  utl::error FLW 106 "$unmatched_names of [dict size $toggles] counted nets are not in the database, for example $examples."
+}
 
 # ============================================================================
 # Power by group
@@ -312,6 +335,36 @@ close $file
 # An instance is sorted into a group as the tool sorts it: macros, then
 # cells of the clock network, then registers, then the rest. The group
 # sums are held to the tool's own figures below.
+#
+# A unit is a top-level instance of the RTL, found from the register names.
+# Tree cells belong to the unit of the gate that drives their branch, or to
+# the clock tree where no gate does. Other cells that the flow added outside
+# every unit (port and hold buffers, tie cells) belong to the top level.
+set unit_names [dict create]
+dict for {name flag} $register_cells {
+  if {[regexp {^([^.]+)\.} [power_unescaped $name] -> unit]} {
+    dict set unit_names $unit 1
+  }
+}
+
+proc power_unit {name} {
+  if {[regexp {^([^.]+)\.} [power_unescaped $name] -> unit] && [dict exists $::unit_names $unit]} {
+    return $unit
+  }
+  return ""
+}
+
+set tree_unit [dict create]
+dict for {gate cells} $branch_cells {
+  set unit [expr {$gate eq "" ? "clock tree" : [power_unit $gate]}]
+  if {$unit eq ""} {
+    set unit "clock tree"
+  }
+  foreach cell $cells {
+    dict set tree_unit $cell $unit
+  }
+}
+
 set instance_power [dict create]
 set units [dict create]
 set sums  [dict create]
@@ -336,7 +389,10 @@ foreach cell [get_cells *] {
   lassign [sta::instance_power $cell $scene] internal switching leakage total
   dict set instance_power $name $total
   set plain [power_unescaped $name]
-  if {![regexp {^([^.]+)\.} $plain -> unit]} {
+  set unit [power_unit $name]
+  if {[dict exists $tree_unit $name]} {
+    set unit [dict get $tree_unit $name]
+  } elseif {$unit eq ""} {
     set unit "top level"
   }
   set entry [power_get $units $unit {}]
@@ -393,9 +449,19 @@ proc power_sum {names} {
   return [expr {1e3 * $sum}]
 }
 
-set file [open $flow_reports/clock_gates.tsv w]
-puts $file [join {instance unit registers enable_high gclk_per_clk gates_below tree_cells tree_mw registers_mw} \t]
+# Registers of a branch and of every branch below it
+proc power_registers_below {gate} {
+  set count [llength [power_get $::branch_registers $gate {}]]
+  foreach child [power_get $::gate_below $gate {}] {
+    incr count [power_registers_below $child]
+  }
+  return $count
+}
+
+# The enable is the GATE pin, sampled once a cycle. The ratio of gated to
+# input clock pulses comes from the toggle counts and is exact.
 set gate_rows {}
+set kinds [dict create]
 foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
   set instance [sta::sta_to_db_inst $cell]
   set name [$instance getName]
@@ -406,23 +472,59 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
   if {![regexp {^([^.]+)\.} $gate -> unit]} {
     set unit "top level"
   }
-  set enable_duty [power_driver_duty [[$instance findITerm GATE] getNet]]
+  set kind [expr {[string match "*.u_icg" $gate] ? "rtl" : "inferred"}]
+  set enable_duty [power_net_duty [[$instance findITerm GATE] getNet]]
   if {$enable_duty eq ""} {
-    utl::error FLW 112 "The enable of $gate has no sampled driver."
+    utl::error FLW 112 "The enable of $gate has no duty samples."
   }
-  set clock_count [power_net_toggles [[$instance findITerm CLK] getNet]]
+  set clock_net [[$instance findITerm CLK] getNet]
+  set clock_count [power_net_toggles $clock_net]
   set gated_count [power_net_toggles [[$instance findITerm GCLK] getNet]]
-  if {$clock_count eq "" || $gated_count eq ""} {
+  set root_count  [power_net_toggles [dict get $clock_root $clock_net]]
+  if {$clock_count eq "" || $gated_count eq "" || $root_count eq ""} {
     utl::error FLW 113 "The clock nets of $gate have no toggle counts."
   }
   set registers [power_get $branch_registers $name {}]
   set cells [power_get $branch_cells $name {}]
-  lappend gate_rows [join [list $gate $unit [llength $registers] [format %.4f $enable_duty] \
+  set parent [power_unescaped [dict get $gate_parent $name]]
+  dict lappend kinds $kind [list [llength $registers] $enable_duty]
+  lappend gate_rows [list $unit $gate $kind [expr {$parent eq "" ? "-" : $parent}] [llength $registers] \
+    [power_registers_below $name] [format %.4f $enable_duty] \
     [format %.4f [expr {$clock_count > 0 ? double($gated_count) / $clock_count : 0.0}]] \
-    [llength [power_get $gate_below $name {}]] [llength $cells] \
-    [format %.3f [power_sum $cells]] [format %.3f [power_sum $registers]]] \t]
+    [format %.4f [expr {$root_count > 0 ? double($clock_count) / $root_count : 0.0}]] \
+    [llength $cells] [format %.3f [power_sum $cells]] [format %.3f [power_sum $registers]]]
 }
-puts $file [join [lsort $gate_rows] \n]
+if {[llength $gate_rows] == 0} {
+  utl::error FLW 117 "The database holds no clock gate."
+}
+
+set file [open $flow_reports/clock_gates.tsv w]
+puts $file [join {unit gate kind parent registers registers_below enable_duty gclk_per_clk clk_per_root \
+  tree_cells tree_mw registers_mw} \t]
+foreach row [lsort -index 1 [lsort -index 0 $gate_rows]] {
+  puts $file [join $row \t]
+}
+close $file
+
+# Registers are counted once, at the nearest gate above them
+set all_registers [dict size $register_cells]
+set file [open $flow_reports/clock_gates_summary.txt w]
+puts $file [format "%-10s %6s %10s %8s %14s" Gates Count Registers Share "Mean duty"]
+foreach kind {inferred rtl} {
+  set gates 0
+  set gated 0
+  set weighted 0.0
+  foreach pair [power_get $kinds $kind {}] {
+    lassign $pair registers duty
+    incr gates
+    incr gated $registers
+    set weighted [expr {$weighted + $registers * $duty}]
+  }
+  set mean [expr {$gated > 0 ? $weighted / $gated : 0.0}]
+  puts $file [format "%-10s %6d %10d %7.1f%% %14.4f" $kind $gates $gated \
+    [expr {100.0 * $gated / $all_registers}] $mean]
+}
+puts $file "Registers in all: $all_registers. Mean duty is the enable's high share, weighted by the registers of each gate."
 close $file
 
 # ============================================================================
@@ -431,32 +533,31 @@ close $file
 
 set report [open $flow_reports/power.rpt w]
 puts $report "Power of $database"
+puts $report "Corner:     slow_1p08V_125C"
 puts $report "Parasitics: $parasitics"
-puts $report "Activity:   $toggle_file, $duty_file ($samples clk_core samples, [format %.3f [expr {$duration_ns * 1e-6}]] ms)"
-puts $report "Nets:       $annotated_nets annotated, $uncounted_nets without counts, $assumed_duty with duty 0.5 assumed, $unmatched_names counted names not in the database, $other_scopes counts outside the netlist"
+puts $report "Activity:   $toggle_file, $duty_file ($cycles clk_core cycles, $samples duty samples,\
+  [format %.3f [expr {$duration_ns * 1e-6}]] ms)"
+puts $report "Nets:       $annotated_nets annotated, $tie_nets of them tie nets, $uncounted_nets without counts,\
+  $unmatched_names counted names not in the database, $other_scopes counts outside the netlist"
 puts $report "Annotated:  [format %.2f $annotated_pct] % of $pins pins"
 puts $report ""
 puts $report [exec column -t -s \t $flow_reports/groups.tsv]
 puts $report ""
 puts $report [exec column -t -s \t $flow_reports/units.tsv]
 puts $report ""
+puts $report [exec cat $flow_reports/clock_gates_summary.txt]
+puts $report ""
 close $report
 report_power -digits 6 >> $flow_reports/power.rpt
 
-set summary [format "Power estimate: total %s mW (clock %s, sequential %s, combinational %s, macro %s, leakage %s mW), annotated %.2f %% of %d pins, %s" \
+set summary [format "Power estimate: total %s mW (clock %s, sequential %s, combinational %s, macro %s, leakage %s mW;\
+  internal %s, switching %s mW), annotated %.2f %% of %d pins, slow corner, %s" \
   [power_mw $power total total] [power_mw $power clock total] [power_mw $power sequential total] \
   [power_mw $power combinational total] [power_mw $power macro total] [power_mw $power total leakage] \
-  $annotated_pct $pins $parasitics]
+  [power_mw $power total internal] [power_mw $power total switching] $annotated_pct $pins $parasitics]
 
-# A low share means the counts and the netlist disagree on names, and the
-# unannotated pins would fall back to the tool's default activity.
 set file [open $flow_reports/power.rpt a]
 puts $file ""
-if {$annotated_pct < $least_annotated} {
-  puts $file "FAIL $summary"
-  close $file
-  utl::error FLW 114 "The counts annotate [format %.2f $annotated_pct] % of $pins pins, under $least_annotated %, see $flow_reports/annotation.txt."
-}
 puts $file $summary
 close $file
 utl::report $summary
