@@ -211,11 +211,8 @@ foreach clock [all_clocks] {
 
 # Clock nets switch twice for each pulse of their root clock, and are high
 # for half of each pulse. Other nets take the share of samples in which
-# they were high. Tie cells drive the only nets without toggle counts,
-# since the simulator drops constant nets from its coverage, and they are
-# annotated as still.
+# they were high.
 set annotated_nets 0
-set tie_nets       0
 set uncounted_nets 0
 set matched_names  [dict create]
 foreach sta_net [get_nets *] {
@@ -224,24 +221,12 @@ foreach sta_net [get_nets *] {
     continue
   }
   set count [power_net_toggles $net]
-  set duty [power_net_duty $net]
   if {$count eq ""} {
-    set tie ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tie [power_get {sg13g2_tiehi 1.0 sg13g2_tielo 0.0} [[[$iterm getInst] getMaster] getName] ""]
-      }
-    }
-    if {$tie eq ""} {
-      incr uncounted_nets
-      continue
-    }
-    set count 0
-    set duty $tie
-    incr tie_nets
-  } else {
-    dict set matched_names [power_unescaped [$net getName]] 1
+    incr uncounted_nets
+    continue
   }
+  dict set matched_names [power_unescaped [$net getName]] 1
+  set duty [power_net_duty $net]
   if {[dict exists $clock_root $net]} {
     set root_count [power_net_toggles [dict get $clock_root $net]]
     set duty [expr {$root_count > 0 ? min(0.5, 0.5 * $count / $root_count) : 0.0}]
@@ -524,7 +509,8 @@ foreach kind {inferred rtl} {
   puts $file [format "%-10s %6d %10d %7.1f%% %14.4f" $kind $gates $gated \
     [expr {100.0 * $gated / $all_registers}] $mean]
 }
-puts $file "Registers in all: $all_registers. Mean duty is the enable's high share, weighted by the registers of each gate."
+puts $file "Registers in all: $all_registers. Registers are those a gate clocks with no other gate between."
+puts $file "Mean duty is the share of cycles with the enable high, weighted by those registers."
 close $file
 
 # ============================================================================
@@ -537,7 +523,7 @@ puts $report "Corner:     slow_1p08V_125C"
 puts $report "Parasitics: $parasitics"
 puts $report "Activity:   $toggle_file, $duty_file ($cycles clk_core cycles, $samples duty samples,\
   [format %.3f [expr {$duration_ns * 1e-6}]] ms)"
-puts $report "Nets:       $annotated_nets annotated, $tie_nets of them tie nets, $uncounted_nets without counts,\
+puts $report "Nets:       $annotated_nets annotated, $uncounted_nets without counts,\
   $unmatched_names counted names not in the database, $other_scopes counts outside the netlist"
 puts $report "Annotated:  [format %.2f $annotated_pct] % of $pins pins"
 puts $report ""
