@@ -521,6 +521,7 @@ set report [open $flow_reports/power.rpt w]
 puts $report "Power of $database"
 puts $report "Corner:     slow_1p08V_125C"
 puts $report "Parasitics: $parasitics"
+puts $report "Estimate of this database alone: cells that later stages add or resize are not in it."
 puts $report "Activity:   $toggle_file, $duty_file ($cycles clk_core cycles, $samples duty samples,\
   [format %.3f [expr {$duration_ns * 1e-6}]] ms)"
 puts $report "Nets:       $annotated_nets annotated, $uncounted_nets without counts,\
