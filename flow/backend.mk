@@ -8,6 +8,7 @@ STITCH_DIR     := $(FLOW_DIR)/6_stitch
 CTS_DIR        := $(FLOW_DIR)/7_cts
 ROUTE_DIR      := $(FLOW_DIR)/8_route
 ECO_DIR        := $(FLOW_DIR)/8_eco
+LEAVES_DIR     := $(FLOW_DIR)/8_leaves
 DIODES_DIR     := $(FLOW_DIR)/8_diodes
 FINISH_DIR     := $(FLOW_DIR)/9_finish
 
@@ -15,6 +16,7 @@ STITCH_DB      := $(STITCH_DIR)/6_stitch.odb
 CTS_DB         := $(CTS_DIR)/7_cts.odb
 ROUTE_DB       := $(ROUTE_DIR)/8_route.odb
 ECO_DB         := $(ECO_DIR)/8_eco.odb
+LEAVES_DB      := $(LEAVES_DIR)/8_leaves.odb
 DIODES_DB      := $(DIODES_DIR)/8_diodes.odb
 FINAL_DB       := $(FINISH_DIR)/6_final.odb
 FINAL_GDS      := $(FINISH_DIR)/6_final.gds
@@ -33,12 +35,13 @@ define backend_run
 	echo "flow: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(1)/$(2).log
 endef
 
-.PHONY: stitch cts route eco diodes finish gds backend-clean
+.PHONY: stitch cts route eco leaves diodes finish gds backend-clean
 
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+leaves: $(LEAVES_DB)
 diodes: $(DIODES_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
@@ -94,6 +97,13 @@ $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha
 	cp $$db $(ECO_DB); cp $${db%.odb}.v $(ECO_DIR)/8_eco.v; \
 	echo "flow: eco took $$(( $$(date +%s) - start )) s"
 
+# Leaf buffers of their own for register clock gates far from their leaf
+$(eval $(call stamp_rule,leaves,flow/clock_leaves.tcl flow/clock_balance.tcl flow/cts_settings.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(LEAVES_DB): $(ECO_DB) $(STAMPS)/leaves.sha
+	$(call backend_run,$(LEAVES_DIR),leaves,FLOW_ODB=$< $(OPENROAD_ROUTE) flow/clock_leaves.tcl)
+	@grep -E "^Far clock gates|^Nets routed|^Detailed route|^Nets without" $(LEAVES_DIR)/leaves.log
+	@cat $(LEAVES_DIR)/clock_leaves.rpt $(LEAVES_DIR)/timing_leaves.rpt
+
 # Antenna diodes and fast hold, closed before finish. The first session of
 # flow/diodes.tcl takes diodes of always-on nets off the VDD_SW rows and
 # puts diodes beside SRAM inputs at antenna risk. Each mode's hold is read
@@ -118,7 +128,7 @@ define diodes_hold
 endef
 
 $(eval $(call stamp_rule,diodes,flow/diodes.tcl flow/diodes_settings.tcl flow/antenna_sram.tcl flow/hold_paths.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
-$(DIODES_DB): $(ECO_DB) $(STAMPS)/diodes.sha
+$(DIODES_DB): $(LEAVES_DB) $(STAMPS)/diodes.sha
 	@rm -rf $(DIODES_DIR)
 	@mkdir -p $(DIODES_DIR) && date +%s > $(DIODES_DIR)/start.txt
 	$(call backend_run,$(DIODES_ANTENNA),diodes,FLOW_ODB=$< FLOW_CHECKPOINT=8_1_antenna $(OPENROAD_ROUTE) flow/diodes.tcl)
@@ -158,4 +168,4 @@ clock-report:
 	@cat $(CLOCK_DIR)/clock_skew.rpt
 
 backend-clean:
-	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(DIODES_DIR) $(FINISH_DIR)
+	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(LEAVES_DIR) $(DIODES_DIR) $(FINISH_DIR)

@@ -1,0 +1,253 @@
+# ============================================================================
+# clock_leaves.tcl : leaf buffers for far clock gates, routed
+# ============================================================================
+
+# The clock stage gives far switched registers leaf buffers of their own,
+# but a register clock gate is a pass-through there and stays on its leaf.
+# Gates of the engines and the fragment matcher sat up to 760 um from their
+# leaf driver, and their slow input edge (up to 440 ps at the slow corner)
+# reached the registers behind them: three engine registers broke the
+# 150 ps clock-pin slew limit at the typical corner. This stage gives such
+# gates the same far leaves on the repaired layout, before the diodes
+# stage, which then judges antennas and hold with them.
+
+source flow/backend.tcl
+source flow/route_settings.tcl
+source flow/eco_settings.tcl
+source flow/eco_fixes.tcl
+source flow/cts_settings.tcl
+source flow/clock_balance.tcl
+set_thread_count $eco_threads
+
+backend_read_checkpoint $::env(FLOW_ODB)
+domain_read_upf $::env(FLOW_UPF)
+set ::clock_tree_built 1
+backend_read_sdc $::env(FLOW_SDC)
+backend_set_rc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set layers $route_bottom_layer-$route_top_layer
+set_routing_layers -signal $layers -clock $layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc leaves_um {value} {
+  return [format %.1f [expr {double($value) / $::dbu}]]
+}
+
+proc leaves_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc leaves_is_gate {inst} {
+  return [string match *gcp* [[$inst getMaster] getName]]
+}
+
+proc leaves_is_unit_gate {inst} {
+  foreach pattern $::cts_unit_gates {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ============================================================================
+# Far gates
+# ============================================================================
+
+# Register clock gates of the switched domain on a net whose buffer lies
+# farther than the reach, as {net {clock pins}}. Unit gates keep the tap
+# of the clock stage.
+proc leaves_far_gates {root reach} {
+  set pending [list $root]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [leaves_driver $net]
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set output [$inst getFirstOutput]
+      set passes [expr {[leaves_is_gate $inst] || [string match sg13g2_buf* [$master getName]]
+                        || [string match sg13g2_inv* [$master getName]]}]
+      if {$passes && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+      if {![leaves_is_gate $inst] || [leaves_is_unit_gate $inst] || [domain_get $inst] ne "PD_SW"
+          || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      lassign [$inst getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach * $::dbu} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far]} {
+      lappend found [list $net $far]
+    }
+  }
+  return $found
+}
+
+proc leaves_new_name {prefix} {
+  set index 1
+  while {[$::block findInst ${prefix}_$index] ne "NULL" || [$::block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+# ============================================================================
+# Leaf buffers
+# ============================================================================
+
+global_route -start_incremental
+set far_gates [leaves_far_gates [[$block findBTerm clk_core] getNet] $cts_leaf_reach]
+set buffers {}
+set nets {}
+set report [open $flow_reports/clock_leaves.rpt w]
+puts $report [format "%-44s %-44s %5s %10s %10s  %s" Gate "Former net" Far "x (um)" "y (um)" "Leaf buffer, fed from"]
+foreach entry $far_gates {
+  lassign $entry net sinks
+  lappend nets $net
+  while {[llength $sinks]} {
+    lassign [[[lindex $sinks 0] getInst] getLocation] fx fy
+    set cluster {}
+    set rest {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[llength $cluster] < $cts_cluster_size && abs($x - $fx) + abs($y - $fy) <= $cts_cluster_diameter * $dbu} {
+        lappend cluster $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set sinks $rest
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+
+    # Fed as the clock stage feeds a far register's leaf
+    set feed [clock_parent_net $net 2]
+    if {$feed eq ""} {
+      set feed [clock_parent_net $net 1]
+    }
+    if {$feed eq ""} {
+      set feed $net
+    }
+    set index [leaves_new_name clock_leaf]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] clock_leaf_$index]
+    set leaf [odb::dbNet_create $block clock_leaf_net_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    domain_set $buffer PD_SW
+    lappend buffers $buffer
+    lappend nets $feed $leaf
+    lassign [[leaves_driver $net] getLocation] dx dy
+    foreach iterm $cluster {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] gx gy
+      $iterm disconnect
+      $iterm connect $leaf
+      puts $report [format "%-44s %-44s %5s %10s %10s  %s, %s" [$inst getName] [$net getName] \
+        [leaves_um [expr {abs($gx - $dx) + abs($gy - $dy)}]] [leaves_um $gx] [leaves_um $gy] \
+        [$buffer getName] [$feed getName]]
+    }
+  }
+}
+close $report
+utl::report [exec cat $flow_reports/clock_leaves.rpt]
+utl::report "Far clock gates: [llength $far_gates] nets, [llength $buffers] leaf buffers"
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+eco_legalize $buffers
+foreach inst $buffers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $flow_reports/congestion_leaves.rpt
+detailed_route -output_drc $flow_reports/route_drc.rpt -verbose 1
+utl::report "Nets routed again: [llength $nets]"
+
+if {[check_antennas]} {
+  repair_antennas $route_antenna_cell -iterations $route_antenna_rounds -ratio_margin $route_antenna_margin
+  backend_tag_new_cells 1
+  domain_connect_supplies
+  detailed_route -output_drc $flow_reports/route_drc.rpt -verbose 1
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set failures {}
+set handle [open $flow_reports/route_drc.rpt]
+set route_violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+utl::report "Detailed route violations left: $route_violations"
+if {$route_violations} {
+  lappend failures "$route_violations violations of the detailed router, see $flow_reports/route_drc.rpt"
+}
+if {[check_antennas -report_file $flow_reports/antenna.rpt]} {
+  lappend failures "antenna violations of the router's rule, see $flow_reports/antenna.rpt"
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+utl::report "Nets without wire: [llength $unrouted]"
+if {[llength $unrouted]} {
+  lappend failures "nets without wire: [join $unrouted {, }]"
+}
+set left [leaves_far_gates [[$block findBTerm clk_core] getNet] $cts_leaf_reach]
+if {[llength $left]} {
+  lappend failures "clock gates still far from their leaf driver on [llength $left] nets"
+}
+
+estimate_parasitics -placement
+backend_report_timing leaves
+if {[llength $failures]} {
+  utl::error FLW 57 "Clock leaves stage failed:\n[join $failures \n]"
+}
+backend_write_checkpoint 8_leaves
