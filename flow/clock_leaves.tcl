@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_leaves.tcl : leaf buffers for far clock gates, routed
+# clock_leaves.tcl : far clock gates' leaves and last load repair
 # ============================================================================
 
 # The clock stage gives far switched registers leaf buffers of their own,
@@ -9,12 +9,15 @@
 # reached the registers behind them: three engine registers broke the
 # 150 ps clock-pin slew limit at the typical corner. This stage gives such
 # gates the same far leaves on the repaired layout, before the diodes
-# stage, which then judges antennas and hold with them.
+# stage, which then judges antennas and hold with them. Drivers still over
+# their capacitance limit on the extracted layout are made larger here too,
+# since the repair rounds fix slew only (one flop drove 307 fF for 300).
 
 source flow/backend.tcl
 source flow/route_settings.tcl
 source flow/eco_settings.tcl
 source flow/eco_fixes.tcl
+source flow/parasitics.tcl
 source flow/cts_settings.tcl
 source flow/clock_balance.tcl
 set_thread_count $eco_threads
@@ -30,6 +33,26 @@ set layers $route_bottom_layer-$route_top_layer
 set_routing_layers -signal $layers -clock $layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Pins over their capacitance limit, from the timer's violator list; a
+# line that does not parse stops the stage
+proc leaves_cap_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max capacitance|Pin\s+Limit|-+$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      utl::error FLW 58 "Capacitance violator line not understood: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
 }
 
 proc leaves_um {value} {
@@ -113,13 +136,39 @@ proc leaves_new_name {prefix} {
 }
 
 # ============================================================================
+# Capacitance
+# ============================================================================
+
+parasitics_extract $eco_rcx_rules $eco_cap_scale $flow_out/input
+read_spef -corner slow $flow_out/input_slow.spef
+read_spef -corner fast $flow_out/input_fast.spef
+global_route -start_incremental
+set sized {}
+set nets {}
+foreach name [leaves_cap_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::error FLW 59 "Capacitance violator $name is not a cell pin"
+  }
+  set inst [eco_pin_inst $pin]
+  set larger [eco_larger_cell [[$inst getMaster] getName] $::kit_dont_use]
+  if {$larger eq ""} {
+    utl::warn FLW 60 "$name is over its capacitance limit and [[$inst getMaster] getName] has no larger size"
+    continue
+  }
+  utl::report "Capacitance: $name, [[$inst getMaster] getName] to $larger"
+  replace_cell [$inst getName] $larger
+  lappend sized $inst
+  lappend nets {*}[eco_signal_nets $inst]
+}
+utl::report "Drivers made larger for capacitance: [llength $sized]"
+
+# ============================================================================
 # Leaf buffers
 # ============================================================================
 
-global_route -start_incremental
 set far_gates [leaves_far_gates [[$block findBTerm clk_core] getNet] $cts_leaf_reach]
 set buffers {}
-set nets {}
 set report [open $flow_reports/clock_leaves.rpt w]
 puts $report [format "%-44s %-44s %5s %10s %10s  %s" Gate "Former net" Far "x (um)" "y (um)" "Leaf buffer, fed from"]
 foreach entry $far_gates {
@@ -188,7 +237,7 @@ utl::report "Far clock gates: [llength $far_gates] nets, [llength $buffers] leaf
 # Routing
 # ============================================================================
 
-eco_legalize $buffers
+eco_legalize [concat $buffers $sized]
 foreach inst $buffers {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
