@@ -17,7 +17,6 @@ source flow/backend.tcl
 source flow/route_settings.tcl
 source flow/eco_settings.tcl
 source flow/eco_fixes.tcl
-source flow/parasitics.tcl
 source flow/cts_settings.tcl
 source flow/clock_balance.tcl
 set_thread_count $eco_threads
@@ -139,9 +138,10 @@ proc leaves_new_name {prefix} {
 # Capacitance
 # ============================================================================
 
-parasitics_extract $eco_rcx_rules $eco_cap_scale $flow_out/input
-read_spef -corner slow $flow_out/input_slow.spef
-read_spef -corner fast $flow_out/input_fast.spef
+# Extracted in a session of its own, since extraction leaves the router's
+# wires in a form that the detailed router then refuses (DRT-1010)
+read_spef -corner slow $::env(FLOW_SPEF_DIR)/route_slow.spef
+read_spef -corner fast $::env(FLOW_SPEF_DIR)/route_fast.spef
 global_route -start_incremental
 set sized {}
 set nets {}
