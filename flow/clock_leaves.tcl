@@ -198,11 +198,11 @@ foreach entry $far_gates {
     set x [expr {$sum_x / [llength $cluster]}]
     set y [expr {$sum_y / [llength $cluster]}]
 
-    # Fed as the clock stage feeds a far register's leaf
-    set feed [clock_parent_net $net 2]
-    if {$feed eq ""} {
-      set feed [clock_parent_net $net 1]
-    }
+    # Fed beside the former leaf driver, so that the gate's arrival moves
+    # little on a layout whose timing is already repaired. Fed two levels
+    # up, as the clock stage feeds far registers, the moved gates' registers
+    # came 0.065 ns short of setup and 0.064 ns of slow-corner hold.
+    set feed [clock_parent_net $net 1]
     if {$feed eq ""} {
       set feed $net
     }
