@@ -326,7 +326,9 @@ power-up, reset of one domain with gates closed, the balance and slew
 aims, and the always-on registers' share of the tree. Scan shift, power
 sequencing and reset were found handled as written. The faults are listed
 below. Rows D1, D5 and D7 are fixed in the wording of the specification,
-since the flow already did what the corrected text says.
+since the flow already did what the corrected text says. The rule was
+later extended to register clock gates far from their leaf (run 36), which
+rows D2, D6 and D7 apply to as well. That extension was not reviewed.
 
 =====  =============================================================  ========  ===============================================  ===================================
 Row    Failing case                                                   Severity  Fix                                              Covered by

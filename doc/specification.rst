@@ -642,7 +642,12 @@ structure is set as follows.
   to a leaf buffer of its own, placed among such registers (at most seven
   within 60 um) and fed from two buffer levels above the leaf where that
   net has fewer than eight loads, else from one level above. The walk up
-  stops at a gate, so the register stays behind its own gate. A register gate serves
+  stops at a gate, so the register stays behind its own gate. A register
+  clock gate more than 300 um from its leaf driver gets a leaf buffer of
+  its own too, after the repair rounds and before the antenna diodes,
+  since a slow edge at a gate's clock pin reaches every register behind
+  it. That buffer is fed from the net that feeds the former leaf driver,
+  so that the gate's arrival changes little on the repaired layout. A register gate serves
   registers wherever they lie, and a leaf that spans the die breaks the
   clock-pin slew limit.
 * A gate whose registers lie more than 50 um away drives them through an

@@ -244,9 +244,15 @@ insertion delay of any saved database after the clock stage, on the
 extracted parasitics beside it where they exist, as its first line says).
 
 `make antenna-probe` runs the stricter antenna deck on the final GDS (or
-on PROBE_GDS) and fails on any cumulative-ratio marker, and `make
-power-estimate POWER_DB=...` reads power on workload activity at any
-saved database from the clock stage on. ECO 1's targets (`make eco1`,
+on PROBE_GDS) and fails on any cumulative-ratio marker (one thread, about
+an hour). `make power-estimate POWER_DB=...` reads power at the workload's
+activity on any saved database from the clock stage on (the clock stage by
+default): a Verilator run of the locked bench's workload on the database's
+netlist gives each net's toggles, OpenROAD's report_power reads them at the
+slow corner on placement parasitics, and the gate table gives each clock
+gate's registers and enable duty. It takes about 18 minutes and came
+within 2.1% of sign-off power on both releases (runs/35).
+`make power-estimate-fault` shows it stopping on a cut toggle file. ECO 1's targets (`make eco1`,
 `make signoff-eco1`, `make handoff-eco1` and the rest) belong to release
 1.1 and are run from its commit, as given under Status.
 
