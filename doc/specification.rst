@@ -646,8 +646,9 @@ structure is set as follows.
   clock gate more than 300 um from its leaf driver gets a leaf buffer of
   its own too, after the repair rounds and before the antenna diodes,
   since a slow edge at a gate's clock pin reaches every register behind
-  it. That buffer is fed from the net that feeds the former leaf driver,
-  so that the gate's arrival changes little on the repaired layout. A register gate serves
+  it. That buffer is a repeater on the gate's former leaf net, placed
+  beside the gate, because fed from above the leaf it brought the gate's
+  registers earlier on a layout whose timing was already repaired. A register gate serves
   registers wherever they lie, and a leaf that spans the die breaks the
   clock-pin slew limit.
 * A gate whose registers lie more than 50 um away drives them through an

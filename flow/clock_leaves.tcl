@@ -198,14 +198,12 @@ foreach entry $far_gates {
     set x [expr {$sum_x / [llength $cluster]}]
     set y [expr {$sum_y / [llength $cluster]}]
 
-    # Fed beside the former leaf driver, so that the gate's arrival moves
-    # little on a layout whose timing is already repaired. Fed two levels
-    # up, as the clock stage feeds far registers, the moved gates' registers
-    # came 0.065 ns short of setup and 0.064 ns of slow-corner hold.
-    set feed [clock_parent_net $net 1]
-    if {$feed eq ""} {
-      set feed $net
-    }
+    # A repeater on the gate's own leaf net, since the timing around the
+    # gates is already repaired. Fed from one or two levels above the leaf,
+    # the gates' clock came 0.02 to 0.14 ns early and their registers lost
+    # up to 0.33 ns of setup; as a repeater it comes 0.18 to 0.30 ns late,
+    # and the worst setup endpoint behind them gains 0.15 ns.
+    set feed $net
     set index [leaves_new_name clock_leaf]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] clock_leaf_$index]
     set leaf [odb::dbNet_create $block clock_leaf_net_$index]

@@ -506,7 +506,9 @@ proc diodes_route {free nets} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $::flow_reports/congestion_diodes.rpt
+  # No congestion report: on the second pass of a session the router wrote
+  # it under a garbled name in the working folder
+  global_route -end_incremental
   detailed_route -output_drc $::flow_reports/route_drc.rpt -verbose 1
   lappend ::routed_nets {*}$nets
   utl::report "Nets routed again: [llength $nets]"
