@@ -31,7 +31,11 @@ worst sign-off hold slack of every mode and corner. Run 30 reads run 29's
 power without building anything. Run 31's row is its chosen clock stage
 (row i, placement parasitics), and run 32 is the first full build of
 release 1.2 (commit 163cf07), whose WNS and hold are sign-off's on the
-finished layout. Areas from run 22 on exclude the
+finished layout. Run 34 is the second full build of release 1.2 with its
+complete sign-off (SIGNOFF FAIL on clock-pin slew and one capacitance),
+and run 35 reads workload power at the clock stages of both releases.
+Run 36 adds leaf buffers for far register clock gates to run 34's repaired
+database; its row is the diodes stage's own check, which stopped it. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -75,6 +79,9 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 31   31_clock_stage.rst          cts        +0.130    0.000      +0.028    n/a       n/a   not read
 32   32_release12_build1.rst     finish     +0.317    0.000      +0.011    0         n/r   not read
 33   32_release12_build1.rst     eco        +0.17     n/a        +0.05     0         n/r   not read
+34   34_release12_build2.rst     sign-off   +0.178    n/a        +0.049    0         0     1,279,118
+35   35_clock_stage_power.rst    cts        n/a       n/a        n/a       n/a       n/a   n/a
+36   36_far_gate_leaves.rst      diodes     +0.056    n/a        +0.039    0         n/r   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run

@@ -38,17 +38,28 @@ The release is marked here only on SIGNOFF PASS of that configuration from
 a clean checkout with `--record`, with `make checks` passing on its
 database. Until then the figures below stay those of release 1.1.
 
-Where release 1.2 stands (runs/32_release12_build1.rst): the first full
-build (run 32, commit 163cf07) read 32.43 mW in the sign-off power check
-(release 1.1: 60.08 mW) with setup at +0.317 ns, but missed hold (+0.011
-ns at the fast corner), left one re-drive net partly extracted, broke the
-typical clock-pin slew limit at one register (157 ps against 150) and
-missed both clock aims (3.291 ns mean, 0.710 ns spread, slow corner,
-extracted). The clock stage of the newest flow brings the switched mean
-to 2.867 ns on placement parasitics, with the spread still at 0.660 ns
-(runs/31_clock_stage.rst). Its clean build (run 33) stopped in the diodes
-stage with a segmentation fault. The rewritten diodes stage and `make
-power-estimate` are committed but have not run.
+Where release 1.2 stands. Run 34 (runs/34_release12_build2.rst) built
+the block from an empty build folder and ran the complete sign-off with
+`--record`. It met the power goal at 31.99 mW (release 1.1: 60.08 mW),
+setup at +0.178 ns and fast hold at +0.049 ns. DRC with the kit's main and
+extra rules (862 rules), LVS, IR drop (VDD_SW 0.47%) and every other check
+passed, the stricter antenna probe found no marker and the domain check
+passed. The verdict was SIGNOFF FAIL on two checks: three engine registers
+at 165 ps of clock-pin slew against 150 ps (typical corner), behind a
+register clock gate far from its leaf driver, and one flop output at
+307 fF against 300 fF. The switched clk_core registers reach a mean
+insertion delay of 2.772 ns at the slow corner, under the 3.0 ns aim, and
+spread over 750 ps against the 300 ps aim.
+
+A new flow stage after the repair rounds (`make leaves`, runs/36) gives far
+register gates leaf buffers of their own and makes the overloaded driver
+larger. Fed from above the old leaf, the new leaves brought the gates'
+registers earlier, and the diodes stage stopped on its own setup check
+(+0.056 ns against 0.100 ns). The newest commit puts a repeater on the old
+leaf instead, which kept setup on a reading at placement parasitics. A full
+build of the newest commit and its sign-off have not run yet. Workload
+power at the clock stage (`make power-estimate`, runs/35) came within 2.1%
+of sign-off on both releases. Release 1.1 remains the released design.
 
 Release 1.1 stays buildable at its own commit. Its flow, ECO scripts and
 sign-off configurations were removed from the newest commit, since they
@@ -185,7 +196,10 @@ is given below. The die adds a 10 um margin to the core on every side.
   route reached one of its two loads (runs/24).
 - The switched clk_core flops spread over 546 ps at the slow corner against
   the plan's 300 ps aim, and their mean insertion delay is 3.04 ns against
-  the 3 ns aim (release 1.1; 541 ps and 3.045 ns in release 1.0).
+  the 3 ns aim (release 1.1; 541 ps and 3.045 ns in release 1.0). Release
+  1.2's build of run 34 meets the mean (2.772 ns) and spreads over 750 ps,
+  since the register gates add branches that the group balance does not
+  bring together.
 - The density rules are not part of the sign-off run, and SRAMs are black
   boxes in DRC and LVS. The kit's extra DRC rules run in release 1.1's
   sign-off; release 1.0's sign-off ran the main rules only.
