@@ -386,10 +386,11 @@ run 26.
 
 ``make views`` builds the views from the finished database, and ``make
 handoff`` collects them with the constraints and the UPF in build/handoff.
-The manifest in that folder lists each file with the run that made it.
-For release 1.1, ``make handoff-eco1`` builds the same views from the ECO's
-database (build/eco1/2_finish) into build/eco1/views and collects them in
-build/handoff_eco1. The views and their use are listed below.
+The manifest in that folder lists each file with the run that made it. For
+release 1.1, ``make handoff-eco1`` at that release's commit builds the same
+views from the ECO's database (build/eco1/2_finish) into build/eco1/views
+and collects them in build/handoff_eco1. The views and their use are listed
+below.
 
 ====================================  ==================================================  ==================================
 File                                  Content                                             Use

@@ -642,14 +642,16 @@ Both checks were run on the finished database and netlist of run 26, the
 layout of the sign-off run 27, by ``make signoff``, and again on the clean
 rebuild of run 28, the same layout, with the same results (the power-cycle
 check took 1,883 s there, beside the sign-off command). ``make
-signoff-eco1`` ran all four checks of ``make checks`` on the database and
+signoff-eco1``, a target of release 1.1's commit, ran all four checks of ``make checks`` on the database and
 netlist of ECO 1 (run 29, release 1.1) with the same results: scan shift
 through the 10 chains (2,124 shifts), no unknown control output after reset
 (548 clk_host cycles), check-domains 16 of 16, and the power cycles as
 below (1,141 s). The power-cycle fault
 target was run on the layout of run 23, the domain and abstract fault
 targets on the layout and views of run 26, and check-domains failed on the
-diodes of run 24 as described below. The results are listed below.
+diodes of run 24 as described below. On release 1.2's build of run 34,
+check-domains passed 16 of 16 (27 s); the other three checks did not run
+there, since its sign-off failed first. The results are listed below.
 
 ====================  ======  ===================================================
 Check                 Result  Figures
