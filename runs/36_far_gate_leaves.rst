@@ -80,12 +80,26 @@ Worst clk_core hold (fast)     n/r       -0.02     -0.04     -0.08
 
 The repeater costs no setup on that reading, and its hold misses are
 scan-data paths of under 0.03 ns, which the diodes stage pads. Commit
-883bdd5 feeds the leaf that way. It has not been built to the end in this
-run.
+883bdd5 feeds the leaf that way. Its leaves stage then ran on run 34's
+repaired database (721 s, 24 nets routed again, no router violation), and
+the func mode on its own extraction reads as follows.
+
+.. code-block:: text
+
+   func   setup  slow      0.1793
+   func   hold   fast     -0.0057
+   func   hold   slow      0.0312
+
+Setup is back at run 34's +0.179 ns. Fast hold is left to the diodes
+stage's pads, as in run 34. Slow hold fell from +0.075 ns to +0.031 ns,
+just over the +0.030 ns goal, and the diodes stage pads to the fast corner
+only, so that margin is the next build's risk. The diodes stage, finish
+and sign-off of this commit have not run.
 
 4. Not run
 ----------
 
-No GDS, sign-off, antenna probe or project check exists for run 36. The
+No GDS, sign-off, antenna probe or project check exists for either
+variant of run 36. The
 diodes stage also wrote its congestion report under a garbled file name in
 the working folder on its second pass; it no longer asks for the report.

@@ -56,8 +56,9 @@ register gates leaf buffers of their own and makes the overloaded driver
 larger. Fed from above the old leaf, the new leaves brought the gates'
 registers earlier, and the diodes stage stopped on its own setup check
 (+0.056 ns against 0.100 ns). The newest commit puts a repeater on the old
-leaf instead, which kept setup on a reading at placement parasitics. A full
-build of the newest commit and its sign-off have not run yet. Workload
+leaf instead: its leaves stage on run 34's repaired database reads setup
+at +0.179 ns again on the extracted layout, with slow hold at +0.031 ns.
+The diodes stage, finish and sign-off of the newest commit have not run. Workload
 power at the clock stage (`make power-estimate`, runs/35) came within 2.1%
 of sign-off on both releases. Release 1.1 remains the released design.
 
