@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_paths.tcl : fast-corner hold of one mode, extracted
+# hold_paths.tcl : hold of one mode at both corners, extracted
 # ============================================================================
 
 source flow/backend.tcl
@@ -41,41 +41,57 @@ utl::report [exec cat $flow_reports/slack_$mode.rpt]
 # Endpoints near the target
 # ============================================================================
 
-# Each endpoint under the target and margin at the fast corner, with its
-# worst setup slack at the slow corner. A new path search frees the path
-# ends of the one before, so the endpoints are read out first.
+# Each endpoint under the target and margin at either corner, with its
+# least hold slack over the two and its worst setup slack at the slow
+# corner. The slow corner is read too since a late leaf (the leaves
+# stage's repeaters) can leave its least hold there. A new path search
+# frees the path ends of the one before, so the endpoints are read out
+# first.
 set limit [expr {$diodes_hold_target + $diodes_hold_margin}]
+set hold_slack [dict create]
+set hold_start [dict create]
+set hold_pin [dict create]
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $limit \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set points [get_property $path points]
+    set pin [get_property [lindex $points end] pin]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
+      dict set hold_slack $name $slack
+      dict set hold_start $name [get_full_name [get_property [lindex $points 0] pin]]
+      dict set hold_pin $name $pin
+    }
+  }
+}
 set ends {}
-foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $limit \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  set points [get_property $path points]
-  lappend ends [list [get_property [lindex $points end] pin] [get_property $path slack] \
-    [get_full_name [get_property [lindex $points 0] pin]]]
+dict for {name slack} $hold_slack {
+  lappend ends [list [dict get $hold_pin $name] $name $slack [dict get $hold_start $name]]
 }
 
 set list [open $flow_out/hold_$mode.txt w]
 set missed {}
 foreach end $ends {
-  lassign $end pin slack start
+  lassign $end pin name slack start
   set setup_slack 1e30
   foreach path [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1 -endpoint_path_count 1] {
     set setup_slack [expr {min($setup_slack, [get_property $path slack])}]
   }
-  set name [get_full_name $pin]
   puts $list [format "%s %.4f %.4f %s" $name $slack $setup_slack $start]
   if {$slack < $diodes_hold_target} {
     lappend missed [format "%s (%.4f ns)" $name $slack]
   }
 }
 close $list
-utl::report "Hold endpoints under $limit ns at the fast corner in $mode: [llength $ends]"
+utl::report "Hold endpoints under $limit ns at the fast or slow corner in $mode: [llength $ends]"
 utl::report [exec cat $flow_out/hold_$mode.txt]
 
 # The reading after the pads must meet both targets
 if {[info exists ::env(FLOW_HOLD_CHECK)]} {
   set failures {}
   if {[llength $missed]} {
-    lappend failures "fast hold under $diodes_hold_target ns at [llength $missed] endpoints: [join $missed {, }]"
+    lappend failures "hold under $diodes_hold_target ns at [llength $missed] endpoints: [join $missed {, }]"
   }
   if {$worst_slack(setup,slow) < $diodes_setup_target} {
     lappend failures "slow setup [format %.4f $worst_slack(setup,slow)] ns, under $diodes_setup_target ns"
@@ -83,5 +99,5 @@ if {[info exists ::env(FLOW_HOLD_CHECK)]} {
   if {[llength $failures]} {
     utl::error FLW 53 "Targets missed in $mode: [join $failures {; }]"
   }
-  utl::report "Targets met in $mode: fast hold [format %.4f $worst_slack(hold,fast)] ns, slow setup [format %.4f $worst_slack(setup,slow)] ns"
+  utl::report "Targets met in $mode: fast hold [format %.4f $worst_slack(hold,fast)] ns, slow hold [format %.4f $worst_slack(hold,slow)] ns, slow setup [format %.4f $worst_slack(setup,slow)] ns"
 }
