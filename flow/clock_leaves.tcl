@@ -12,6 +12,11 @@
 # stage, which then judges antennas and hold with them. Drivers still over
 # their capacitance limit on the extracted layout are made larger here too,
 # since the repair rounds fix slew only (one flop drove 307 fF for 300).
+# Registers whose clock pin is still over the stage's slew bound on the
+# extracted layout move to a repeater of their own among them: three
+# engine registers within the clock stage's 300 um reach, on one leaf of a
+# register gate, read 208 ps at the slow corner and 152.5 ps at the typical
+# corner against the 150 ps limit.
 
 source flow/backend.tcl
 source flow/route_settings.tcl
@@ -20,6 +25,13 @@ source flow/eco_fixes.tcl
 source flow/cts_settings.tcl
 source flow/clock_balance.tcl
 set_thread_count $eco_threads
+
+# Bound on a register's clock pin at the slow corner on the extracted
+# layout (ns). The sign-off limit is 150 ps at the typical corner; on the
+# layout of the first build with this stage the worst pin read 208.1 ps
+# slow and 152.5 ps typical (ratio 0.733), so 200 ps slow stands for about
+# 147 ps typical. The next pin read 196.9 ps and passed at the typical corner.
+set leaves_clock_slew 0.200
 
 backend_read_checkpoint $::env(FLOW_ODB)
 domain_read_upf $::env(FLOW_UPF)
@@ -52,6 +64,38 @@ proc leaves_cap_violators {} {
     lappend pins $pin
   }
   return $pins
+}
+
+# Register clock pins over the bound at the slow corner on the extracted
+# layout, as {net {clock pins}}, read before any edit of this stage
+proc leaves_slow_pins {limit} {
+  set by_net [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [leaves_is_gate $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        utl::error FLW 61 "Clock pin [$inst getName]/[[$iterm getMTerm] getName] not found by the timer"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+        utl::report [format "Slow clock pin: %s/%s %.1f ps on %s" [$inst getName] [[$iterm getMTerm] getName] \
+          [expr {$slew * 1000}] [[$iterm getNet] getName]]
+      }
+    }
+  }
+  set found {}
+  dict for {name iterms} $by_net {
+    lappend found [list [$::block findNet $name] $iterms]
+  }
+  return $found
 }
 
 proc leaves_um {value} {
@@ -142,6 +186,7 @@ proc leaves_new_name {prefix} {
 # wires in a form that the detailed router then refuses (DRT-1010)
 read_spef -corner slow $::env(FLOW_SPEF_DIR)/route_slow.spef
 read_spef -corner fast $::env(FLOW_SPEF_DIR)/route_fast.spef
+set slow_pins [leaves_slow_pins $leaves_clock_slew]
 global_route -start_incremental
 set sized {}
 set nets {}
@@ -167,20 +212,26 @@ utl::report "Drivers made larger for capacitance: [llength $sized]"
 # Leaf buffers
 # ============================================================================
 
-set far_gates [leaves_far_gates [[$block findBTerm clk_core] getNet] $cts_leaf_reach]
-set buffers {}
-set report [open $flow_reports/clock_leaves.rpt w]
-puts $report [format "%-44s %-44s %5s %10s %10s  %s" Gate "Former net" Far "x (um)" "y (um)" "Leaf buffer, fed from"]
-foreach entry $far_gates {
-  lassign $entry net sinks
-  lappend nets $net
+# Repeaters on a leaf net, each driving a cluster of the given sinks (at
+# most the clock stage's cluster size within its cluster diameter), placed
+# at the cluster's centre. A repeater rather than a feed from above, since
+# the timing around the sinks is already repaired: fed from one or two
+# levels above the leaf, far gates' clock came 0.02 to 0.14 ns early and
+# their registers lost up to 0.33 ns of setup; as a repeater it comes 0.18
+# to 0.30 ns late, and the worst setup endpoint behind them gains 0.15 ns.
+# Returns the new buffers; the nets to route again go to ::nets.
+proc leaves_repeat {net sinks kind report} {
+  set buffers {}
+  lappend ::nets $net
+  set driver [leaves_driver $net]
+  lassign [$driver getLocation] dx dy
   while {[llength $sinks]} {
     lassign [[[lindex $sinks 0] getInst] getLocation] fx fy
     set cluster {}
     set rest {}
     foreach iterm $sinks {
       lassign [[$iterm getInst] getLocation] x y
-      if {[llength $cluster] < $cts_cluster_size && abs($x - $fx) + abs($y - $fy) <= $cts_cluster_diameter * $dbu} {
+      if {[llength $cluster] < $::cts_cluster_size && abs($x - $fx) + abs($y - $fy) <= $::cts_cluster_diameter * $::dbu} {
         lappend cluster $iterm
       } else {
         lappend rest $iterm
@@ -198,38 +249,52 @@ foreach entry $far_gates {
     set x [expr {$sum_x / [llength $cluster]}]
     set y [expr {$sum_y / [llength $cluster]}]
 
-    # A repeater on the gate's own leaf net, since the timing around the
-    # gates is already repaired. Fed from one or two levels above the leaf,
-    # the gates' clock came 0.02 to 0.14 ns early and their registers lost
-    # up to 0.33 ns of setup; as a repeater it comes 0.18 to 0.30 ns late,
-    # and the worst setup endpoint behind them gains 0.15 ns.
-    set feed $net
     set index [leaves_new_name clock_leaf]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] clock_leaf_$index]
-    set leaf [odb::dbNet_create $block clock_leaf_net_$index]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::cts_leaf_buffer] clock_leaf_$index]
+    set leaf [odb::dbNet_create $::block clock_leaf_net_$index]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $leaf
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    domain_set $buffer PD_SW
+    set domain [domain_get [[lindex $cluster 0] getInst]]
+    if {$domain eq ""} {
+      utl::error FLW 62 "[[[lindex $cluster 0] getInst] getName] belongs to no domain"
+    }
+    domain_set $buffer $domain
     lappend buffers $buffer
-    lappend nets $feed $leaf
-    lassign [[leaves_driver $net] getLocation] dx dy
+    lappend ::nets $leaf
     foreach iterm $cluster {
       set inst [$iterm getInst]
       lassign [$inst getLocation] gx gy
       $iterm disconnect
       $iterm connect $leaf
-      puts $report [format "%-44s %-44s %5s %10s %10s  %s, %s" [$inst getName] [$net getName] \
-        [leaves_um [expr {abs($gx - $dx) + abs($gy - $dy)}]] [leaves_um $gx] [leaves_um $gy] \
-        [$buffer getName] [$feed getName]]
+      puts $report [format "%-10s %-52s %-44s %5s %10s %10s  %s" $kind [$inst getName]/[[$iterm getMTerm] getName] \
+        [$net getName] [leaves_um [expr {abs($gx - $dx) + abs($gy - $dy)}]] [leaves_um $gx] [leaves_um $gy] \
+        [$buffer getName]]
     }
   }
+  return $buffers
 }
+
+set far_gates [leaves_far_gates [[$block findBTerm clk_core] getNet] $cts_leaf_reach]
+set buffers {}
+set report [open $flow_reports/clock_leaves.rpt w]
+puts $report [format "%-10s %-52s %-44s %5s %10s %10s  %s" Kind Pin "Former net" Far "x (um)" "y (um)" "Leaf buffer"]
+foreach entry $far_gates {
+  lassign $entry net sinks
+  lappend buffers {*}[leaves_repeat $net $sinks gate $report]
+}
+set slow_buffers {}
+foreach entry $slow_pins {
+  lassign $entry net sinks
+  lappend slow_buffers {*}[leaves_repeat $net $sinks register $report]
+}
+lappend buffers {*}$slow_buffers
 close $report
 utl::report [exec cat $flow_reports/clock_leaves.rpt]
-utl::report "Far clock gates: [llength $far_gates] nets, [llength $buffers] leaf buffers"
+utl::report "Far clock gates: [llength $far_gates] nets, [expr {[llength $buffers] - [llength $slow_buffers]}] leaf buffers"
+utl::report "Slow register clock pins: [llength $slow_pins] nets, [llength $slow_buffers] leaf buffers"
 
 # ============================================================================
 # Routing
