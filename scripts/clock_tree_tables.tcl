@@ -84,12 +84,26 @@ proc branch_of_gate {inst} {
 }
 
 # Routed length of every net in one call, as the router reports it. A
-# clock net missing from its file is an error, since every one was routed.
+# clock net missing from its file is an error, since every one was routed,
+# but for a net whose only pin is its driver: it has no wire, its length
+# is 0 and it is listed, since a clock buffer without load only costs
+# power.
 proc routed_lengths {nets file} {
-  utl::suppress_message GRT 240
-  report_wire_length -net [lmap net $nets {sta::find_net [$net getName]}] -detailed_route -file $file
-  utl::unsuppress_message GRT 240
   set lengths [dict create]
+  set wired {}
+  set unloaded {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      dict set lengths [$net getName] 0
+      lappend unloaded [plain [[[lindex [$net getITerms] 0] getInst] getName]]
+    } else {
+      lappend wired $net
+    }
+  }
+  utl::report "Clock cells without load: [llength $unloaded][expr {[llength $unloaded] ? " ([join $unloaded {, }])" : ""}]"
+  utl::suppress_message GRT 240
+  report_wire_length -net [lmap net $wired {sta::find_net [$net getName]}] -detailed_route -file $file
+  utl::unsuppress_message GRT 240
   set channel [open $file]
   gets $channel
   while {[gets $channel line] >= 0} {

@@ -206,11 +206,23 @@ def main():
     ports = [row for row in dump if row["master"] == "port"]
     sinks = read_tsv(arguments.sinks, SINK_COLUMNS)
 
+    # A register gate's branch is counted in the branch of the unit gate
+    # above it, and its clock cells in the register gate's own unit
     for row in tree + sinks:
         if row["instance"] not in instances:
             fail(f"{row['instance']} of the clock dump has no power row")
         if row["branch"] not in BRANCH_ORDER:
-            fail(f"unknown branch {row['branch']} on {row['instance']}")
+            unit = unit_of(row["branch"])
+            if unit == TOP_LEVEL:
+                fail(f"unknown branch {row['branch']} on {row['instance']}")
+            row["gate_unit"] = unit
+            row["branch"] = (f"{unit}.u_engine" if unit.startswith("g_engine[")
+                             else "u_viterbi" if unit == "u_viterbi" else "switched")
+    diodes = [row for row in sinks if row["kind"] == "other" and row["master"] == "sg13g2_antennanp"]
+    sinks = [row for row in sinks if row not in diodes]
+    if diodes:
+        print(f".. antenna diodes on clock nets, left out of the sink tables: {len(diodes)}")
+        print()
     tree_of = {row["instance"]: row for row in tree}
     registers = {row["instance"]: row for row in sinks if row["kind"] == "register"}
 
@@ -262,7 +274,7 @@ def main():
     units = collections.defaultdict(lambda: [0, 0, 0, [0.0] * 4])
     for instance, (cell, power) in instances.items():
         if instance in tree_of:
-            unit = BRANCH_UNITS[tree_of[instance]["branch"]]
+            unit = tree_of[instance].get("gate_unit") or BRANCH_UNITS[tree_of[instance]["branch"]]
         else:
             unit = unit_of(instance)
         entry = units[unit]
@@ -468,7 +480,7 @@ def main():
         gate_row = tree_of.get(gate)
         if gate_row is None:
             fail(f"gate {gate} is not in the clock dump")
-        drivers = [row for row in branch_cells[branch] if row["gate_driver"] == "1"]
+        drivers = [row for row in branch_cells[branch] if row["gate_driver"] == "1" and row["parent"] == gate]
         if len(drivers) > 1:
             fail(f"{len(drivers)} drivers beside {gate}")
         driver = drivers[0] if drivers else None
