@@ -35,7 +35,10 @@ finished layout. Run 34 is the second full build of release 1.2 with its
 complete sign-off (SIGNOFF FAIL on clock-pin slew and one capacitance),
 and run 35 reads workload power at the clock stages of both releases.
 Run 36 adds leaf buffers for far register clock gates to run 34's repaired
-database; its row is the diodes stage's own check, which stopped it. Areas from run 22 on exclude the
+database; its row is the diodes stage's own check, which stopped it. Run
+37 is the third full build of release 1.2 from an empty build folder, with
+the slow-pin repeaters of the leaves stage and hold pads at both corners,
+and its complete sign-off (SIGNOFF PASS, release 1.2). Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -82,6 +85,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 34   34_release12_build2.rst     sign-off   +0.178    n/a        +0.049    0         0     1,279,118
 35   35_clock_stage_power.rst    cts        n/a       n/a        n/a       n/a       n/a   n/a
 36   36_far_gate_leaves.rst      diodes     +0.056    n/a        +0.039    0         n/r   not read
+37   37_release12_build3.rst     sign-off   +0.178    n/a        +0.043    0         0     1,279,914
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -122,4 +126,7 @@ signoff/haugesund_demod-eco1.toml into build/signoff/eco1 and the
 project's checks into build/eco1/checks. In run 29 the ECO took 34 minutes
 and the sign-off, with the kit's extra DRC rules, 114 minutes. Run 32's
 ``make gds`` of release 1.2 took 1 hour 59 minutes, 3,036 s of it in
-routing and 2,764 s in the two repair rounds.
+routing and 2,764 s in the two repair rounds. Run 37's ``make gds`` took
+2 hours 59 minutes (leaves stage 1,389 s, diodes stage 2,556 s) and its
+sign-off 59 minutes, with the project's checks and the antenna probe
+beside it.

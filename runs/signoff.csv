@@ -31,3 +31,19 @@ haugesund_demod-eco1,setup_slack_ns,0.225429
 haugesund_demod-eco1,synth_cells,79543
 haugesund_demod-eco1,timed_endpoints,63032
 haugesund_demod-eco1,wire_length_um,4.44321e+06
+haugesund_demod-lp,bench_cycles,1.63834e+06
+haugesund_demod-lp,bench_revisit_cycles,4600
+haugesund_demod-lp,bench_spectrum_cycles,232
+haugesund_demod-lp,cell_area_um2,1.27991e+06
+haugesund_demod-lp,core_area_um2,6.20591e+06
+haugesund_demod-lp,die_area_um2,6.31754e+06
+haugesund_demod-lp,excepted_endpoints,8610
+haugesund_demod-lp,exceptions,11
+haugesund_demod-lp,hold_slack_ns,0.042527
+haugesund_demod-lp,max_delays_ns,8
+haugesund_demod-lp,period_ns,8.695
+haugesund_demod-lp,power_mw,32.0177
+haugesund_demod-lp,setup_slack_ns,0.17808
+haugesund_demod-lp,synth_cells,73672
+haugesund_demod-lp,timed_endpoints,63430
+haugesund_demod-lp,wire_length_um,4.29097e+06
