@@ -328,7 +328,8 @@ sequencing and reset were found handled as written. The faults are listed
 below. Rows D1, D5 and D7 are fixed in the wording of the specification,
 since the flow already did what the corrected text says. The rule was
 later extended to register clock gates far from their leaf (run 36), which
-rows D2, D6 and D7 apply to as well. That extension was not reviewed.
+rows D2, D6 and D7 apply to as well. That extension and the rule for slow
+register clock pins (run 37) are reviewed in section 6.2.
 
 =====  =============================================================  ========  ===============================================  ===================================
 Row    Failing case                                                   Severity  Fix                                              Covered by
@@ -377,4 +378,68 @@ D10    The spread aim is given at the slow corner only, so hold       low       
 D11    The figure of under 1% for the decoder's gate, which is the    low       The duty of every gate at the workload is read   Gate table of make power-estimate
        reason for no register gates in the decoder, is not shown by             from the gate-level workload run (make power-
        any run.                                                                 estimate).
+=====  =============================================================  ========  ===============================================  ===================================
+
+6.2 Leaf repeaters
+------------------
+
+Two rules of section 11.4 act on the repaired layout: a repeater for each
+register gate far from its leaf driver (run 36), and a repeater for
+registers whose clock pin reads over 200 ps at the slow corner (run 37).
+They were reviewed by the same method, from the requirements and the
+specification only. The cases worked were a repeated gate's enable timing,
+scan shift through repeated leaves, VDD_SW power-down and power-up, reset
+of one domain with gates closed, the balance and slew aims, the always-on
+registers' share of the tree and the repair after the repeaters. Fanout,
+domain and rows, branch structure, power sequencing, reset with gates
+closed, the gates' test enable, gating setup, equivalence and the mean
+insertion delay were found handled as written. The faults are listed
+below. Rows E1, E6, E12, E13 and E14 are answered in the wording of the
+specification, since the flow already did what the corrected text says.
+
+=====  =============================================================  ========  ===============================================  ===================================
+Row    Failing case                                                   Severity  Fix                                              Covered by
+=====  =============================================================  ========  ===============================================  ===================================
+E1     Both repeater rules act after the repair rounds, and the       high      Section 11.4 now says that the antenna stage     Diodes stage check of run 37 (setup
+       specification named no later stage that repairs setup, hold,             extracts again, pads hold at the fast and slow   +0.178, hold +0.043 fast, +0.097
+       removal or the gating check.                                             corners in every mode, and stops the flow under  slow); sign-off slack of run 37
+                                                                                0.030 ns hold or 0.100 ns setup.
+E2     Registers behind a repeated gate are clocked one repeater      high      None in the rule. The antenna stage pads hold    Sign-off slack of run 37, every
+       delay later than at repair, which costs hold on paths into               at both corners and checks setup (E1). An        mode at both corners
+       the group and setup on paths out of it.                                  arrival-preserving feed was tried in run 36 and
+                                                                                cost setup.
+E3     A repeated register launches and captures late, and a decoder  high      As E2. The rule reads no slack before it moves   Sign-off slack of run 37; no
+       register on the add-compare-select loop has little setup to              a register.                                      trellis register was repeated
+       spare.
+E4     A repeated gate's clock pin comes later, so its gating hold    medium    None. Gating checks are timed at every gate in   Sign-off slack of run 37 (gating
+       at the fast corner shrinks, and the specification bounds                 every mode.                                      checks included)
+       neither the delay nor the gate's lead.
+E5     Shift hold between a scan flop on an ordinary leaf and one     high      The antenna stage reads shift mode at both       Diodes stage check of run 37 in
+       behind a repeater shrinks at the fast corner.                            corners (E1).                                    shift; make scan-sim on run 37's
+                                                                                                                                 netlist (zero delay)
+E6     Both rules add delay after the group balance, so the spread    high      Section 11.4 now says that the mean and spread   make clock-report on run 37: 751 ps
+       grows and the delay-buffer removal does not run again.                   are measured on the finished layout after the    at the slow corner against 300 ps
+                                                                                last change to the tree. No balance runs after   (open)
+                                                                                the repeaters.
+E7     The 200 ps bound at the slow corner stands for 150 ps at the   medium    None in the flow. Reading the typical corner     Sign-off clocks of run 37 at the
+       typical corner through one measured ratio, a margin of 3.4               directly would remove the proxy.                 typical corner; the bound itself is
+       ps.                                                                                                                       open
+E8     The slow-pin rule reads register clock pins only, once, and    medium    None in the flow. Section 11.4 now says the      Sign-off clocks and electrical of
+       not the repeaters' own inputs or the layout after the                    slews are read once.                             run 37 (clock-pin slew, kit slew
+       repeaters.                                                                                                                limit)
+E9     A far-gate repeater placed beside the gate leaves the long     medium    None. The slow-pin rule covers a register left   Sign-off clocks of run 37
+       wire on the shared leaf, so the other sinks of that leaf keep            over the bound on such a leaf.
+       a slow edge.
+E10    The slow-pin rule does not exclude always-on registers, whose  medium    None in the flow. In run 37 only three switched  Sign-off clocks of run 37 (port
+       branch is held within 0.15 ns of the mean for the port                   engine registers were over the bound.            registers near the mean); open as a
+       budgets.                                                                                                                  limit of the rule
+E11    A repeated register at a port is clocked after the mean from   medium    None. No port register was repeated in run 37.   Sign-off clocks of run 37 (port-
+       which the port budgets count.                                                                                             register skew)
+E12    The order of the two rules was not given. Slews read before    medium    Section 11.4 now gives the order. The stale      Leaves stage log of run 37 (233 ps
+       the far-gate repeaters are stale for the sinks those                     reading is a limit of the rule.                  before, 208 ps after the far-gate
+       repeaters change.                                                                                                         repeaters, both over the bound)
+E13    The repeater cell was not named, so its delay could not be     low       Section 11.4 now names sg13g2_buf_4.             None needed
+       derived.
+E14    A cell added after routing could end up outside PD_SW while    low       Each repeater takes the domain of the gate or    make check-domains on run 37 (every
+       it sits on VDD_SW rows.                                                  register it drives.                              cell's domain and rails)
 =====  =============================================================  ========  ===============================================  ===================================

@@ -26,7 +26,10 @@ built again, with the same tables. Release 1.1 (run 29) adds a hold pad and
 17 antenna diodes to that database by an ECO. Its sign-off holds ports,
 pins, pin order, outline and placement to release 1.0, and ``make
 pin-table`` on the ECO's database writes the same tables, so they stand for
-both releases. The pin and supply tap tables of sections 3 and 4
+both releases. Release 1.2 (run 37) is a new build of the block with
+register clock gates and a rebuilt clock tree, on the same outline, pins
+and grid, and ``make pin-table`` on its database writes the same tables
+again. The pin and supply tap tables of sections 3 and 4
 are written from the database by ``make pin-table`` (scripts/pin_table.tcl),
 which reads build/flow/9_finish/6_final.odb unless PIN_TABLE_DB names
 another database. Section 9 lists what is still open.
@@ -173,18 +176,20 @@ block. The table gives the block's figures.
 =========================  =======================  =====================
 Figure                     Value                    Source
 =========================  =======================  =====================
-Static drop, VDD_SW        0.63%                    run 27 sign-off
-Static drop, VDD_AON       0.13%                    run 27 sign-off
-Static drop, VSS           0.76%                    run 27 sign-off
-Power, total (estimate)    60.1 mW                  run 27 sign-off
-Power, VDD_SW (estimate)   58.2 mW                  run 19 sign-off
-Power, VDD_AON (estimate)  2.7 mW                   run 19 sign-off
-Decap on VDD_SW            1,627 pF (estimate)      run 22 decap cells
-Decap on VDD_AON           39 pF (estimate)         run 22 decap cells
+Static drop, VDD_SW        0.47%                    run 37 sign-off
+Static drop, VDD_AON       0.09%                    run 37 sign-off
+Static drop, VSS           0.38%                    run 37 sign-off
+Power, total (estimate)    32.0 mW                  run 37 sign-off
+Power, VDD_SW (estimate)   30.3 mW                  run 37 sign-off
+Power, VDD_AON (estimate)  1.7 mW                   run 37 sign-off
+Decap on VDD_SW            1,803 pF (estimate)      run 37 decap cells
+Decap on VDD_AON           44 pF (estimate)         run 37 decap cells
 =========================  =======================  =====================
 
 Power is at the slow corner with the activity of the bench's sustained
-workload; the split by supply is that of the earlier layout of run 19. The SRAMs' share rests on
+workload. The VDD_AON figure sums the always-on units, the output buffer's
+SRAM and the always-on clock trees; the top-level cells (port buffers,
+repair buffers, fill) are counted on VDD_SW. Release 1.1 drew 60.1 mW. The SRAMs' share rests on
 the kit's Liberty models. The decap figures count the decap cells at the
 capacitance that the kit's SPICE models give at the slow corner.
 
@@ -290,15 +295,17 @@ use.
 The two clocks are asynchronous to each other, and the block assumes no
 phase relation between them. The table gives each clock with the mean
 arrival of its edge at the block's flops after the clock pin, as the
-layout of run 26 has it.
+layout of run 37 (release 1.2) has it. Release 1.1 had 3.043 / 1.379 ns
+for clk_core and 0.562 / 0.242 ns for clk_host, so a chip that balanced
+its tree against release 1.1 must balance again.
 
 =========  ==================  ==============  ==============  ================  ==================
 Clock      Period, func        Period, shift   Uncertainty     Mean arrival      Sinks
                                                setup / hold    slow / fast
 =========  ==================  ==============  ==============  ================  ==================
-clk_core   8.695 ns (115 MHz)  50 ns (20 MHz)  260 / 50 ps     3.043 / 1.379 ns  7,865 flops,
+clk_core   8.695 ns (115 MHz)  50 ns (20 MHz)  260 / 50 ps     2.776 / 1.154 ns  7,865 flops,
                                                                                  17 SRAM clock pins
-clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.562 / 0.242 ns  215 flops,
+clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.718 / 0.284 ns  215 flops,
                                                                                  1 SRAM clock pin
 =========  ==================  ==============  ==============  ================  ==================
 
@@ -389,8 +396,10 @@ handoff`` collects them with the constraints and the UPF in build/handoff.
 The manifest in that folder lists each file with the run that made it. For
 release 1.1, ``make handoff-eco1`` at that release's commit builds the same
 views from the ECO's database (build/eco1/2_finish) into build/eco1/views
-and collects them in build/handoff_eco1. The views and their use are listed
-below.
+and collects them in build/handoff_eco1. For release 1.2, ``make handoff
+RUN="run 37"`` at the newest commit builds them from run 37's database,
+with a manifest naming run 37 and commit b5acb0f. The views and their use
+are listed below.
 
 ====================================  ==================================================  ==================================
 File                                  Content                                             Use
@@ -428,7 +437,11 @@ pin and no net that reaches one. The Liberty models of release 1.1 differ
 from release 1.0's by at most 14 ps at the slow corner and 6 ps at the fast
 corner in any arc or table value. The netlists differ by the ECO's cells,
 and the GDS by those cells, their routes and the fill around them. The
-SPEF files come from a new extraction of the whole layout.
+SPEF files come from a new extraction of the whole layout. Release 1.2's
+views come from a new layout. Its pins, pin order and outline equal release
+1.1's, while the obstructions, antenna values, netlists, models and
+parasitics are its own. Its views were not compared with release 1.1's
+arc by arc.
 
 The Liberty models leave the input drivers out of their arcs, so the chip's
 own drivers apply. Resistance in the three SPEF files is that of the kit's
@@ -450,7 +463,12 @@ signed off with the kit's main and extra DRC rules. It raised the worst hold
 slack at the fast corner from +0.008 ns to +0.045 ns, and the stricter
 copy of the kit's antenna deck, which flagged nine gates inside SRAM macros
 at their input pins on release 1.0 (cumulative ratios of 201 to 253
-against 200), finds none on release 1.1 (runs/29_eco1.rst).
+against 200), finds none on release 1.1 (runs/29_eco1.rst). Run 37 is
+release 1.2, a new build for lower power (32.0 mW against 60.1 mW),
+signed off with the kit's main and extra DRC rules, hold of +0.043 ns at
+the fast corner and no marker of the stricter antenna deck. Its switched
+clk_core registers spread over 751 ps at the slow corner, against the
+specification's 300 ps aim (runs/37_release12_build3.rst).
 
 * The density rules were not part of either release's sign-off run.
 
@@ -476,4 +494,5 @@ The checks below were not made, or rest on models that are estimates.
   power loss is never stored.
 * Only the scan shift is timed and simulated. The capture cycle, with
   test_mode at 1 and scan_en at 0, has no timing mode of its own.
-* The tables of sections 3 and 4 come from the layout of run 26.
+* The tables of sections 3 and 4 come from the layout of run 26. Run 37's
+  layout gives the same tables.

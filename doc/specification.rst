@@ -651,6 +651,25 @@ structure is set as follows.
   registers earlier on a layout whose timing was already repaired. A register gate serves
   registers wherever they lie, and a leaf that spans the die breaks the
   clock-pin slew limit.
+* After the repair rounds, a register whose clock pin still reads over
+  200 ps at the slow corner on the extracted layout moves to a repeater on
+  its leaf net, placed among such registers (at most seven within 60 um).
+  The limit is 150 ps at the typical corner. On the first layout with the
+  far-gate leaves, three engine registers within the 300 um reach read
+  208 ps at the slow corner and 152.5 ps at the typical corner, so 200 ps
+  at the slow corner stands for about 147 ps at the typical corner. The
+  slews are read on the extraction of the repaired layout, before the
+  far-gate repeaters go in, and are not read again.
+* The far-gate and slow-pin repeaters are sg13g2_buf_4 cells, take the
+  domain of the gate or register they drive, and are routed in one stage.
+  Since they make their sinks' clock later after timing was repaired, the
+  antenna stage that follows extracts the layout again, reads hold at the
+  fast and slow corners in func, sw_off and shift, puts a delay cell in
+  front of every endpoint under 0.040 ns that has at least 0.5 ns of setup
+  slack at the slow corner, and stops the flow where hold
+  stays under 0.030 ns at either corner or setup under 0.100 ns at the slow
+  corner in any mode. The mean and spread are measured on the finished
+  layout, after the last change to the tree.
 * A gate whose registers lie more than 50 um away drives them through an
   sg13g2_buf_8 placed beside the gate.
 * Groups are balanced further by taking out the delay buffers that a late

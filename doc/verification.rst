@@ -651,7 +651,12 @@ target was run on the layout of run 23, the domain and abstract fault
 targets on the layout and views of run 26, and check-domains failed on the
 diodes of run 24 as described below. On release 1.2's build of run 34,
 check-domains passed 16 of 16 (27 s); the other three checks did not run
-there, since its sign-off failed first. The results are listed below.
+there, since its sign-off failed first. On run 37 (release 1.2), ``make
+-k checks`` ran all four checks on the final database and netlist beside
+the sign-off command and passed: scan shift through the 10 chains (2,124
+shifts, 59 s), no unknown control output after reset (548 clk_host
+cycles), check-domains 16 of 16 (30 s) and the power cycles (18,692
+clk_core cycles, 311 s). The results are listed below.
 
 ====================  ======  ===================================================
 Check                 Result  Figures

@@ -13,54 +13,26 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design of release 1.1 (run 29, the layout of
-run 28 with the 18 cells of ECO 1): sample rings along the south,
-engine banks above them, soft-bit memories in the north-west, header and
-traceback memories in the east region, and the always-on fence under the
-north pins. The south-east corner is left to the channelizer. The placed
-design of run 04 is in doc/images/layout_place.png.
+The picture shows the routed design of release 1.2 (run 37): sample rings
+along the south, engine banks above them, soft-bit memories in the
+north-west, header and traceback memories in the east region, and the
+always-on fence under the north pins. The south-east corner is left to the
+channelizer. The placed design of run 04 is in doc/images/layout_place.png.
 
 ## Status
 
-The block is signed off, and the released design is release 1.1 (below).
-Release 1.2, a new build of the block for lower power, is in progress at
-the newest commit and is not signed off.
-
-Release 1.2 infers register clock gates in the switched units and builds
-the clock tree from smaller buffers (doc/specification.rst, sections 11.1
-and 11.4; runs/30 and runs/31). Its sign-off configuration is
-signoff/haugesund_demod-lp.toml, which includes the same locked limits and
-adds the goals of the release: power at the workload at most 51.0 mW (15%
-under release 1.1's 60.08 mW), hold slack at least +0.030 ns, setup slack
-at least +0.100 ns, and DRC with the kit's main and extra rules. `make
-gds` and `make signoff` at the newest commit build and judge release 1.2.
-The release is marked here only on SIGNOFF PASS of that configuration from
-a clean checkout with `--record`, with `make checks` passing on its
-database. Until then the figures below stay those of release 1.1.
-
-Where release 1.2 stands. Run 34 (runs/34_release12_build2.rst) built
-the block from an empty build folder and ran the complete sign-off with
-`--record`. It met the power goal at 31.99 mW (release 1.1: 60.08 mW),
-setup at +0.178 ns and fast hold at +0.049 ns. DRC with the kit's main and
-extra rules (862 rules), LVS, IR drop (VDD_SW 0.47%) and every other check
-passed, the stricter antenna probe found no marker and the domain check
-passed. The verdict was SIGNOFF FAIL on two checks: three engine registers
-at 165 ps of clock-pin slew against 150 ps (typical corner), behind a
-register clock gate far from its leaf driver, and one flop output at
-307 fF against 300 fF. The switched clk_core registers reach a mean
-insertion delay of 2.772 ns at the slow corner, under the 3.0 ns aim, and
-spread over 750 ps against the 300 ps aim.
-
-A new flow stage after the repair rounds (`make leaves`, runs/36) gives far
-register gates leaf buffers of their own and makes the overloaded driver
-larger. Fed from above the old leaf, the new leaves brought the gates'
-registers earlier, and the diodes stage stopped on its own setup check
-(+0.056 ns against 0.100 ns). The newest commit puts a repeater on the old
-leaf instead: its leaves stage on run 34's repaired database reads setup
-at +0.179 ns again on the extracted layout, with slow hold at +0.031 ns.
-The diodes stage, finish and sign-off of the newest commit have not run. Workload
-power at the clock stage (`make power-estimate`, runs/35) came within 2.1%
-of sign-off on both releases. Release 1.1 remains the released design.
+The block is signed off, and the released design is release 1.2 (below),
+built and signed off by run 37 at commit b5acb0f. Release 1.2 is a new
+build of the block for lower power: it infers register clock gates in the
+switched units and builds the clock tree from smaller buffers
+(doc/specification.rst, sections 11.1 and 11.4; runs/30 to runs/37). Its
+sign-off configuration is signoff/haugesund_demod-lp.toml, which includes
+the same locked limits and adds the goals of the release: power at the
+workload at most 51.0 mW (15% under release 1.1's 60.08 mW), hold slack at
+least +0.030 ns, setup slack at least +0.100 ns, and DRC with the kit's
+main and extra rules. `make gds` and `make signoff` at the newest commit
+build and judge release 1.2. The figures below are those of run 37 unless
+a row names another run.
 
 Release 1.1 stays buildable at its own commit. Its flow, ECO scripts and
 sign-off configurations were removed from the newest commit, since they
@@ -125,6 +97,39 @@ built and signed off by run 29.
   not applicable: rebuilt, levels, faults` (runs/29, section 9).
 - Still open: the items under "Open items" below.
 
+## Release 1.2
+
+Release 1.2 is a new build of the block at commit b5acb0f, built from an
+empty build folder and signed off by run 37 (runs/37_release12_build3.rst).
+Later commits change documents and analysis scripts only.
+
+- Verdict: `SIGNOFF PASS haugesund_demod-lp: 28 passed; not applicable:
+  lock, frozen, rebuilt, levels, faults, record`. The lock has no copy
+  beside a fresh clone, so it was compared apart (`signoff run --only
+  lock` with the locked copies beside the clone, and `signoff lock`): both
+  passed. The record check wrote the run's figures to runs/signoff.csv.
+- Goals: power 32.02 mW against at most 51.0 mW, setup +0.178 ns against
+  +0.100 ns, hold +0.043 ns (fast corner) against +0.030 ns, and DRC with
+  the kit's main and extra rules (862 rules, no marker).
+- Power against release 1.1 (60.08 mW): clock network 26.58 to 8.28 mW,
+  registers 21.13 to 11.41 mW, combinational 3.71 to 3.67 mW, macros
+  8.65 mW both, leakage 0.11 to 0.10 mW.
+- 3,153 of the 8,080 registers (39.0%) sit behind 134 register clock gates
+  that synthesis inferred, besides release 1.1's five RTL gates.
+- Clock aims for the switched clk_core registers (extracted, slow corner):
+  mean insertion delay 2.779 ns, under the 3.0 ns aim, and spread 751 ps,
+  over the 300 ps aim, which stays open. Fast corner: 1.154 ns and 268 ps.
+- What release 1.1 closed stays closed by the flow: the stricter antenna
+  probe finds no marker on the GDS, fast-corner hold is +0.043 ns, and the
+  extra DRC rules are clean.
+- `make checks` passed on the final netlist and database: scan shift (10
+  chains, 2,124 shifts), four-state reset, check-domains (16 checks) and
+  the power cycle (18,692 cycles).
+- The hand-off folder is built by `make handoff RUN="run 37"`
+  (build/handoff, MANIFEST.txt naming run 37 and commit b5acb0f). Its pins
+  and outline equal release 1.1's (`make pin-table`).
+- Still open: the items under "Open items" below.
+
 ## Targets
 
 The table gives the targets against the measured results and the run that
@@ -135,40 +140,41 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup after placement | WNS >= -0.43 ns (5% of 8.695 ns) | +0.446 ns, TNS 0 | runs/28 |
-| Setup, routed, every mode | WNS >= 0 | +0.240 ns func and sw_off, +0.225 ns shift (recovery) | runs/29 |
-| Hold, routed, every mode | WNS >= 0; ECO 1's goal +0.030 ns | +0.045 ns fast, +0.134 ns slow | runs/29 |
-| clk_host setup, routed | WNS >= 0 | +2.689 ns (finish stage's report) | runs/29 |
-| clk_core insertion delay, switched flops | under 3 ns (aim) | 3.043 ns slow, 1.379 ns fast (open); finish stage's clock report on extracted parasitics, which `make clock-report` on the same database repeats | runs/29 |
-| Clock skew, PD_SW clk_core | at most 300 ps (plan's aim) | 546 ps slow, 325 ps fast (open); same report | runs/29 |
-| Clock-pin slew and port-register skew | 150 ps at typical; within 300 ps of the mean | 62 ps; 225 ps | runs/29 |
-| Port buffers | a buffer at each switching port | 119 of 119 at their pins | runs/29 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/29 |
-| IR drop, static, at the workload | 1.6% | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76% | runs/29 |
-| Power at the workload | estimate | 60.1 mW | runs/29 |
-| Decoupling capacitance | in the fill where it fits | 1,627 pF on VDD_SW, 39 pF on VDD_AON (estimate); ECO 1 adds none | runs/28 |
-| DRC | no marker of the kit's rules | 0, main and extra rules (862 rules) | runs/29 |
+| clk_core setup after placement | WNS >= -0.43 ns (5% of 8.695 ns) | +0.267 ns, TNS 0 | runs/37 |
+| Setup, routed, every mode | WNS >= 0; release 1.2's goal +0.100 ns | +0.178 ns func and sw_off, +0.234 ns shift | runs/37 |
+| Hold, routed, every mode | WNS >= 0; goal +0.030 ns | +0.043 ns fast, +0.097 ns slow | runs/37 |
+| clk_host setup, routed | WNS >= 0 | +3.820 ns (finish stage's report) | runs/37 |
+| clk_core insertion delay, switched flops | under 3 ns (aim) | 2.779 ns slow, 1.154 ns fast; finish stage's clock report on extracted parasitics, which `make clock-report` on the same database repeats | runs/37 |
+| Clock skew, PD_SW clk_core | at most 300 ps (aim) | 751 ps slow, 268 ps fast (open) | runs/37 |
+| Clock-pin slew and port-register skew | 150 ps at typical; sign-off's port skew limit | 124 ps; 191 ps | runs/37 |
+| Port buffers | a buffer at each switching port | no port meets logic without a buffer | runs/37 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/37 |
+| IR drop, static, at the workload | 1.6% | VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38% | runs/37 |
+| Power at the workload | at most 51.0 mW (release 1.2's goal) | 32.0 mW (release 1.1: 60.1 mW) | runs/37 |
+| Share of registers behind register gates | none set | 3,153 of 8,080 (39.0%), 134 gates | runs/37 |
+| Decoupling capacitance | in the fill where it fits | 1,803 pF on VDD_SW, 44 pF on VDD_AON (estimate) | runs/37 |
+| DRC | no marker of the kit's rules | 0, main and extra rules (862 rules) | runs/37 |
 | Spectrum interval per engine | at most 240 cycles | 232 cycles | bench `test=workload` |
 | Search revisit per channel | at most 4,600 cycles | 4,600 cycles | bench `test=workload` |
-| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass; 35.6 s inside the complete run 29 (58 s in run 28, with the views built beside it) | runs/29 |
-| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/29 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/29 |
-| Utilization of the notched core | 52% | 52.6% | runs/28 |
-| Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/29 |
-| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 79,543 synthesized, 94,278 placed, 98,347 routed without fill and decap (98,329 in release 1.0, before the ECO's pad and 17 diodes) | runs/28, runs/29 |
-| Scan shift, four-state reset | project checks on the final layout | pass (10 chains, 2,124 shifts; 548 clk_host cycles) | runs/29 |
+| Bench runs | every run BENCH PASS, under 40 s | 9 of 9 pass; 28.8 s inside the complete run 37 | runs/37 |
+| RTL coverage | 90% lines and branches | 97.3% and 95.3% | runs/37 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 70% | runs/37 |
+| Utilization of the notched core | 52% | 51.6% after placement | runs/37 |
+| Die bounding box | at most 6,320,000 um2 | 6,317,539 um2 | runs/37 |
+| Instances | about 79,500 planned (specification, section 14.6); netlist bar 1.5 x 62,000 | 73,672 synthesized, 91,556 placed | runs/37 |
+| Scan shift, four-state reset | project checks on the final layout | pass (10 chains, 2,124 shifts; 548 clk_host cycles) | runs/37 |
 
 ## Exit criteria
 
 The specification's three exit criteria are judged by the checks below,
-on the final layout of release 1.1 (run 29). Run 28 gave the same results
-on release 1.0.
+on the final layout of release 1.2 (run 37). Releases 1.0 and 1.1 (runs
+28 and 29) passed the same checks.
 
 | Exit criterion | Check | Result | Run |
 |---|---|---|---|
-| Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/29 |
-| A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net, and the ECO's 17 diodes stand on rows of their own net's supply | runs/29 |
-| Static IR drop met on all three nets | sign-off `ir` | VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76%, against 1.6% | runs/29 |
+| Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/37 |
+| A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/37 |
+| Static IR drop met on all three nets | sign-off `ir` | VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38%, against 1.6% | runs/37 |
 
 ## RTL freeze
 
@@ -195,29 +201,35 @@ is given below. The die adds a 10 um margin to the core on every side.
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
-- The switched clk_core flops spread over 546 ps at the slow corner against
-  the plan's 300 ps aim, and their mean insertion delay is 3.04 ns against
-  the 3 ns aim (release 1.1; 541 ps and 3.045 ns in release 1.0). Release
-  1.2's build of run 34 meets the mean (2.772 ns) and spreads over 750 ps,
-  since the register gates add branches that the group balance does not
-  bring together.
+- The switched clk_core flops spread over 751 ps at the slow corner in
+  release 1.2 against the plan's 300 ps aim (546 ps in release 1.1), while
+  their mean insertion delay of 2.779 ns meets the 3 ns aim (3.04 ns in
+  release 1.1). Register gates add their own delay to their branches, the
+  group balance only removes delay buffers, and the leaves stage's
+  repeaters come after it (runs/37, section 6).
+- The leaves stage judges clock-pin slew at the slow corner (200 ps) for a
+  limit set at the typical corner (150 ps), through one measured ratio, and
+  reads the slews once, before its own far-gate repeaters. Sign-off passed
+  at 124 ps (design review, rows E7 and E8).
+- One clock buffer of the decoder's tree (clkbuf_1_0__f_u_viterbi.gclk)
+  drives no load. The clock stage leaves it in place (runs/37, section 7).
 - The density rules are not part of the sign-off run, and SRAMs are black
-  boxes in DRC and LVS. The kit's extra DRC rules run in release 1.1's
-  sign-off; release 1.0's sign-off ran the main rules only.
+  boxes in DRC and LVS. The kit's extra DRC rules run in the sign-off of
+  releases 1.1 and 1.2; release 1.0's sign-off ran the main rules only.
 - The power-cycle check compares soft bits after a power-up only with the
   model's 0, since the first payload window comes about 49,000 cycles
   after a power-up and the simulation is bounded at 40,000. Soft bits are
   compared only through frame 0's decoded words, before the first loss.
   Soft-bit results after a power-up are therefore not shown by the check.
-- The bench's nine runs take between 30 and 59 s with the same RTL,
-  depending on what runs beside them: 35.6 s inside run 29, 43 s in its
+- The bench's nine runs take between 28 and 59 s with the same RTL,
+  depending on what runs beside them: 28.8 s inside run 37, 35.6 s inside run 29, 43 s in its
   release-bar run with CI beside it, 58 s inside run 28 with the views
   built beside it. The 40 s bound holds on a lightly
   loaded machine only.
 - The stricter antenna deck is not part of the sign-off. `make
-  antenna-probe` ran it on release 1.1's GDS (no marker), and the ECO's
-  choice of inputs rests on the project's own estimate of that deck's
-  ratio (runs/29).
+  antenna-probe` ran it on the GDS of releases 1.1 and 1.2 (no marker).
+  The diodes stage chooses its inputs by the project's own estimate of
+  that deck's ratio (runs/29, runs/34).
 - Mutants: the survivors above the bars are listed with their reasons in
   doc/verification.rst.
 
@@ -260,7 +272,7 @@ extracted parasitics beside it where they exist, as its first line says).
 
 `make antenna-probe` runs the stricter antenna deck on the final GDS (or
 on PROBE_GDS) and fails on any cumulative-ratio marker (one thread, about
-an hour). `make power-estimate POWER_DB=...` reads power at the workload's
+half an hour in run 37). `make power-estimate POWER_DB=...` reads power at the workload's
 activity on any saved database from the clock stage on (the clock stage by
 default): a Verilator run of the locked bench's workload on the database's
 netlist gives each net's toggles, OpenROAD's report_power reads them at the
