@@ -140,7 +140,7 @@ include flow/views.mk
 # Verification
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/$(DESIGN)-lp.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)-125.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
 include tb/unit/unit.mk

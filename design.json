@@ -47,8 +47,8 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 8.695,
-   "target_ns": 8.695
+   "period_ns": 8.0,
+   "target_ns": 8.0
   },
   {
    "port": "clk_host",
@@ -81,7 +81,7 @@
   "plusargs": [
    "+test=clean",
    "+test=long",
-   "+test=workload",
+   "+test=workload +period_ns=8.0",
    "+test=rst_core",
    "+test=rst_host",
    "+test=power",

@@ -2,17 +2,17 @@
 # haugesund_demod.sdc : clocks, ports and crossings for every mode
 # ============================================================================
 
-# The mode file sets sdc_mode (func, sw_off or shift) before sourcing this.
+# The mode file sets sdc_mode (func, sw_off, shift or capture) before sourcing this.
 
 # ============================================================================
 # Clocks
 # ============================================================================
 
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
   set core_period 50.0
   set host_period 50.0
 } else {
-  set core_period 8.695
+  set core_period 8.0
   set host_period 20.0
 }
 
@@ -91,7 +91,7 @@ set test_outputs   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] s
 set host_test_in   [get_ports {scan_in[9]}]
 set host_test_out  [get_ports {scan_out[9]}]
 
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
   set sample_budget  20.0
   set reg_budget     20.0
   set core_test      20.0
@@ -139,20 +139,24 @@ set_input_delay {*}$host_ref 0.0 [get_ports {pwr_good rst_host_n}]
 set_input_delay {*}$core_ref 0.0 [get_ports rst_core_n]
 set async_inputs [get_ports {pwr_good rst_core_n rst_host_n}]
 
+# Crossings and asynchronous inputs are bounded to 7.5 ns, under the 8.0 ns
+# clk_core period less its setup uncertainty, in every mode.
+set crossing_bound 7.5
+
 # In shift the reset inputs pass the synchronizer bypasses and reach every
-# register of their domain directly. They keep the 8 ns bound there rather
-# than the 20 ns shift budget of the scan ports: the bypassed reset tree is
-# the functional one, which must release within a clk_core period, and the
-# tester may then release reset with functional timing.
-set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
+# register of their domain directly. They keep the crossing bound there
+# rather than the 20 ns shift budget of the scan ports: the bypassed reset
+# tree is the functional one, which must release within a clk_core period,
+# and the tester may then release reset with functional timing.
+set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # clk_core and clk_host are asynchronous. Every crossing is a two-flop
 # synchronizer, a Gray-coded pointer, a handshake or a configuration
 # register held static while the datapath runs, so its paths are bounded
 # to less than one clk_core period rather than timed by phase.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
 
 # Hold between the asynchronous clocks has no meaning; the synchronizers
 # take any arrival.

@@ -11,7 +11,7 @@ set synth_params       {}
 # ABC maps for delay against the clk_core period. The stock speed script gave
 # slow logic on this kit, and 'buffer -c' doubled the cell count with buffers
 # that placement repair replaces anyway, so buffering is left to repair_design.
-set synth_abc_period_ps 8695
+set synth_abc_period_ps 8000
 set synth_abc_script {
   strash
   dch

@@ -22,7 +22,7 @@ POWER_NAMES   = $(POWER_SIM)/nets.txt
 POWER_TOGGLES = $(POWER_SIM)/toggles.dat
 POWER_DUTY    = $(POWER_SIM)/duty.txt
 POWER_STEPS   = $(POWER_DIR)/steps.tsv
-POWER_RUN    := +test=workload +period_ns=8.695
+POWER_RUN    := +test=workload +period_ns=8.0
 
 # ============================================================================
 # Gate-level workload run

@@ -52,6 +52,22 @@ modes          = ["shift"]
 period_ns      = 50.0
 uncertainty_ns = [0.05, 0.40]
 
+# Scan capture at the shift clock (test_mode 1, scan_en 0). Optional, since
+# the configurations of releases up to 1.2 have no capture mode.
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["capture"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.26]
+optional       = true
+
+[[timing.clock]]
+name           = ["clk_host"]
+modes          = ["capture"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.40]
+optional       = true
+
 # ---------------------------------------------------------------- ports
 # Driver and load for every port in every mode; budgets by interface and mode.
 
@@ -85,7 +101,7 @@ output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 

@@ -1,9 +1,9 @@
 # ===========================================================================
-# haugesund_demod-lp.toml : sign-off configuration of release 1.2
+# haugesund_demod-125.toml : sign-off configuration of release 1.3
 # ===========================================================================
 
-# The block rebuilt with register clock gates and a smaller clock tree,
-# judged with the kit's main and extra DRC rules.
+# The block of release 1.2 closed with clk_core at 125 MHz, scan capture
+# timed as a mode of its own, judged with the kit's main and extra DRC rules.
 
 include = "signoff/haugesund_demod.base.toml"
 
@@ -13,11 +13,15 @@ odb   = "build/flow/9_finish/6_final.odb"
 gds   = "build/flow/9_finish/6_final.gds"
 
 # ---------------------------------------------------------------- goals
-# Power 15% under release 1.1's 60.08 mW at the workload, with the timing
-# margins of release 1.1 kept
+# clk_core at 8.0 ns in func and sw_off
+[[goal]]
+figure = "period_ns"
+max    = 8.0
+
+# Release 1.2's 32.02 mW scaled to 125 MHz is 34.8 mW
 [[goal]]
 figure = "power_mw"
-max    = 51.0
+max    = 38.0
 
 [[goal]]
 figure = "hold_slack_ns"
