@@ -35,16 +35,14 @@ module fft_butterfly (
   logic [31:0]        half_sum;
   logic signed [16:0] diff_re;
   logic signed [16:0] diff_im;
-  logic signed [15:0] twiddle_re;
-  logic signed [15:0] twiddle_im;
 
   always_ff @(posedge clk) begin
-    half_sum   <= {sum_im[16:1], sum_re[16:1]};
-    diff_re    <= 17'(a_re) - 17'(b_re);
-    diff_im    <= 17'(a_im) - 17'(b_im);
-    twiddle_re <= wc;
-    twiddle_im <= ws;
+    half_sum <= {sum_im[16:1], sum_re[16:1]};
   end
+
+  // The multiplier registers the difference and the twiddle with its pre-adds
+  assign diff_re = 17'(a_re) - 17'(b_re);
+  assign diff_im = 17'(a_im) - 17'(b_im);
 
   // ==========================================================================
   // Twiddle product
@@ -61,8 +59,8 @@ module fft_butterfly (
     .clk  (clk),
     .x_re (diff_re),
     .x_im (diff_im),
-    .w_re (twiddle_re),
-    .w_im (twiddle_im),
+    .w_re (wc),
+    .w_im (ws),
     .y_re (product_re),
     .y_im (product_im)
   );

@@ -1,5 +1,5 @@
 // ===========================================================================
-// fft_cmul.sv : two-stage complex multiplier with rounding and saturation
+// fft_cmul.sv : pipelined complex multiplier with rounding and saturation
 // ===========================================================================
 
 module fft_cmul #(
@@ -33,14 +33,14 @@ module fft_cmul #(
   localparam logic signed [FULL_BITS-1:0] MIN_OUT  = -FULL_BITS'(32768);
 
   // ==========================================================================
-  // Stage 1: pre-adds and split partial products
+  // Operand stage: pre-adds
   // ==========================================================================
 
   // Three real products instead of four:
   //   k1 = w_re * (x_re + x_im), k2 = x_re * (w_im - w_re), k3 = x_im * (w_re + w_im)
   //   y_re = k1 - k3, y_im = k1 + k2
-  // Each coefficient operand is cut into an unsigned low half and a signed high half
-  // so that one multiplier spans the two pipeline stages.
+  // The pre-adds are registered with the operands, so that the multiply
+  // stage starts from registers and holds only the partial products.
 
   logic signed [SUM_BITS-1:0] x_sum;
   logic signed [SUM_BITS-1:0] x_re_wide;
@@ -49,12 +49,21 @@ module fft_cmul #(
   logic signed [OP_BITS-1:0]  coef_diff;
   logic signed [OP_BITS-1:0]  coef_sum;
 
-  assign x_re_wide = SUM_BITS'(x_re);
-  assign x_im_wide = SUM_BITS'(x_im);
-  assign x_sum     = x_re_wide + x_im_wide;
-  assign coef_re   = OP_BITS'(w_re);
-  assign coef_diff = OP_BITS'(w_im) - OP_BITS'(w_re);
-  assign coef_sum  = OP_BITS'(w_re) + OP_BITS'(w_im);
+  always_ff @(posedge clk) begin
+    x_re_wide <= SUM_BITS'(x_re);
+    x_im_wide <= SUM_BITS'(x_im);
+    x_sum     <= SUM_BITS'(x_re) + SUM_BITS'(x_im);
+    coef_re   <= OP_BITS'(w_re);
+    coef_diff <= OP_BITS'(w_im) - OP_BITS'(w_re);
+    coef_sum  <= OP_BITS'(w_re) + OP_BITS'(w_im);
+  end
+
+  // ==========================================================================
+  // Multiply stage: split partial products
+  // ==========================================================================
+
+  // Each coefficient operand is cut into an unsigned low half and a signed high half
+  // so that one multiplier spans the multiply and output stages.
 
   logic signed [LOW_BITS:0]    re_low;
   logic signed [HIGH_BITS-1:0] re_high;
@@ -87,7 +96,7 @@ module fft_cmul #(
   end
 
   // ==========================================================================
-  // Stage 2: combine, round, saturate
+  // Output stage: combine, round, saturate
   // ==========================================================================
 
   logic signed [FULL_BITS-1:0] k1;

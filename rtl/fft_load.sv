@@ -135,16 +135,14 @@ module fft_load (
     .im       (chirp_im)
   );
 
-  logic [23:0]        sample;
-  logic signed [11:0] reference_re;
-  logic signed [11:0] reference_im;
-  logic               sample_valid;
-  logic [5:0]         sample_position;
+  logic [23:0] sample;
+  logic        sample_valid;
+  logic [5:0]  sample_position;
+
+  // The multiplier registers the sample and the chirp with its pre-adds
+  assign sample = upper_half ? ring_word[47:24] : ring_word[23:0];
 
   always_ff @(posedge clk) begin
-    sample          <= upper_half ? ring_word[47:24] : ring_word[23:0];
-    reference_re    <= chirp_re;
-    reference_im    <= chirp_im;
     sample_position <= position;
   end
 
@@ -159,8 +157,8 @@ module fft_load (
     .clk  (clk),
     .x_re (sample[11:0]),
     .x_im (sample[23:12]),
-    .w_re (reference_re),
-    .w_im (reference_im),
+    .w_re (chirp_re),
+    .w_im (chirp_im),
     .y_re (product_re),
     .y_im (product_im)
   );
