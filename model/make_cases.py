@@ -13,9 +13,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from datapath import NUM_CHANNELS                          # noqa: E402
 from frame_tx import CHIRP, Frame, synthesize              # noqa: E402
 from frame_tx import PAYLOAD_OFFSET                        # noqa: E402
-from receiver import STATUS_NAMES, Receiver                # noqa: E402
+from receiver import STATUS_NAMES, STREAM_115, STREAM_125  # noqa: E402
+from receiver import Receiver                              # noqa: E402
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES     = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES_125 = os.path.join(CASES, "clk125")
 
 END_MARK     = 0xFFFFFFFF
 PLAN_LINES   = 8
@@ -212,15 +214,16 @@ def overload():
     return Scenario("overload", frames)
 
 
-SCENARIOS = (clean, long_frame, workload, errors, overload)
+SCENARIOS     = (clean, long_frame, workload, errors, overload)
+SCENARIOS_125 = (clean,)
 
 
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
 
-def write_lines(name, values, digits):
-    path = os.path.join(CASES, name)
+def write_lines(name, values, digits, folder=CASES):
+    path = os.path.join(folder, name)
     with open(path, "w") as handle:
         for value in values:
             handle.write("%0*X\n" % (digits, value))
@@ -231,33 +234,33 @@ def write_chirp_table():
                 [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in CHIRP], 6)
 
 
-def write_scenario(scenario, receiver):
+def write_scenario(scenario, receiver, folder=CASES):
     symbols = scenario.symbols()
     lines = [(shift << 29) | (channel << 24) | (value << 16) | start
              for shift, channel, value, start in symbols]
     if len(lines) + 1 > MAX_SYMBOLS or len(receiver.words) + 1 > MAX_WORDS:
         raise RuntimeError("%s exceeds the testbench array sizes" % scenario.name)
     kept, dropped = fill_buffer(receiver.words, scenario.read_first)
-    write_lines(scenario.name + "_symbols.hex", lines + [END_MARK], 8)
-    write_lines(scenario.name + "_expect.hex", kept, 4)
-    with open(os.path.join(CASES, scenario.name + "_expect.hex"), "a") as handle:
+    write_lines(scenario.name + "_symbols.hex", lines + [END_MARK], 8, folder)
+    write_lines(scenario.name + "_expect.hex", kept, 4, folder)
+    with open(os.path.join(folder, scenario.name + "_expect.hex"), "a") as handle:
         handle.write("%08X\n" % END_MARK)
 
     values = receiver.status()
     masks = [0 if name in TIMED else FIELD_MASK[name] for name in STATUS_NAMES]
     write_lines(scenario.name + "_status.hex",
-                [v & m for v, m in zip(values, masks)] + masks, 8)
+                [v & m for v, m in zip(values, masks)] + masks, 8, folder)
 
     plan = [scenario.rounds, scenario.detect_thr, scenario.soft_shift, scenario.badchan,
             scenario.read_first, dropped]
-    write_lines(scenario.name + "_plan.hex", plan + [0] * (PLAN_LINES - len(plan)), 8)
+    write_lines(scenario.name + "_plan.hex", plan + [0] * (PLAN_LINES - len(plan)), 8, folder)
 
 
-def report(scenario, receiver, seconds):
+def report(label, scenario, receiver, seconds):
     frames = receiver.frames
     print("%-9s rounds %6d  cycles %8d  symbols %5d  frames %2d (%d good)  "
           "windows %d/%d/%d  table %2d  slots %d  %.1f s"
-          % (scenario.name, scenario.rounds, scenario.rounds * 71.875,
+          % (label, scenario.rounds, scenario.rounds * receiver.stream.round_cycles,
              len(scenario.symbols()), len(frames), sum(f.good for f in frames),
              receiver.windows_run[0], receiver.windows_run[1], receiver.windows_run[2],
              receiver.max_entries, receiver.max_frames, seconds))
@@ -266,26 +269,38 @@ def report(scenario, receiver, seconds):
             print("    %-9s %08X" % (name, value))
 
 
+def build_case(build, stream, folder, prefix=""):
+    """Runs one scenario on the model and writes its files, unless a decision is timing dependent."""
+    began = time.time()
+    scenario = build()
+    samples = synthesize(scenario.symbols(), scenario.rounds)
+    receiver = Receiver(samples, scenario.rounds, scenario.detect_thr,
+                        scenario.soft_shift, scenario.badchan, stream).run()
+    report(prefix + scenario.name, scenario, receiver, time.time() - began)
+
+    # Timing-dependent decisions make the expected files unsafe.
+    if receiver.flags:
+        for when, text in receiver.flags[:10]:
+            print("    timing: cycle %s: %s" % (when, text))
+        return False
+    write_scenario(scenario, receiver, folder)
+    return True
+
+
 def main():
-    os.makedirs(CASES, exist_ok=True)
+    os.makedirs(CASES_125, exist_ok=True)
     write_chirp_table()
 
     failed = False
     for build in SCENARIOS:
-        began = time.time()
-        scenario = build()
-        samples = synthesize(scenario.symbols(), scenario.rounds)
-        receiver = Receiver(samples, scenario.rounds, scenario.detect_thr,
-                            scenario.soft_shift, scenario.badchan).run()
-        report(scenario, receiver, time.time() - began)
-
-        # Timing-dependent decisions make the expected files unsafe.
-        if receiver.flags:
+        if not build_case(build, STREAM_115, CASES):
             failed = True
-            for when, text in receiver.flags[:10]:
-                print("    timing: cycle %s: %s" % (when, text))
-            continue
-        write_scenario(scenario, receiver)
+
+    # The clean scenario on the stream of the 125 MHz grade, 64 rounds in
+    # 5,000 cycles, into a folder of its own beside the 115 MHz vectors.
+    for build in SCENARIOS_125:
+        if not build_case(build, STREAM_125, CASES_125, "clk125/"):
+            failed = True
 
     return 1 if failed else 0
 

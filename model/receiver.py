@@ -43,8 +43,25 @@ STATUS_NAMES = ("BADCHAN", "SYNC", "HDRFAIL", "CTXDROP", "WINDROP", "FRAMEDROP",
                 "PERFVISIT", "SEQERR")
 
 
-def round_start(r):
-    return 72 * r - (r + 7) // 8
+# ---------------------------------------------------------------------------
+# Stream timing
+# ---------------------------------------------------------------------------
+
+class StreamTiming:
+    """Round r of the testbench stream lasts first cycles when r mod 8 is 0, else rest."""
+
+    def __init__(self, first, rest):
+        self.first = first
+        self.rest = rest
+        self.round_cycles = (first + 7 * rest) / 8.0
+
+    def round_start(self, r):
+        return self.rest * r + (self.first - self.rest) * ((r + 7) // 8)
+
+
+# 64 rounds take 4,600 cycles at 115 MHz and 5,000 cycles at 125 MHz
+STREAM_115 = StreamTiming(71, 72)
+STREAM_125 = StreamTiming(79, 78)
 
 
 def decode_cycles(steps):
@@ -143,9 +160,10 @@ class DecodedFrame:
 class Receiver:
     """Datapath of the block, driven by the testbench stream timing."""
 
-    def __init__(self, samples, rounds, detect_thr, soft_shift, badchan=0):
+    def __init__(self, samples, rounds, detect_thr, soft_shift, badchan=0, stream=STREAM_115):
         self.samples = samples
         self.rounds = rounds
+        self.stream = stream
         self.detect_thr = detect_thr
         self.soft_shift = soft_shift
 
@@ -182,15 +200,15 @@ class Receiver:
         self.flags.append((time, text))
 
     def index_at(self, time):
-        r = min(self.rounds - 1, max(0, int(time / 71.875) - 2))
-        while r + 1 < self.rounds and round_start(r + 1) <= time:
+        r = min(self.rounds - 1, max(0, int(time / self.stream.round_cycles) - 2))
+        while r + 1 < self.rounds and self.stream.round_start(r + 1) <= time:
             r += 1
         return r
 
     def ready_time(self, start):
         if start + AGE_READY > self.rounds - 1:
             return None
-        return round_start(start + AGE_READY)
+        return self.stream.round_start(start + AGE_READY)
 
     # -----------------------------------------------------------------------
     # Run
@@ -198,7 +216,7 @@ class Receiver:
 
     def run(self):
         for trigger in range(64, self.rounds, 64):
-            base = round_start(trigger)
+            base = self.stream.round_start(trigger)
             for i in range(SLOTS):
                 self.post(base + SLOT_CYCLES * i, self.slot, trigger, i)
 
@@ -237,7 +255,7 @@ class Receiver:
             ready = self.ready_time(start)
             if ready is None:
                 continue
-            erase = round_start(start + AGE_LAST + 1)
+            erase = self.stream.round_start(start + AGE_LAST + 1)
             doubt = (time - entry.inserted < RESULT_TOLERANCE
                      or abs(time - ready) <= AGE_TOLERANCE
                      or abs(time - erase) <= AGE_TOLERANCE)
@@ -316,7 +334,7 @@ class Receiver:
         if ready is not None:
             if ready <= time:
                 self.flag(time, "request arrives for a window that is already ready")
-            self.post(round_start(window.start + AGE_LAST + 1) + ERASE_LATENCY, self.erase,
+            self.post(self.stream.round_start(window.start + AGE_LAST + 1) + ERASE_LATENCY, self.erase,
                       index, window)
         return True
 
