@@ -144,6 +144,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)-125.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
 include tb/unit/unit.mk
+include tb/stream_125.mk
 -include scripts/checks.mk
 include scripts/power.mk
 
