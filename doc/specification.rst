@@ -131,8 +131,9 @@ offset is reported, not corrected (section 5.3).
 The channelizer sends at most one sample a cycle on ``smp_valid`` with
 ``smp_i``, ``smp_q`` (12-bit two's complement) and ``smp_chan``. Samples come
 in rounds, each round starting with channel 0 and carrying channels 0 to 27
-once and in order, one round per 71.875 cycles on average (64 rounds in
-exactly 4,600 cycles). A sample with a channel number of 28 or more is dropped
+once and in order. At 115 MHz a round lasts 71.875 cycles on average (64
+rounds in exactly 4,600 cycles), and at 125 MHz 78.125 cycles (64 rounds in
+exactly 5,000 cycles, section 14.7). A sample with a channel number of 28 or more is dropped
 and counted (BADCHAN) while CTRL.RUN is 1. A sample whose channel is not the previous channel plus
 one (27 followed by 0) is stored as usual and counted (SEQERR). A sample
 dropped for BADCHAN leaves the channel sequence check untouched.
@@ -824,6 +825,88 @@ Clamps and clk_core crossings      aon_clamps                PD_AON           76
 Clock gate, resets, top level      core_clocks, sync_reset   PD_AON           38
 Total                                                                     79,543
 =================================  ========================  ========  =========
+
+14.7 The 125 MHz grade
+----------------------
+
+The 125 MHz grade runs clk_core at 8.0 ns on the same sample stream. Every
+quantity that follows the stream is counted in samples and keeps its value,
+and its length in cycles grows by 125/115. The slot schedule, the engine
+and the unit latencies are fixed in cycles and do not change. The figures
+of section 14.1 at both grades are listed below.
+
+=====================================  =========================  =========================
+Quantity                               115 MHz (8.695 ns)         125 MHz (8.0 ns)
+=====================================  =========================  =========================
+Samples into the block                 one per 2.57 cycles        one per 2.79 cycles
+Round of 28 samples                    71.875 cycles              78.125 cycles
+Symbol                                 4,600 cycles               5,000 cycles
+Writes per ring                        one per 10.3 cycles        one per 11.2 cycles
+Engine period                          230 cycles                 230 cycles
+Slots of a symbol                      40 in 4,600 cycles         40 in 4,600 cycles
+Engine time in slots                   100%                       92%
+Payload windows, share of engine time  12, 30%                    12, 28%
+Search revisit                         4,600 cycles               5,000 cycles
+Ring read deadline                     4,530 cycles               4,920 cycles
+Longest gap between payload slots      3,335 cycles, 46.4 rounds  3,735 cycles, 47.8 rounds
+Decode of a 341-step frame             24% of a symbol            22% of a symbol
+=====================================  =========================  =========================
+
+A symbol trigger still opens 40 slots of 115 cycles (section 4.1). They end
+4,600 cycles after the trigger, and both engines then stay idle for 400
+cycles until the next trigger, 8% of their time. The schedule therefore
+serves the same 28 search and 12 payload windows a symbol as at 115 MHz,
+and the faster clock adds no payload capacity. The two engines could run
+2 x 5,000 / 230 = 43.5 windows a symbol, but no slot is opened for the
+difference. Every channel is searched once per symbol, 5,000 cycles or
+40 us apart.
+
+A window must start by age 126 (section 3.3), 63 rounds after it is
+complete, which is about 4,920 cycles at 125 MHz. The last search slot
+starts 3,107 cycles after its trigger, at window age 104 at most. The
+longest time between two payload slots runs from slot 39 of one symbol to
+slot 28 of the next, 47.8 rounds, so a window that becomes ready just after
+slot 39 and wins the next payload slot starts at age 112.
+
+The decoder takes about 3.2 cycles a trellis step, and a payload symbol
+carries two trellis steps, so the payload of one symbol on air needs about
+6.4 cycles of decoding, 0.13% of the 5,000 cycles. Eight frames assembling
+at once need about 1% of the decoder's time. A frame of 341 steps takes
+about 1,100 cycles.
+
+Every counter and timer of the RTL that runs in clk_core cycles was checked
+for a place where it stands in for samples or symbols. None was found.
+Every quantity that follows the stream (symbol trigger, window ages and
+deadlines, lock age, frame positions) counts the sample index, and every
+count in cycles measures the logic's own work or a handshake. The counters
+are listed below.
+
+=============  ======================================  ====================  ==================================================
+Unit           Counter                                 Counts                At 125 MHz
+=============  ======================================  ====================  ==================================================
+ring_bank      sample index, symbol trigger            channel 0 samples     trigger every 5,000 cycles
+window_sched   slot timer (115) and slot count (40)    cycles from trigger   slots end at 4,600 cycles, 400 idle cycles follow
+window_sched   payload choice, 2 cycles before a slot  cycles                unchanged
+sched_table    entry age, ready at 64, erased at 127   rounds                deadline about 4,920 cycles
+sched_perf     spectrum interval, chain limit 287      cycles                230 within a symbol, and the 630 cycles from
+                                                                             slot 38 to the next slot 0 are not counted
+sched_perf     revisit stamp, 13 bits, saturating      cycles                5,000, which is 3,191 under saturation
+fft_engine     pass, beat and window length (230)      cycles                unchanged
+peak_unit      lock count (3) and lock age (7)         search windows        one a symbol, unchanged
+peak_unit      soft-value lanes (6)                    cycles                unchanged
+frag_matcher   context scan (64 words)                 cycles                unchanged, results at least 115 cycles apart
+combiner       access phase                            cycles                unchanged
+viterbi        trellis step, traceback every 64 steps  trellis steps         unchanged
+viterbi_queue  queue level (8)                         frames                unchanged
+out_fifo       published pointer, one word a cycle     cycles                a frame is readable within 22 cycles (176 ns)
+                                                                             plus three clk_host cycles
+pwr_ctrl       time-outs, switched reset (8), settle   clk_host cycles       switched reset of 160 ns is 20 clk_core cycles,
+                                                                             above the 16 required
+host_bridge    status handshake                        synchronizer stages   shorter on the clk_core side
+=============  ======================================  ====================  ==================================================
+
+The only consequence is the idle time at the end of each symbol. Using it
+would need more payload slots a symbol, which this grade does not add.
 
 15. Unit interfaces
 ===================

@@ -418,6 +418,40 @@ result waits                               matcher or combiner. No scenario make
                                            together as timing dependent.
 =========================================  ==================================================
 
+10.5 Run on the 125 MHz stream
+------------------------------
+
+The testbench ``stream_125_tb`` (``make bench-125``) runs the clean
+scenario on the stream of the 125 MHz grade (design specification, section
+14.7), from the vectors in ``tests/cases/clk125``. It was written from the
+design and interface specifications and drives clk_core at 8.0 ns and
+clk_host at 20 ns. Round r lasts 79 clk_core cycles when r mod 8 is 0 and
+78 otherwise, and the testbench checks that every 64 rounds take 5,000
+cycles. It powers the block up, sets DETECT_THR and SOFT_SHIFT from the
+plan and sets RUN, reads the output buffer every 100 clk_host cycles and
+compares every word with the expected file in order. At the end it
+compares the 13 status registers under the model's masks, requires
+PERFSPEC in 1 to 240 and PERFVISIT in 1 to 5,000 cycles, and powers down
+through the idle flag. Acknowledges must come within 4 clk_host cycles,
+16 for status reads. It is built with Verilator like the unit testbenches,
+with the RTL assertions on, and is not part of the sign-off bench check.
+The result is listed below.
+
+================  ======  ========  ======  =================================================
+Run               Result  Cycles    CPU     Figures
+================  ======  ========  ======  =================================================
+clean at 125 MHz  pass    432,169   1.8 s   9 of 9 words, SPECSIG F199A66A, SOFTSIG 14A6B5A8,
+                                            PERFSPEC 232, PERFVISIT 5,000
+================  ======  ========  ======  =================================================
+
+The build took 8 s on four threads and the whole target 10 s. PERFVISIT
+reads one symbol, 5,000 cycles against 4,600 in the workload run at
+115 MHz, and PERFSPEC reads 232 as there. The run failed, as it must,
+against a copy of the vectors with one expected word changed (word 4 read
+3028, expected 3038), against a copy with the SPECSIG value changed, and
+with the vector folder missing. Gate-level runs, coverage and mutants were
+not run with this testbench.
+
 11. Power checks on the final layout
 ====================================
 
