@@ -448,9 +448,9 @@ The build took 8 s on four threads and the whole target 10 s. PERFVISIT
 reads one symbol, 5,000 cycles against 4,600 in the workload run at
 115 MHz, and PERFSPEC reads 232 as there. The run failed, as it must,
 against a copy of the vectors with one expected word changed (word 4 read
-3028, expected 3038), against a copy with the SPECSIG value changed, and
-with the vector folder missing. Gate-level runs, coverage and mutants were
-not run with this testbench.
+3028, expected 3038), against a copy with the SPECSIG value changed,
+against a status file cut to 20 lines, and with the vector folder missing.
+Gate-level runs, coverage and mutants were not run with this testbench.
 
 11. Power checks on the final layout
 ====================================

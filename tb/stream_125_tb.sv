@@ -240,22 +240,33 @@ module stream_125_tb;
   int          rounds       = 0;
   int          expect_count = 0;
 
-  task automatic load_file(input string path);
-    int fd;
+  // A file of fixed size must hold exactly that many lines
+  task automatic check_file(input string path, input int lines);
+    int    fd;
+    int    count;
+    string line;
+
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
-    end else begin
-      $fclose(fd);
+      return;
+    end
+    count = 0;
+    while ($fgets(line, fd) != 0) begin
+      count++;
+    end
+    $fclose(fd);
+    if (lines > 0 && count != lines) begin
+      fail($sformatf("%s holds %0d lines, expected %0d", path, count, lines));
     end
   endtask
 
   task automatic load_vectors();
-    load_file(chirp_path);
-    load_file({case_dir, "/clean_symbols.hex"});
-    load_file({case_dir, "/clean_expect.hex"});
-    load_file({case_dir, "/clean_status.hex"});
-    load_file({case_dir, "/clean_plan.hex"});
+    check_file(chirp_path, 128);
+    check_file({case_dir, "/clean_symbols.hex"}, 0);
+    check_file({case_dir, "/clean_expect.hex"}, 0);
+    check_file({case_dir, "/clean_status.hex"}, 2 * STATUS_WORDS);
+    check_file({case_dir, "/clean_plan.hex"}, 8);
     if (error_count != 0) begin
       return;
     end

@@ -264,7 +264,8 @@ folder, build/handoff, with a manifest), `make pin-table` (the pin and
 supply tap tables of the integration notes), `make signoff` (the whole sign-off on the
 finished layout, then the project's own checks), `make checks` (scan shift,
 four-state reset, domain and power-cycle checks on the final netlist),
-`make check-floorplan`, `make supply-pins`, `make bench`, `make unit`,
+`make check-floorplan`, `make supply-pins`, `make bench`, `make bench-125`
+(the clean scenario on the 125 MHz sample stream), `make unit`,
 `make cases` (regenerates the test vectors from the reference model),
 `make picture-place`, and `make clock-report CLOCK_DB=...` (skew and
 insertion delay of any saved database after the clock stage, on the
