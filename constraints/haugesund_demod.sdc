@@ -59,6 +59,15 @@ switch $sdc_mode {
       set_case_analysis 1 [get_ports {test_mode scan_en}]
     }
   }
+  capture {
+    if {$test_held} {
+      # Scan capture: test mode forces power, gate, resets and clamps open
+      # as in shift, and scan enable at 0 makes every register and clock
+      # gate take its functional input for the capture edge
+      set_case_analysis 1 [get_ports test_mode]
+      set_case_analysis 0 [get_ports scan_en]
+    }
+  }
 }
 
 # ============================================================================
@@ -133,8 +142,7 @@ set_output_delay {*}$host_ref -min 0.0 $host_test_out
 
 # pwr_good and both resets are asynchronous; they meet two-flop synchronizers
 # or asynchronous reset pins. Their zero input delay only gives the timer an
-# arrival: the bound below replaces any requirement from that clock, and
-# hold is dropped, since it has no meaning without a launching clock.
+# arrival: the bound below replaces any requirement from that clock.
 set_input_delay {*}$host_ref 0.0 [get_ports {pwr_good rst_host_n}]
 set_input_delay {*}$core_ref 0.0 [get_ports rst_core_n]
 set async_inputs [get_ports {pwr_good rst_core_n rst_host_n}]
@@ -143,13 +151,24 @@ set async_inputs [get_ports {pwr_good rst_core_n rst_host_n}]
 # clk_core period less its setup uncertainty, in every mode.
 set crossing_bound 7.5
 
-# In shift the reset inputs pass the synchronizer bypasses and reach every
-# register of their domain directly. They keep the crossing bound there
-# rather than the 20 ns shift budget of the scan ports: the bypassed reset
-# tree is the functional one, which must release within a clk_core period,
-# and the tester may then release reset with functional timing.
+# In shift and capture the reset inputs pass the synchronizer bypasses and
+# reach every register of their domain directly, and through the output
+# buffer's shared reset some of the other domain. They keep the crossing
+# bound there rather than the 20 ns budget of the scan ports: the bypassed
+# reset tree is the functional one, which must release within a clk_core
+# period, and the tester may then release reset with functional timing. A
+# 20 ns arrival could never meet the bound in the other domain.
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
+
+if {$sdc_mode eq "capture"} {
+  # The tester releases the resets in step with the capture clocks, so
+  # removal at every bypassed reset pin is timed from the zero input delay.
+  # Only pwr_good, which has no launching clock, drops its hold check.
+  set_false_path -hold -from [get_ports pwr_good]
+} else {
+  # Hold has no meaning for an input without a launching clock
+  set_false_path -hold -from $async_inputs
+}
 
 # clk_core and clk_host are asynchronous. Every crossing is a two-flop
 # synchronizer, a Gray-coded pointer, a handshake or a configuration
