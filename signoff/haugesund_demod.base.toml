@@ -19,6 +19,10 @@ sdc  = ["constraints/sw_off.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
@@ -34,6 +38,12 @@ reason = "no register has a field above bit 16, so writes ignore these bits"
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_host_n"]
+modes  = ["capture"]
+reason = "test mode bypasses every reset synchronizer, so each reset input drives reset pins of its own domain directly, and those of the other domain through the output buffer's shared reset. The tester changes them within the capture cycle, and the constraints time them as test inputs of both clocks"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["pwr_good"]
 to     = ["u_pwr_ctrl.u_good_sync.meta"]
@@ -47,6 +57,7 @@ reason = "level flags, the status handshake, the drop toggle and the Gray-coded 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_host_n", "u_aon_clamps.u_clamp_sync.released", "u_core_clocks.u_sw_rst.released", "u_pwr_ctrl.clamp_q", "u_pwr_ctrl.pwr_lost", "u_pwr_ctrl.sw_rst_n_q"]
+modes  = ["func", "sw_off"]
 reason = "resets and clamp enables are asserted asynchronously and released through reset synchronizers of the receiving clock"
 
 [[crossing]]
