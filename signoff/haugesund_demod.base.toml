@@ -41,7 +41,7 @@ reason = "no register has a field above bit 16, so writes ignore these bits"
 scheme = "other"
 from   = ["rst_core_n", "rst_host_n"]
 modes  = ["capture"]
-reason = "test mode bypasses every reset synchronizer, so each reset input drives reset pins of its own domain directly, and those of the other domain through the output buffer's shared reset. The tester changes them within the capture cycle, and the constraints time them as test inputs of both clocks"
+reason = "test mode bypasses every reset synchronizer, so each reset input drives reset pins of its own domain directly, and those of the other domain through the output buffer's shared reset. The constraints bound them as in shift and time their removal against the capture clocks"
 
 [[crossing]]
 scheme = "synchroniser"
