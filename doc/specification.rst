@@ -664,8 +664,8 @@ structure is set as follows.
   domain of the gate or register they drive, and are routed in one stage.
   Since they make their sinks' clock later after timing was repaired, the
   antenna stage that follows extracts the layout again, reads hold at the
-  fast and slow corners in func, sw_off and shift, puts a delay cell in
-  front of every endpoint under 0.040 ns that has at least 0.5 ns of setup
+  fast and slow corners in func, sw_off, shift and capture, puts a delay
+  cell in front of every endpoint under 0.040 ns that has at least 0.5 ns of setup
   slack at the slow corner, and stops the flow where hold
   stays under 0.030 ns at either corner or setup under 0.100 ns at the slow
   corner in any mode. The mean and spread are measured on the finished
@@ -707,6 +707,20 @@ inputs, counted from the mean clock arrival, in shift as in functional use,
 and not the 20 ns budget of the scan ports. The reset distribution is the
 same buffer tree in both modes and must release every register within one
 clk_core period once the synchronizer is bypassed.
+
+Scan capture (test_mode 1, scan_en 0) is timed as a mode of its own at the
+shift period on both clocks. The test-mode holds stay in place and every
+register and clock gate takes its functional input, so the capture edge
+times the functional paths, the switched outputs through the open clamps
+and the switched chains' tails at scan_out[7:0]. Every port has the 20 ns
+test budget except the reset inputs and pwr_good. In test mode the output
+buffer's shared reset carries each reset input into the other clock domain,
+where a 20 ns arrival could never meet the crossing bound, so the reset
+inputs keep the bound of shift. Their removal is timed from a zero input
+delay, because the tester releases them in step with the capture clocks.
+Paths between clk_core and clk_host keep the crossing bound and are not
+timed for hold, so a pattern that pulses both clocks in one capture cycle
+must mask every register that a crossing reaches.
 
 13. Floorplan and power grid
 ============================

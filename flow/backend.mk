@@ -112,7 +112,7 @@ $(LEAVES_DB): $(ECO_DB) $(STAMPS)/leaves.sha
 # on the extraction of its result, the second session pads the endpoints
 # under the target's margin, and the padded layout is extracted and read
 # again, which fails under the target.
-DIODES_MODES   := func sw_off shift
+DIODES_MODES   := func sw_off shift capture
 DIODES_ANTENNA := $(DIODES_DIR)/1_antenna
 DIODES_HOLD    := $(DIODES_DIR)/2_hold
 DIODES_PADS    := $(DIODES_DIR)/3_pads
