@@ -53,7 +53,7 @@ $(STITCH_DB): $(BACKEND_START) $(STAMPS)/stitch.sha
 
 # The tree and the functional repair, then setup and recovery in shift, in
 # a session of its own
-$(eval $(call stamp_rule,cts,flow/cts.tcl flow/cts_settings.tcl flow/clock_balance.tcl flow/mode_repair.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(eval $(call stamp_rule,cts,flow/cts.tcl flow/cts_settings.tcl flow/clock_balance.tcl flow/clock_skew.tcl flow/mode_repair.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(CTS_DB): $(STITCH_DB) $(STAMPS)/cts.sha
 	$(call backend_run,$(CTS_DIR),cts,FLOW_ODB=$< $(OPENROAD) flow/cts.tcl)
 	$(call backend_run,$(CTS_DIR),cts_shift,FLOW_ODB=$(CTS_DIR)/7_1_func.odb FLOW_MODE_SDC=constraints/shift.sdc \

@@ -5,6 +5,7 @@
 source flow/backend.tcl
 source flow/cts_settings.tcl
 source flow/clock_balance.tcl
+source flow/clock_skew.tcl
 
 backend_read_checkpoint $::env(FLOW_ODB)
 domain_read_upf $::env(FLOW_UPF)
@@ -341,6 +342,20 @@ utl::report [format "Always-on branch: %d buffers removed, %d added, %.3f ns aga
 if {abs($aon_mean - $core_mean) > $cts_aon_tolerance} {
   utl::warn FLW 40 "always-on clk_core flops stay [format %.3f [expr {$aon_mean - $core_mean}]] ns from the mean"
 }
+backend_legalize
+estimate_parasitics -placement
+
+# ============================================================================
+# Early clock for slow SRAM reads
+# ============================================================================
+
+# The sample rings and soft-bit memories take 6.85 ns from clock to read
+# data at the slow corner, and their data goes straight into registers. Their
+# clock is brought ahead of those registers, since their inputs have time
+# to spare.
+clock_macro_leads $cts_macro_clock_pins $cts_macro_read_pins $cts_macro_lead $cts_macro_read_margin \
+  $cts_macro_reach $cts_macro_lead_buffer $cts_macro_buffer_delay $cts_macro_wire_delay \
+  $flow_reports/macro_leads.rpt
 backend_legalize
 estimate_parasitics -placement
 

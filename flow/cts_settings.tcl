@@ -38,6 +38,18 @@ set cts_leaf_buffer        sg13g2_buf_4
 # own, since one such leaf broke the clock slew limit.
 set cts_leaf_reach         300
 
+# SRAMs whose read data has under the margin of setup slack after the tree
+# are clocked the lead ahead of their capture registers, through a buffer
+# of their own from a tree net within the reach. The buffer's delay and the
+# wire's delay per um estimate the tap's arrival at the SRAM.
+set cts_macro_read_pins    {A_DOUT* B_DOUT*}
+set cts_macro_read_margin  0.60
+set cts_macro_lead         0.35
+set cts_macro_reach        500
+set cts_macro_lead_buffer  sg13g2_buf_8
+set cts_macro_buffer_delay 0.12
+set cts_macro_wire_delay   0.0006
+
 # Always-on clk_core flops against the mean of all clk_core registers
 set cts_aon_tolerance      0.15
 set cts_aon_delay_buffer   sg13g2_buf_4

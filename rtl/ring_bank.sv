@@ -76,7 +76,11 @@ module ring_bank
   assign bad_sample  = in_valid & run & ~chan_ok;
   assign seq_error   = store & indexed & (in_chan != chan_expected);
   assign n_next      = indexed ? n_cur + 16'd1 : 16'd0;
-  assign sample_n    = round_start ? n_next[6:0] : n_cur[6:0];
+
+  // The write index follows the channel alone. It is used only on a store,
+  // where a channel 0 sample is a round start, so the late run flag and the
+  // valid input stay off the SRAM address and bit mask.
+  assign sample_n    = (in_chan == 5'd0) ? n_next[6:0] : n_cur[6:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -86,7 +86,9 @@ module sched_table
   logic [15:0]        age_in;
   logic               expired_in;
 
-  assign insert = run & req_valid & ~req_full;
+  // The late run flag clears every entry below, so insertion ignores it: an
+  // entry written while run is 0 is never valid.
+  assign insert = req_valid & ~req_full;
   assign age_in = n_cur - req_desc.start;
 
   // Ages 127 to 65407 cannot be tracked and are reported as erased at once
