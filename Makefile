@@ -95,6 +95,17 @@ report-place:
 	$(call flow_run,report_place,FLOW_ODB=$(PLACE_DB) $(OPENROAD) flow/report.tcl)
 	@cat $(FLOW_REPORTS)/timing_place.rpt $(FLOW_REPORTS)/area_place.rpt
 
+# Worst clk_core paths of a checkpoint by start and end register, with
+# logic depth, wire delay and clock skew
+PATH_DB    ?= $(PLACE_DB)
+PATH_COUNT ?= 3000
+PATH_SLACK ?= 0.5
+.PHONY: path-classes
+path-classes:
+	$(call flow_run,path_classes,FLOW_ODB=$(PATH_DB) FLOW_PATHS=$(FLOW_REPORTS)/paths.tsv FLOW_PATH_COUNT=$(PATH_COUNT) \
+	  $(OPENROAD) scripts/path_classes.tcl)
+	python3 scripts/path_classes.py $(FLOW_REPORTS)/paths.tsv $(PATH_SLACK) | tee $(FLOW_REPORTS)/path_classes.rpt
+
 check-floorplan: $(PLACE_DB) scripts/check_floorplan.tcl
 	$(call flow_run,check_floorplan,FLOW_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -E '^(PASS|FAIL)|checks' $(FLOW_LOGS)/check_floorplan.log

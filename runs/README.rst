@@ -38,7 +38,10 @@ Run 36 adds leaf buffers for far register clock gates to run 34's repaired
 database; its row is the diodes stage's own check, which stopped it. Run
 37 is the third full build of release 1.2 from an empty build folder, with
 the slow-pin repeaters of the leaves stage and hold pads at both corners,
-and its complete sign-off (SIGNOFF PASS, release 1.2). Areas from run 22 on exclude the
+and its complete sign-off (SIGNOFF PASS, release 1.2). Run 39 reads the
+worst paths with clk_core at 8.0 ns (release 1.3) and judges each fix on a
+placement and clock stage of its own; its clock-stage rows give the
+stage's setup and fast hold after repair. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -86,6 +89,11 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 35   35_clock_stage_power.rst    cts        n/a       n/a        n/a       n/a       n/a   n/a
 36   36_far_gate_leaves.rst      diodes     +0.056    n/a        +0.039    0         n/r   not read
 37   37_release12_build3.rst     sign-off   +0.178    n/a        +0.043    0         0     1,279,914
+39a  39_paths_125.rst            placement  -0.173    -0.204     -0.616    not kept  n/a   1,221,343, 51.8%
+39b  39_paths_125.rst            cts        +0.086    0.000      +0.030    n/a       n/a   not read
+39c  39_paths_125.rst            cts        -0.052    -0.143     +0.031    n/a       n/a   1,211,531, 51.6%
+39d  39_paths_125.rst            cts        +0.108    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
+39e  39_paths_125.rst            cts        +0.135    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
