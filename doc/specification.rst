@@ -516,9 +516,13 @@ The clocks are listed below. They are asynchronous to each other.
 =========  =========  ========================================================
 Clock      Period     Sinks
 =========  =========  ========================================================
-clk_core   8.695 ns   datapath through the switched gate, output buffer write
+clk_core   8.0 ns     datapath through the switched gate, output buffer write
 clk_host   20 ns      registers, power controller, output buffer read
 =========  =========  ========================================================
+
+The 125 MHz grade (8.0 ns) is the one built and signed off. Release 1.2
+ran clk_core at 8.695 ns (115 MHz), and every rate of section 14.1 that
+follows the sample stream is given at both grades in section 14.7.
 
 The always-on clock gate in core_clocks passes clk_core to the switched
 domain while the power controller's gate-open command, synchronized to
@@ -680,6 +684,15 @@ structure is set as follows.
   the output buffer's first write registers lie on port paths from
   pwr_good. Delay buffers at the head of the branch, in the fence, bring
   it later where it is early.
+* An SRAM whose read data has under 0.6 ns of setup slack once the tree
+  is built is clocked 0.35 ns ahead of the mean arrival of the registers
+  that capture its read data. It takes its clock through an sg13g2_buf_8
+  of its own, placed at the nearest pin of the tree net, within 500 um and
+  with fewer than eight loads, whose arrival plus the buffer and wire
+  comes nearest to that target. At 8.0 ns this concerns the 512x64
+  memories (section 14.3), whose inputs have 1 ns and more to spare. It is
+  the tree's only useful skew, and the clock stage lists each move
+  (macro_leads.rpt).
 * Every clock buffer belongs to the domain of the registers it clocks and
   is placed on that domain's rows. The always-on branch and clk_host stay
   in the fence.
@@ -703,7 +716,7 @@ reach scan_out[7:0] through AND clamps, which stay closed while test_mode
 is 0, so those outputs read 0 in functional use.
 
 In test mode the reset inputs reach every register of their domain through
-the synchronizer bypasses. They keep the 8 ns bound of the asynchronous
+the synchronizer bypasses. They keep the 7.5 ns bound of the asynchronous
 inputs, counted from the mean clock arrival, in shift as in functional use,
 and not the 20 ns budget of the scan ports. The reset distribution is the
 same buffer tree in both modes and must release every register within one
@@ -780,14 +793,20 @@ window takes at most about 219 cycles, 11 under the period.
 
 Every SRAM output is registered next to its pins with no logic in between.
 The stage budget is the period less uncertainty and setup, with 5% derate.
+The margins at 8.0 ns are those read after placement with ideal clocks
+for the 512x64 memories and after the clock stage for the others (runs/39).
 
-=========================  ==============  ===============================
-Macro                      Clock-to-Q      Margin at 8.695 ns (slow)
-=========================  ==============  ===============================
-512x64 (rings, soft bits)  6.48 ns         about 1.4 ns
-256x32 (engine banks)      5.32 ns         about 2.6 ns
-256x64, 64x64              5.22 ns         about 2.7 ns
-=========================  ==============  ===============================
+=========================  ==============  ==================  ====================
+Macro                      Clock-to-Q      Margin at 8.695 ns  Margin at 8.0 ns
+=========================  ==============  ==================  ====================
+512x64 (rings, soft bits)  6.48 ns         about 1.4 ns        0.22 to 0.48 ns
+256x32 (engine banks)      5.32 ns         about 2.6 ns        about 1.5 ns
+256x64, 64x64              5.22 ns         about 2.7 ns        1.5 to 1.8 ns
+=========================  ==============  ==================  ====================
+
+The read data of a 512x64 memory leaves too little time for the tree's
+spread at 8.0 ns, so these memories are clocked ahead of their capture
+registers (section 11.4).
 
 14.4 Add-compare-select width
 -----------------------------
