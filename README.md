@@ -26,13 +26,31 @@ built and signed off by run 37 at commit b5acb0f. Release 1.2 is a new
 build of the block for lower power: it infers register clock gates in the
 switched units and builds the clock tree from smaller buffers
 (doc/specification.rst, sections 11.1 and 11.4; runs/30 to runs/37). Its
-sign-off configuration is signoff/haugesund_demod-lp.toml, which includes
-the same locked limits and adds the goals of the release: power at the
-workload at most 51.0 mW (15% under release 1.1's 60.08 mW), hold slack at
-least +0.030 ns, setup slack at least +0.100 ns, and DRC with the kit's
-main and extra rules. `make gds` and `make signoff` at the newest commit
-build and judge release 1.2. The figures below are those of run 37 unless
-a row names another run.
+sign-off configuration is signoff/haugesund_demod-lp.toml at that commit.
+The figures below are those of run 37 unless a row names another run.
+
+The newest commit carries release 1.3, a 125 MHz speed grade of the same
+block (clk_core at 8.0 ns), which is not yet built from a clean checkout
+and not signed off. Its sign-off configuration is
+signoff/haugesund_demod-125.toml, which includes the same locked limits
+and adds the goals of the grade: clk_core at 8.0 ns, power at the workload
+at most 38.0 mW, setup slack at least +0.100 ns, hold slack at least
++0.030 ns, DRC with the kit's main and extra rules, and a fourth timing
+mode for scan capture. `make gds` and `make signoff` at the newest commit
+build and judge release 1.3 only. The worst paths at 8.0 ns and the RTL
+and clock-stage changes made for them are recorded in runs/39.
+
+Release 1.2 stays buildable at its own commit:
+
+```
+git checkout b5acb0f
+make gds                                # release 1.2's flow at 8.695 ns
+make signoff SIGNOFF_FLAGS=--record     # its sign-off and the project's checks
+make handoff RUN="..."                  # its hand-off views
+```
+
+Commit 7f0ffa8 adds release 1.2's records and documents to b5acb0f and
+builds the same layout.
 
 Release 1.1 stays buildable at its own commit. Its flow, ECO scripts and
 sign-off configurations were removed from the newest commit, since they
@@ -182,7 +200,12 @@ The RTL is frozen as of this layout: rtl/ has not changed since the run
 that moved the result handshake join out of the top and clamped the
 switched scan outputs outside test mode, and every run from 15 on was built
 from it. From here on an RTL change needs a reason from a report, a review
-or a failing test, and is recorded with it.
+or a failing test, and is recorded with it. Release 1.3 changes three
+units for the 8.0 ns clock, each with the path report that gave its reason
+(runs/39): the engines' complex multiplier registers its pre-adds with its
+operands, the ring bank takes a sample's write index from its channel
+alone, and the pending table inserts without the run flag. No latency that
+the specification fixes changed.
 
 The outline measured on the placed design (run 04d, unchanged in run 15)
 is given below. The die adds a 10 um margin to the core on every side.
