@@ -16,7 +16,7 @@ arrival at the port registers.
 ==================  ====  =====  =========  =========  ================================================
 Port                Dir   Bits   Clock      Budget     Function
 ==================  ====  =====  =========  =========  ================================================
-clk_core            in    1      -          -          datapath clock, 115 MHz
+clk_core            in    1      -          -          datapath clock, 125 MHz (115 MHz in release 1.2)
 clk_host            in    1      -          -          host clock, 50 MHz
 rst_core_n          in    1      async      -          clk_core domain reset, active low
 rst_host_n          in    1      async      -          clk_host domain reset, active low
