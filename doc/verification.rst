@@ -452,6 +452,26 @@ against a copy of the vectors with one expected word changed (word 4 read
 against a status file cut to 20 lines, and with the vector folder missing.
 Gate-level runs, coverage and mutants were not run with this testbench.
 
+10.6 RTL changes of release 1.3
+-------------------------------
+
+Three units changed for the 8.0 ns clock (runs/39): fft_cmul, ring_bank and
+sched_table. On the changed RTL the unit testbenches of the engine, the ring
+bank and the scheduler passed, the sign-off bench check passed all nine
+runs with the workload run at 8.0 ns (PERFSPEC 232, PERFVISIT 4,600), and
+the sign-off checks below passed. Equivalence of the netlist with this RTL
+is judged by the complete sign-off run of the release and was not run
+apart.
+
+==================  ====================  =============================================
+Check               Result                Note
+==================  ====================  =============================================
+coverage            pass                  97.3% of lines, 95.3% of branches, as before
+mutants             pass                  27 of 30 and 14 of 20, the survivors of
+                                          section 10.4, 618 s on four cores
+bench               pass, 13 of 13 items  48 to 57 s on three cores
+==================  ====================  =============================================
+
 11. Power checks on the final layout
 ====================================
 
