@@ -119,4 +119,7 @@ No routing was run in these rows, and only the functional mode at the
 slow corner was classified. The early taps reached the 0.35 ns lead for
 two of the six SRAMs. The estimate of a tap's arrival (0.12 ns for the
 buffer and 0.6 ps/um of wire) was set from one trial and misses by up to
-0.27 ns. The path classes of the shift and capture modes were not read.
+0.27 ns. The path classes of the shift and capture modes were not read. The class
+table stops on a path file without its header or with a line that does
+not parse, as seen on a file without the header and on one of eleven
+columns.
