@@ -198,8 +198,8 @@ Sample with smp_valid while the datapath is off        Ignored
 
 PERFSPEC is the longest interval, in clk_core cycles, between two successive
 last spectrum beats of one engine, counted when the engine's second window
-started within 1.5 slot periods (345 cycles) of its first, that is in the
-engine's next slot. PERFVISIT is the longest interval between the starts of
+started within 287 cycles of its first (an engine's slot period of 230
+cycles and half a slot of 115), that is in the engine's next slot. PERFVISIT is the longest interval between the starts of
 two successive search windows of one channel. It saturates at 8191, which it
 also reads after a search slot was abandoned by an early symbol trigger.
 Intervals that span a time with CTRL.RUN at 0 are not counted.
