@@ -312,8 +312,9 @@ clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.718 / 0.284 ns 
 Every crossing between the two clocks lies inside the block and passes a
 two-flop synchronizer, a Gray-coded pointer, a handshake or a static
 configuration register. The constraints bound every crossing and the
-three asynchronous inputs (rst_core_n, rst_host_n, pwr_good) to 8 ns with
-set_max_delay and drop their hold checks. test_mode reaches pwr_en through
+three asynchronous inputs (rst_core_n, rst_host_n, pwr_good) to 7.5 ns with
+set_max_delay and drop their hold checks, except the removal of the resets
+in capture. test_mode reaches pwr_en through
 logic (section 5.5), and neither mode times that path, since test_mode is
 held constant in both.
 
@@ -331,22 +332,25 @@ latencies of section 6.1 balanced in the chip's clock tree. The budgets are list
 constraint files (constraints/haugesund_demod.sdc) and the locked sign-off
 limits.
 
-========================================  ========  ===========================  ============
-Ports                                     Clock     func and sw_off              shift
-========================================  ========  ===========================  ============
+========================================  ========  ===========================  ==========================
+Ports                                     Clock     func and sw_off              shift and capture
+========================================  ========  ===========================  ==========================
 smp_valid, smp_i, smp_q, smp_chan         clk_core  input 3.1 ns                 input 20 ns
 reg_req, reg_we, reg_addr, reg_wdata      clk_host  input 10 ns                  input 20 ns
 reg_ack, reg_rdata, reg_irq               clk_host  output 10 ns                 output 20 ns
 pwr_en                                    clk_host  output 10 ns                 output 20 ns
-test_mode, scan_en, scan_in[8:0]          clk_core  input 3.478 ns (40%)         input 20 ns
-scan_out[8:0]                             clk_core  output 3.478 ns (40%)        output 20 ns
+test_mode, scan_en, scan_in[8:0]          clk_core  input 3.2 ns (40%)           input 20 ns
+scan_out[8:0]                             clk_core  output 3.2 ns (40%)          output 20 ns
 scan_in[9]                                clk_host  input 8 ns (40%)             input 20 ns
 scan_out[9]                               clk_host  output 8 ns (40%)            output 20 ns
-rst_core_n, rst_host_n, pwr_good          none      maximum delay 8 ns           8 ns
-========================================  ========  ===========================  ============
+rst_core_n, rst_host_n, pwr_good          none      maximum delay 7.5 ns         maximum delay 7.5 ns
+========================================  ========  ===========================  ==========================
 
-test_mode and scan_en are held at 0 in the func and sw_off modes and at 1
-in shift, so their budgets apply to no timed path. In the sw_off mode the
+test_mode and scan_en are held at 0 in the func and sw_off modes, both at
+1 in shift, and at 1 and 0 in capture, so their budgets apply to no timed
+path. In capture the removal of rst_core_n and rst_host_n is timed from a
+zero input delay at every bypassed reset pin (design specification,
+section 12). In the sw_off mode the
 clamps are held closed (AND clamps 0, OR clamps 1), and only the always-on
 paths are timed.
 
