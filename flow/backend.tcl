@@ -6,19 +6,20 @@ source flow/common.tcl
 source flow/domains.tcl
 
 # Both corners are loaded, so that setup is repaired at the slow corner and
-# hold at the fast one in the same session.
-proc backend_read_checkpoint {odb} {
-  define_corners slow fast
+# hold at the fast one in the same session. Stages that judge the clock-pin
+# slew limit add the typical corner (typ), where that limit applies.
+proc backend_read_checkpoint {odb {corners {slow fast}}} {
+  define_corners {*}$corners
   read_lef $::kit_tech_lef
   read_lef $::kit_cell_lef
   foreach macro $::kit_macros {
     read_lef [kit_macro_lef $macro]
   }
-  read_liberty -corner slow $::kit_slow_lib
-  read_liberty -corner fast $::kit_fast_lib
-  foreach macro $::kit_macros {
-    read_liberty -corner slow [kit_macro_lib $macro slow]
-    read_liberty -corner fast [kit_macro_lib $macro fast]
+  foreach corner $corners {
+    read_liberty -corner $corner [set ::kit_${corner}_lib]
+    foreach macro $::kit_macros {
+      read_liberty -corner $corner [kit_macro_lib $macro $corner]
+    }
   }
   read_db $odb
   set_dont_use $::kit_dont_use

@@ -10,6 +10,7 @@ set kit_tech_lef  $kit_platform/lef/sg13g2_tech.lef
 set kit_cell_lef  $kit_platform/lef/sg13g2_stdcell.lef
 set kit_slow_lib  $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set kit_fast_lib  $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set kit_typ_lib   $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set kit_site      CoreSite
 
 # SRAM macros of the design
@@ -26,7 +27,7 @@ proc kit_macro_lef {name} {
 }
 
 proc kit_macro_lib {name corner} {
-  set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
   return $::kit_sram/lib/${name}_$suffix.lib
 }
 
