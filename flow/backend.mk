@@ -60,6 +60,20 @@ $(CTS_DB): $(STITCH_DB) $(STAMPS)/cts.sha
 	  FLOW_CHECKPOINT=7_cts $(OPENROAD) flow/mode_repair.tcl)
 	@cat $(CTS_DIR)/clock_skew.rpt $(CTS_DIR)/timing_cts.rpt $(CTS_DIR)/timing_shift.rpt
 
+# The clock stage's check for clock cells without load must stop on a copy
+# of its database whose first switched leaf lost its sinks
+CTS_FAULT_DIR := $(CTS_DIR)/fault
+.PHONY: cts-fault
+cts-fault: scripts/cts_fault.tcl
+	@test -s $(CTS_DB) || { echo "cts-fault: no database $(CTS_DB)"; exit 1; }
+	@mkdir -p $(CTS_FAULT_DIR)
+	@$(FLOW_ENV) FLOW_OUT=$(CTS_FAULT_DIR) FLOW_REPORTS=$(CTS_FAULT_DIR) FLOW_ODB=$(CTS_DB) \
+	  $(OPENROAD) scripts/cts_fault.tcl > $(CTS_FAULT_DIR)/cts_fault.log 2>&1; status=$$?; \
+	grep '^Fault' $(CTS_FAULT_DIR)/cts_fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'FLW-0121' $(CTS_FAULT_DIR)/cts_fault.log; then \
+	  echo "cts-fault: FAIL, the cut leaf was not reported"; exit 1; fi; \
+	echo "cts-fault: PASS, $$(grep -o 'clock cells without load: .*' $(CTS_FAULT_DIR)/cts_fault.log)"
+
 $(eval $(call stamp_rule,route,flow/route.tcl flow/route_settings.tcl flow/decap.tcl flow/decap_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(ROUTE_DB): $(CTS_DB) $(STAMPS)/route.sha
 	$(call backend_run,$(ROUTE_DIR),route,FLOW_ODB=$< $(OPENROAD_ROUTE) flow/route.tcl)

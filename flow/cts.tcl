@@ -6,7 +6,7 @@ source flow/backend.tcl
 source flow/cts_settings.tcl
 source flow/clock_balance.tcl
 
-backend_read_checkpoint $::env(FLOW_ODB)
+backend_read_checkpoint $::env(FLOW_ODB) {slow fast typ}
 domain_read_upf $::env(FLOW_UPF)
 backend_read_sdc $::env(FLOW_SDC)
 backend_set_rc
@@ -60,6 +60,8 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size \
+  -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load
 foreach inst $fenced_gates {
   $inst setPlacementStatus PLACED
@@ -185,31 +187,61 @@ foreach pattern $cts_unit_gates {
   }
 }
 
-estimate_parasitics -placement
-repair_clock_nets
+# Wire repeaters on the clock nets are kept to the tree's own sizes: one
+# sg13g2_buf_16 turned up on the switched gate's long head wire.
+proc cts_repair_clock_nets {} {
+  estimate_parasitics -placement
+  set_dont_use sg13g2_buf_16
+  repair_clock_nets
+  unset_dont_use sg13g2_buf_16
+}
+
+# The leaf that a moved unit gate leaves behind drives nothing
+clock_remove_unloaded
+cts_repair_clock_nets
 
 # ============================================================================
-# Gate drivers and group balance
+# Leaves, gate drivers and group balance
 # ============================================================================
+
+set ::clock_tree_built 1
+backend_read_sdc $::env(FLOW_SDC)
+set core_root [[$block findBTerm clk_core] getNet]
+set clock_roots [list $core_root [[$block findBTerm clk_host] getNet]]
+
+# Registers left on branch nets, which run early and see a slow edge at
+# the end of the branch's wire, and far registers and register gates
+foreach root $clock_roots {
+  clock_branch_sinks $root $cts_leaf_buffer $cts_cluster_diameter
+}
+clock_far_sinks $core_root $cts_leaf_buffer $cts_leaf_reach $cts_cluster_diameter
 
 # The tree builder pads every gated branch to its slowest one, and the
 # slowest ran through the switched-domain gate and the decoder's gate, each
-# driving a millimetre of wire. With a driver beside each such gate, the
-# delay buffers that padded the other branches are taken out again.
-set ::clock_tree_built 1
-backend_read_sdc $::env(FLOW_SDC)
+# driving a millimetre of wire. The drivers go in after the far leaves,
+# since a gate whose far registers were fed from its own net drove 150 fF.
 clock_gate_drivers $cts_gate_driver $cts_gate_reach
-estimate_parasitics -placement
-repair_clock_nets
-set core_root [[$block findBTerm clk_core] getNet]
-clock_balance_groups $core_root $cts_group_tolerance $cts_delay_step $cts_balance_rounds
+cts_repair_clock_nets
 
-# Registers left on branch nets, which run early and see a slow edge at
-# the end of the branch's wire
-foreach clock {clk_core clk_host} {
-  clock_branch_sinks [[$block findBTerm $clock] getNet] $cts_leaf_buffer $cts_cluster_diameter
+# Slow clock pins at the typical corner get their repeaters before the
+# balance, which then counts their delay
+set repeaters {}
+foreach root $clock_roots {
+  lappend repeaters {*}[clock_slew_repeaters $root typ $cts_clock_slew_bound $cts_leaf_buffer]
 }
-clock_far_sinks [[$block findBTerm clk_core] getNet] $cts_leaf_buffer $cts_leaf_reach $cts_cluster_diameter
+utl::report "Clock-pin repeaters before the balance: [llength $repeaters]"
+
+clock_balance $core_root $cts_balance_tolerance $cts_delay_step $cts_balance_rounds \
+  $cts_delay_buffer $cts_tap_reach $cts_feed_buffer $cts_feed_reach $cts_feed_delay
+
+# The balance lengthens some wires, so the slews are read again
+estimate_parasitics -placement
+set repeaters {}
+foreach root $clock_roots {
+  lappend repeaters {*}[clock_slew_repeaters $root typ $cts_clock_slew_bound $cts_leaf_buffer]
+}
+utl::report "Clock-pin repeaters after the balance: [llength $repeaters]"
+clock_remove_unloaded
 backend_legalize
 
 # ============================================================================
@@ -364,6 +396,22 @@ backend_legalize
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# ============================================================================
+# Clock checks
+# ============================================================================
+
+clock_check_unloaded
+foreach {kinds label} {{unit sram} "unit gate and SRAM"} {
+  lassign [clock_worst_slew $clock_roots typ $kinds] slew pin
+  utl::report [format "Worst %s clock-pin slew at the typical corner: %.1f ps (%s)" $label [expr {$slew * 1000}] $pin]
+}
+lassign [clock_worst_slew $clock_roots typ] slew pin
+utl::report [format "Worst register clock-pin slew at the typical corner: %.1f ps (%s)" [expr {$slew * 1000}] $pin]
+if {$slew > $cts_clock_slew_limit} {
+  utl::error FLW 124 [format "clock pin %s reads %.1f ps at the typical corner, over %.0f ps" $pin \
+    [expr {$slew * 1000}] [expr {$cts_clock_slew_limit * 1000}]]
+}
 backend_write_checkpoint 7_1_func
 
 backend_report_timing cts

@@ -25,17 +25,36 @@ set cts_macro_clock_pins   {A_CLK B_CLK}
 # Unit clock gates, clocked from the head of their parent tree
 set cts_unit_gates         {*.u_clk_gate.u_icg}
 
-# Gate drivers, group balance and leaf buffers after the tree
+# Clock gates are the tree builder's macro sinks. Left at its default, it
+# clustered four gates over up to 1,569 um on one leaf.
+set cts_gate_cluster_size      4
+set cts_gate_cluster_diameter  100
+
+# Gate drivers, group balance and leaf buffers after the tree. A register
+# gate beyond the tap reach of an earlier net is fed through a buffer of
+# its own beside that net's driver, and the balance counts the feed delay
+# below for that buffer and its wire.
 set cts_gate_driver        sg13g2_buf_8
 set cts_gate_reach         50
-set cts_group_tolerance    0.05
+set cts_balance_tolerance  0.07
 set cts_delay_step         0.09
-set cts_balance_rounds     4
+set cts_balance_rounds     6
+set cts_delay_buffer       sg13g2_buf_4
+set cts_tap_reach          300
+set cts_feed_buffer        sg13g2_buf_8
+set cts_feed_reach         800
+set cts_feed_delay         0.15
 set cts_leaf_buffer        sg13g2_buf_4
 
+# Clock-pin slew at the typical corner. The limit is the specification's;
+# pins over the bound get a repeater at this stage, since routing adds to
+# the placement estimate.
+set cts_clock_slew_limit   0.150
+set cts_clock_slew_bound   0.120
+
 # A gated group's leaf can span the die when its registers do. Registers
-# farther than this from their leaf's driver get a leaf buffer of their
-# own, since one such leaf broke the clock slew limit.
+# and register gates farther than this from their leaf's driver get a leaf
+# buffer of their own, since one such leaf broke the clock slew limit.
 set cts_leaf_reach         300
 
 # Always-on clk_core flops against the mean of all clk_core registers
