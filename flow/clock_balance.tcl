@@ -237,15 +237,19 @@ proc clock_unloaded_cells {} {
   return $found
 }
 
-# Removes them, and the cells that drove only those, until none is left
+# Removes them, and the cells that drove only those, until none is left.
+# Returns the nets that fed them, which a routed layout must route again.
 proc clock_remove_unloaded {} {
+  set block [ord::get_db_block]
   set removed {}
+  set inputs {}
   while {[llength [set cells [clock_unloaded_cells]]]} {
     foreach inst $cells {
       if {[clock_is_gate $inst]} {
         utl::error FLW 120 "clock gate [$inst getName] drives no load"
       }
       lappend removed [$inst getName]
+      lappend inputs [[[clock_input $inst] getNet] getName]
       set output [$inst getFirstOutput]
       set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
       odb::dbInst_destroy $inst
@@ -255,6 +259,14 @@ proc clock_remove_unloaded {} {
     }
   }
   utl::report "Clock cells without load removed: [llength $removed][expr {[llength $removed] ? " ([join $removed {, }])" : ""}]"
+  set nets {}
+  foreach name [lsort -unique $inputs] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Stops the stage on a clock cell without load
