@@ -111,13 +111,14 @@ $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha
 	cp $$db $(ECO_DB); cp $${db%.odb}.v $(ECO_DIR)/8_eco.v; \
 	echo "flow: eco took $$(( $$(date +%s) - start )) s"
 
-# Leaf buffers of their own for register clock gates far from their leaf
+# Repeaters for register clock gates far from their leaf and for clock pins
+# over the slew bound on the extracted layout
 $(eval $(call stamp_rule,leaves,flow/clock_leaves.tcl flow/clock_balance.tcl flow/cts_settings.tcl flow/eco_fixes.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(LEAVES_DB): $(ECO_DB) $(STAMPS)/leaves.sha
 	@rm -rf $(LEAVES_DIR)
 	$(call backend_run,$(LEAVES_DIR),extract,FLOW_ODB=$< $(OPENROAD) flow/extract.tcl)
 	$(call backend_run,$(LEAVES_DIR),leaves,FLOW_ODB=$< FLOW_SPEF_DIR=$(LEAVES_DIR) $(OPENROAD_ROUTE) flow/clock_leaves.tcl)
-	@grep -E "^Capacitance|^Drivers made larger|^Far clock gates|^Nets routed|^Detailed route|^Nets without" $(LEAVES_DIR)/leaves.log
+	@grep -E "^Capacitance|^Drivers made larger|^Far clock gates|^Slow clock pins|^Clock cells without|^Nets routed|^Detailed route|^Nets without|^Worst register" $(LEAVES_DIR)/leaves.log
 	@cat $(LEAVES_DIR)/clock_leaves.rpt $(LEAVES_DIR)/timing_leaves.rpt
 
 # Antenna diodes and fast hold, closed before finish. The first session of

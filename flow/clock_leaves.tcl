@@ -2,21 +2,17 @@
 # clock_leaves.tcl : far clock gates' leaves and last load repair
 # ============================================================================
 
-# The clock stage gives far switched registers leaf buffers of their own,
-# but a register clock gate is a pass-through there and stays on its leaf.
-# Gates of the engines and the fragment matcher sat up to 760 um from their
-# leaf driver, and their slow input edge (up to 440 ps at the slow corner)
-# reached the registers behind them: three engine registers broke the
-# 150 ps clock-pin slew limit at the typical corner. This stage gives such
-# gates the same far leaves on the repaired layout, before the diodes
-# stage, which then judges antennas and hold with them. Drivers still over
-# their capacitance limit on the extracted layout are made larger here too,
-# since the repair rounds fix slew only (one flop drove 307 fF for 300).
-# Registers whose clock pin is still over the stage's slew bound on the
-# extracted layout move to a repeater of their own among them: three
-# engine registers within the clock stage's 300 um reach, on one leaf of a
-# register gate, read 208 ps at the slow corner and 152.5 ps at the typical
-# corner against the 150 ps limit.
+# The clock stage gives far registers and register gates leaves of their
+# own and repeaters to clock pins over its slew bound before its balance,
+# on placement parasitics. This stage reads the repaired layout on its
+# extraction. It gives any register gate still far from its leaf driver a
+# repeater beside it, since a slow edge at a gate's clock pin reaches every
+# register behind it, and a register whose clock pin reads over the bound
+# at the typical corner a repeater among such registers. A register gate's
+# clock pin over the bound gets one too. Drivers still
+# over their capacitance limit on the extracted layout are made larger
+# too, since the repair rounds fix slew only (one flop drove 307 fF for
+# 300).
 
 source flow/backend.tcl
 source flow/route_settings.tcl
@@ -24,16 +20,15 @@ source flow/eco_settings.tcl
 source flow/eco_fixes.tcl
 source flow/cts_settings.tcl
 source flow/clock_balance.tcl
+source flow/parasitics.tcl
 set_thread_count $eco_threads
 
-# Bound on a register's clock pin at the slow corner on the extracted
-# layout (ns). The sign-off limit is 150 ps at the typical corner; on the
-# layout of the first build with this stage the worst pin read 208.1 ps
-# slow and 152.5 ps typical (ratio 0.733), so 200 ps slow stands for about
-# 147 ps typical. The next pin read 196.9 ps and passed at the typical corner.
-set leaves_clock_slew 0.200
+# Bound on a register's clock pin at the typical corner on the extracted
+# layout (ns), 10 ps under the specification's limit. The layout after
+# this stage's own edits is extracted again and held to the limit itself.
+set leaves_clock_slew 0.140
 
-backend_read_checkpoint $::env(FLOW_ODB)
+backend_read_checkpoint $::env(FLOW_ODB) {slow fast typ}
 domain_read_upf $::env(FLOW_UPF)
 set ::clock_tree_built 1
 backend_read_sdc $::env(FLOW_SDC)
@@ -66,28 +61,24 @@ proc leaves_cap_violators {} {
   return $pins
 }
 
-# Register clock pins over the bound at the slow corner on the extracted
-# layout, as {net {clock pins}}, read before any edit of this stage
+# Clock pins of registers and register gates over the bound at the
+# typical corner on the extracted layout, as {net {clock pins}}, read
+# before any edit of this stage. A register gate counts, since on run 37's
+# repaired layout g_engine[0]'s cell_793 read 255.9 ps, and neither rule
+# of release 1.2 took it.
 proc leaves_slow_pins {limit} {
   set by_net [dict create]
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [leaves_is_gate $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[llength $pin] != 1} {
-        utl::error FLW 61 "Clock pin [$inst getName]/[[$iterm getMTerm] getName] not found by the timer"
-      }
-      set slew [get_property $pin slew_max]
+  set roots {}
+  foreach port {clk_core clk_host} {
+    lappend roots [[$::block findBTerm $port] getNet]
+  }
+  foreach root $roots {
+    foreach entry [clock_pin_slews $root typ {register gate}] {
+      lassign $entry iterm slew
       if {$slew > $limit} {
         dict lappend by_net [[$iterm getNet] getName] $iterm
-        utl::report [format "Slow clock pin: %s/%s %.1f ps on %s" [$inst getName] [[$iterm getMTerm] getName] \
-          [expr {$slew * 1000}] [[$iterm getNet] getName]]
+        utl::report [format "Slow clock pin: %s/%s %.1f ps typical on %s" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [expr {$slew * 1000}] [[$iterm getNet] getName]]
       }
     }
   }
@@ -186,6 +177,7 @@ proc leaves_new_name {prefix} {
 # wires in a form that the detailed router then refuses (DRT-1010)
 read_spef -corner slow $::env(FLOW_SPEF_DIR)/route_slow.spef
 read_spef -corner fast $::env(FLOW_SPEF_DIR)/route_fast.spef
+read_spef -corner typ $::env(FLOW_SPEF_DIR)/route_typical.spef
 set slow_pins [leaves_slow_pins $leaves_clock_slew]
 global_route -start_incremental
 set sized {}
@@ -286,15 +278,20 @@ foreach entry $far_gates {
   lappend buffers {*}[leaves_repeat $net $sinks gate $report]
 }
 set slow_buffers {}
+# A far gate has its repeater already
 foreach entry $slow_pins {
   lassign $entry net sinks
-  lappend slow_buffers {*}[leaves_repeat $net $sinks register $report]
+  set sinks [lmap iterm $sinks {expr {[$iterm getNet] eq $net ? $iterm : [continue]}}]
+  if {[llength $sinks]} {
+    lappend slow_buffers {*}[leaves_repeat $net $sinks slow $report]
+  }
 }
 lappend buffers {*}$slow_buffers
 close $report
 utl::report [exec cat $flow_reports/clock_leaves.rpt]
 utl::report "Far clock gates: [llength $far_gates] nets, [expr {[llength $buffers] - [llength $slow_buffers]}] leaf buffers"
-utl::report "Slow register clock pins: [llength $slow_pins] nets, [llength $slow_buffers] leaf buffers"
+utl::report "Slow clock pins: [llength $slow_pins] nets, [llength $slow_buffers] leaf buffers"
+lappend nets {*}[clock_remove_unloaded]
 
 # ============================================================================
 # Routing
@@ -357,9 +354,32 @@ if {[llength $left]} {
   lappend failures "clock gates still far from their leaf driver on [llength $left] nets"
 }
 
+if {[llength [clock_unloaded_cells]]} {
+  lappend failures "clock cells without load: [join [lmap inst [clock_unloaded_cells] {$inst getName}] {, }]"
+}
+
 estimate_parasitics -placement
 backend_report_timing leaves
 if {[llength $failures]} {
   utl::error FLW 57 "Clock leaves stage failed:\n[join $failures \n]"
 }
 backend_write_checkpoint 8_leaves
+
+# ============================================================================
+# Clock-pin slew after the edits
+# ============================================================================
+
+# The written layout is extracted again and its register and register
+# gate clock pins held to the limit at the typical corner. Extraction drops the router's patches
+# in memory, so it comes after the checkpoint, which is withdrawn on a miss.
+parasitics_extract $eco_rcx_rules {typical 1.0} $flow_out/leaves
+read_spef -corner typ $flow_out/leaves_typical.spef
+set roots [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_host] getNet]]
+lassign [clock_worst_slew $roots typ] slew pin
+utl::report [format "Worst register clock-pin slew at the typical corner after the stage: %.1f ps (%s)" \
+  [expr {$slew * 1000}] $pin]
+if {$slew > $cts_clock_slew_limit} {
+  file delete $flow_out/8_leaves.odb $flow_out/8_leaves.v
+  utl::error FLW 125 [format "clock pin %s reads %.1f ps at the typical corner after the leaves stage, over %.0f ps" \
+    $pin [expr {$slew * 1000}] [expr {$cts_clock_slew_limit * 1000}]]
+}
