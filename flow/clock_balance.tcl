@@ -339,7 +339,8 @@ proc clock_switched_means {root} {
 # buffers first come out of every group that is late against the earliest
 # switched group. Then every register gate's group and every leaf is held
 # within the tolerance of one fixed target, the mean switched latency after
-# that removal. The group mean counts the gate's own delay, its driver and
+# that removal. A buffer that feeds register gates is taken first, so that
+# gates which share a full leaf move together. The group mean counts the gate's own delay, its driver and
 # the tree below it, since it is read at the registers. A late gate or leaf
 # buffer takes its clock from a net up to three buffers above (one with
 # room under the fanout limit, whose driver lies within reach), an early one
@@ -377,7 +378,7 @@ proc clock_balance {root tolerance step rounds buffer_cell reach feed_cell feed_
     set delays {}
     set raises {}
     set left 0
-    foreach kind {gate leaf} {
+    foreach kind {feeder gate leaf} {
       dict for {inst registers} $::clock_registers {
         if {![llength $registers]} {
           continue
@@ -385,19 +386,24 @@ proc clock_balance {root tolerance step rounds buffer_cell reach feed_cell feed_
         if {$kind eq "gate" && (![clock_is_gate $inst] || [clock_is_unit_gate $inst])} {
           continue
         }
-        if {$kind eq "leaf"} {
+        if {$kind ne "gate"} {
           if {![clock_is_repeater $inst]} {
             continue
           }
-          # A leaf drives registers and SRAMs only
+          # A feeder drives register gates, besides registers at most, and
+          # moves all its gates at once; a leaf drives registers and SRAMs
+          # only
+          set gates 0
           set branch 0
           foreach iterm [clock_input_loads [[$inst getFirstOutput] getNet]] {
             set load [$iterm getInst]
-            if {[clock_is_gate $load] || [clock_is_repeater $load]} {
+            if {[clock_is_gate $load] && ![clock_is_unit_gate $load]} {
+              incr gates
+            } elseif {[clock_is_gate $load] || [clock_is_repeater $load]} {
               set branch 1
             }
           }
-          if {$branch} {
+          if {$branch || ($kind eq "feeder") != ($gates > 0)} {
             continue
           }
         }
@@ -451,7 +457,7 @@ proc clock_balance {root tolerance step rounds buffer_cell reach feed_cell feed_
             }
             set distance [clock_distance_um $driver $inst]
             set fed [expr {$distance > $reach}]
-            if {$fed && ($kind ne "gate" || $distance > $feed_reach)} {
+            if {$fed && ($kind eq "leaf" || $distance > $feed_reach)} {
               continue
             }
             set count [expr {[dict exists $added $candidate] ? [dict get $added $candidate] : 0}]
