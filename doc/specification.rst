@@ -627,53 +627,79 @@ structure is set as follows.
   An SRAM clock pin joins the nearest leaf that has fewer than eight
   loads, the kit's fanout limit.
 * The tree builder uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 at
-  every other level, the root included, and places no dummy load.
+  every other level, the root included, and places no dummy load. Wire
+  repeaters on clock nets are no larger than sg13g2_buf_8.
 * The tree builder builds a tree behind every gate and balances each
-  gate's branch, the gate's own tree included, against the others.
+  gate's branch, the gate's own tree included, against the others. It
+  treats the gates as macro sinks, which it clusters at most four within
+  100 um. At its default it put four gates over up to 1,569 um on one leaf.
 * A unit's own clock gate (the engines', the decoder's and the trellis's)
   takes its clock from the net below the first buffer of its parent tree,
   not from a leaf. The parent tree is the one behind the gate that heads
   it: the switched gate for the engines and the decoder, the decoder's gate
   for the trellis. The walk up from the leaf passes buffers only and stops
-  at a gate, so every switched clock path still passes the switched gate. Those gates lead the deepest branches, since register
-  gates sit behind the engines' gates, and a leaf tap made them the
-  slowest branch to which every other branch was padded.
-* A switched register more than 300 um from the driver of its leaf moves
-  to a leaf buffer of its own, placed among such registers (at most seven
-  within 60 um) and fed from two buffer levels above the leaf where that
-  net has fewer than eight loads, else from one level above. The walk up
-  stops at a gate, so the register stays behind its own gate. A register
-  clock gate more than 300 um from its leaf driver gets a leaf buffer of
-  its own too, after the repair rounds and before the antenna diodes,
-  since a slow edge at a gate's clock pin reaches every register behind
-  it. That buffer is a repeater on the gate's former leaf net, placed
-  beside the gate, because fed from above the leaf it brought the gate's
-  registers earlier on a layout whose timing was already repaired. A register gate serves
-  registers wherever they lie, and a leaf that spans the die breaks the
-  clock-pin slew limit.
-* After the repair rounds, a register whose clock pin still reads over
-  200 ps at the slow corner on the extracted layout moves to a repeater on
-  its leaf net, placed among such registers (at most seven within 60 um).
-  The limit is 150 ps at the typical corner. On the first layout with the
-  far-gate leaves, three engine registers within the 300 um reach read
-  208 ps at the slow corner and 152.5 ps at the typical corner, so 200 ps
-  at the slow corner stands for about 147 ps at the typical corner. The
-  slews are read on the extraction of the repaired layout, before the
-  far-gate repeaters go in, and are not read again.
-* The far-gate and slow-pin repeaters are sg13g2_buf_4 cells, take the
-  domain of the gate or register they drive, and are routed in one stage.
-  Since they make their sinks' clock later after timing was repaired, the
-  antenna stage that follows extracts the layout again, reads hold at the
-  fast and slow corners in func, sw_off and shift, puts a delay cell in
-  front of every endpoint under 0.040 ns that has at least 0.5 ns of setup
-  slack at the slow corner, and stops the flow where hold
-  stays under 0.030 ns at either corner or setup under 0.100 ns at the slow
-  corner in any mode. The mean and spread are measured on the finished
-  layout, after the last change to the tree.
+  at a gate, so every switched clock path still passes the switched gate.
+  Those gates lead the deepest branches, since register gates sit behind
+  the engines' gates, and a leaf tap made them the slowest branch to which
+  every other branch was padded.
+* No clock buffer is left without a load. The leaf that a moved unit gate
+  leaves behind (clkbuf_1_0__f_u_viterbi.gclk in release 1.2) is removed,
+  and so is every buffer that the balance or the leaves stage leaves
+  without a load. The clock stage and the leaves stage stop on one that
+  remains.
+* A switched register or register gate more than 300 um from the driver
+  of its leaf moves to a leaf buffer of its own, placed among such sinks
+  (at most seven within 60 um) and fed from two buffer levels above the
+  leaf where that net has fewer than eight loads, else from one level
+  above. The walk up stops at a gate, so a sink stays behind its own gate.
+  This is done in the clock stage before the group balance, which then
+  counts the new leaves' delay. A register gate serves registers wherever
+  they lie, and a slow edge at a gate's clock pin reaches every register
+  behind it.
 * A gate whose registers lie more than 50 um away drives them through an
-  sg13g2_buf_8 placed beside the gate.
-* Groups are balanced further by taking out the delay buffers that a late
-  group's path carries, down to 0.05 ns above the earliest switched group.
+  sg13g2_buf_8 placed beside the gate. The drivers go in after the far
+  leaves, so a gate never drives the far leaves' wires itself.
+* Clock pins of registers and register gates are read at the typical
+  corner, where the limit of 150 ps applies. The clock stage gives pins
+  over 120 ps on placement parasitics a repeater on their leaf net, placed
+  among them (at most seven within 60 um), before the balance, and reads
+  them again after the balance. It stops when a pin reads over 150 ps at
+  its end. Unit gates and SRAM clock pins are read and reported but not
+  repeated, since a repeater would move the unit gates' whole trees.
+* The group balance brings every register gate's group and every leaf to
+  one target. The tree builder's delay buffers first come out of every
+  group that stays at least 0.07 ns later than the earliest switched group
+  without them. The target is then the mean latency of the switched registers
+  at the slow corner and stays fixed. Each group's or leaf's arrival is
+  the mean latency of its registers, so the gate's own delay, its driver
+  and the tree below it are counted. A group or leaf more than 0.07 ns
+  early gets an sg13g2_buf_4 delay buffer in front of its gate or leaf
+  buffer. One more than 0.07 ns late takes its clock from the net up to
+  three buffer levels above whose arrival lies nearest the one wanted,
+  where that net has fewer than eight loads and its driver lies within
+  300 um. A register gate, or a buffer that feeds register gates, up to
+  800 um from such a net is fed through an sg13g2_buf_8 beside the net's
+  driver. Buffers that feed register gates are balanced before the gates,
+  so that gates sharing a full leaf move together. A gate's output is never a tap,
+  since one more load on a gate slows every register behind it. Unit gates
+  keep their tap at the head of their tree. The balance runs up to six
+  rounds and stops when a round changes nothing.
+* After the repair rounds, the leaves stage reads the extracted layout at
+  the typical corner. A register gate still more than 300 um from its leaf
+  driver gets a repeater beside it, and registers and register gates whose
+  clock pin reads over 140 ps get a repeater on their leaf net, placed
+  among them. The stage extracts its own result again and stops when such
+  a clock pin reads over 150 ps.
+* The far-gate and slow-pin repeaters of the leaves stage are sg13g2_buf_4
+  cells, take the domain of the gate or register they drive, and are
+  routed in one stage. Since they make their sinks' clock later after
+  timing was repaired, the antenna stage that follows extracts the layout
+  again, reads hold at the fast and slow corners in func, sw_off and
+  shift, puts a delay cell in front of every endpoint under 0.040 ns that
+  has at least 0.5 ns of setup slack at the slow corner, and stops the
+  flow where hold stays under 0.030 ns at either corner or setup under
+  0.100 ns at the slow corner in any mode. The mean and spread are
+  measured on the finished layout, after the last change to the tree.
 * The always-on branch is held within 0.15 ns of the mean arrival of the
   clk_core registers, because the port budgets count from that mean and
   the output buffer's first write registers lie on port paths from

@@ -38,7 +38,9 @@ Run 36 adds leaf buffers for far register clock gates to run 34's repaired
 database; its row is the diodes stage's own check, which stopped it. Run
 37 is the third full build of release 1.2 from an empty build folder, with
 the slow-pin repeaters of the leaves stage and hold pads at both corners,
-and its complete sign-off (SIGNOFF PASS, release 1.2). Areas from run 22 on exclude the
+and its complete sign-off (SIGNOFF PASS, release 1.2). Run 38 is the clock
+stage alone on a placement of release 1.3 at 8.0 ns, with the gated groups
+balanced in the tree (its row g, placement parasitics). Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -86,6 +88,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 35   35_clock_stage_power.rst    cts        n/a       n/a        n/a       n/a       n/a   n/a
 36   36_far_gate_leaves.rst      diodes     +0.056    n/a        +0.039    0         n/r   not read
 37   37_release12_build3.rst     sign-off   +0.178    n/a        +0.043    0         0     1,279,914
+38   38_clock_balance.rst        cts        +0.100    0.000      +0.031    n/a       n/a   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
