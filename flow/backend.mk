@@ -60,6 +60,20 @@ $(CTS_DB): $(STITCH_DB) $(STAMPS)/cts.sha
 	  FLOW_CHECKPOINT=7_cts $(OPENROAD) flow/mode_repair.tcl)
 	@cat $(CTS_DIR)/clock_skew.rpt $(CTS_DIR)/timing_cts.rpt $(CTS_DIR)/timing_shift.rpt
 
+# The clock stage's check for clock cells without load must stop on a copy
+# of its database whose first switched leaf lost its sinks
+CTS_FAULT_DIR := $(CTS_DIR)/fault
+.PHONY: cts-fault
+cts-fault: scripts/cts_fault.tcl
+	@test -s $(CTS_DB) || { echo "cts-fault: no database $(CTS_DB)"; exit 1; }
+	@mkdir -p $(CTS_FAULT_DIR)
+	@$(FLOW_ENV) FLOW_OUT=$(CTS_FAULT_DIR) FLOW_REPORTS=$(CTS_FAULT_DIR) FLOW_ODB=$(CTS_DB) \
+	  $(OPENROAD) scripts/cts_fault.tcl > $(CTS_FAULT_DIR)/cts_fault.log 2>&1; status=$$?; \
+	grep '^Fault' $(CTS_FAULT_DIR)/cts_fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'FLW-0121' $(CTS_FAULT_DIR)/cts_fault.log; then \
+	  echo "cts-fault: FAIL, the cut leaf was not reported"; exit 1; fi; \
+	echo "cts-fault: PASS, $$(grep -o 'clock cells without load: .*' $(CTS_FAULT_DIR)/cts_fault.log)"
+
 $(eval $(call stamp_rule,route,flow/route.tcl flow/route_settings.tcl flow/decap.tcl flow/decap_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(ROUTE_DB): $(CTS_DB) $(STAMPS)/route.sha
 	$(call backend_run,$(ROUTE_DIR),route,FLOW_ODB=$< $(OPENROAD_ROUTE) flow/route.tcl)
@@ -97,13 +111,14 @@ $(ECO_DB): $(ROUTE_DB) $(STAMPS)/eco.sha
 	cp $$db $(ECO_DB); cp $${db%.odb}.v $(ECO_DIR)/8_eco.v; \
 	echo "flow: eco took $$(( $$(date +%s) - start )) s"
 
-# Leaf buffers of their own for register clock gates far from their leaf
+# Repeaters for register clock gates far from their leaf and for clock pins
+# over the slew bound on the extracted layout
 $(eval $(call stamp_rule,leaves,flow/clock_leaves.tcl flow/clock_balance.tcl flow/cts_settings.tcl flow/eco_fixes.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(LEAVES_DB): $(ECO_DB) $(STAMPS)/leaves.sha
 	@rm -rf $(LEAVES_DIR)
 	$(call backend_run,$(LEAVES_DIR),extract,FLOW_ODB=$< $(OPENROAD) flow/extract.tcl)
 	$(call backend_run,$(LEAVES_DIR),leaves,FLOW_ODB=$< FLOW_SPEF_DIR=$(LEAVES_DIR) $(OPENROAD_ROUTE) flow/clock_leaves.tcl)
-	@grep -E "^Capacitance|^Drivers made larger|^Far clock gates|^Nets routed|^Detailed route|^Nets without" $(LEAVES_DIR)/leaves.log
+	@grep -E "^Capacitance|^Drivers made larger|^Far clock gates|^Slow clock pins|^Clock cells without|^Nets routed|^Detailed route|^Nets without|^Worst register" $(LEAVES_DIR)/leaves.log
 	@cat $(LEAVES_DIR)/clock_leaves.rpt $(LEAVES_DIR)/timing_leaves.rpt
 
 # Antenna diodes and fast hold, closed before finish. The first session of
