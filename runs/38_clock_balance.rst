@@ -10,8 +10,8 @@ Run 38: gated groups balanced in the clock stage
 
 Every row below is the clock stage alone (flow/cts.tcl, then the shift
 session flow/mode_repair.tcl, 4 threads) on one placed and stitched
-database of release 1.3 at 8.0 ns, the newest commit's RTL and
-constraints. The placement came from a clone whose stages up to stitching
+database at 8.0 ns (commit b0e8724: release 1.2's RTL, before the
+changes of runs/39, with the constraints of release 1.3). The placement came from a clone whose stages up to stitching
 read the same scripts and RTL, but an SDC with the older 8.0 ns crossing
 bound, so make's content stamps disagreed from the floorplan on and the
 two sessions were run by hand with the environment of flow/backend.mk.
