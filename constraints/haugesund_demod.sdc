@@ -147,9 +147,10 @@ set_input_delay {*}$host_ref 0.0 [get_ports {pwr_good rst_host_n}]
 set_input_delay {*}$core_ref 0.0 [get_ports rst_core_n]
 set async_inputs [get_ports {pwr_good rst_core_n rst_host_n}]
 
-# Crossings and asynchronous inputs are bounded to 7.5 ns, under the 8.0 ns
-# clk_core period less its setup uncertainty, in every mode.
-set crossing_bound 7.5
+# Crossings and asynchronous inputs are bounded to 7.0 ns in every mode: a
+# reset release must reach every register within the 8.0 ns clk_core period
+# less uncertainty, half the spread, the latency's derate and recovery.
+set crossing_bound 7.0
 
 # In shift and capture the reset inputs pass the synchronizer bypasses and
 # reach every register of their domain directly, and through the output

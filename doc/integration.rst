@@ -312,7 +312,7 @@ clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.718 / 0.284 ns 
 Every crossing between the two clocks lies inside the block and passes a
 two-flop synchronizer, a Gray-coded pointer, a handshake or a static
 configuration register. The constraints bound every crossing and the
-three asynchronous inputs (rst_core_n, rst_host_n, pwr_good) to 7.5 ns with
+three asynchronous inputs (rst_core_n, rst_host_n, pwr_good) to 7.0 ns with
 set_max_delay and drop their hold checks, except the removal of the resets
 in capture. test_mode reaches pwr_en through
 logic (section 5.5), and neither mode times that path, since test_mode is
@@ -343,7 +343,7 @@ test_mode, scan_en, scan_in[8:0]          clk_core  input 3.2 ns (40%)          
 scan_out[8:0]                             clk_core  output 3.2 ns (40%)          output 20 ns
 scan_in[9]                                clk_host  input 8 ns (40%)             input 20 ns
 scan_out[9]                               clk_host  output 8 ns (40%)            output 20 ns
-rst_core_n, rst_host_n, pwr_good          none      maximum delay 7.5 ns         maximum delay 7.5 ns
+rst_core_n, rst_host_n, pwr_good          none      maximum delay 7.0 ns         maximum delay 7.0 ns
 ========================================  ========  ===========================  ==========================
 
 test_mode and scan_en are held at 0 in the func and sw_off modes, both at

@@ -51,7 +51,7 @@ NUM_ENGINES is 2. The package ``demod_pkg`` holds every constant below.
 ----------
 
 A symbol is a chirp of N = 64 chips at 1.6 Mchip/s, one sample per chip, so a
-symbol lasts 40 us or 4,600 clk_core cycles. Chip n (0 to 63) of a symbol with
+symbol lasts 40 us, 5,000 clk_core cycles at 125 MHz (4,600 at 115 MHz). Chip n (0 to 63) of a symbol with
 value v (0 to 63) is
 
    x_v[n] = A * exp(j*2*pi*(n*n/128 + (v/64 - 1/2)*n))
@@ -173,7 +173,7 @@ erased.
 -----------------
 
 A symbol trigger occurs at every channel 0 sample whose index n is a multiple
-of 64 and at least 64, that is every 4,600 cycles. Each trigger opens 40 slots
+of 64 and at least 64, that is every 64 rounds (5,000 cycles at 125 MHz). Each trigger opens 40 slots
 of 115 cycles. Slot i starts 115i cycles after the trigger, on engine i mod 2.
 An engine runs one window in at most 230 cycles, so each engine starts a
 window every 230 cycles and the two engines stay 115 cycles apart. With the
@@ -520,6 +520,12 @@ clk_core   8.0 ns     datapath through the switched gate, output buffer write
 clk_host   20 ns      registers, power controller, output buffer read
 =========  =========  ========================================================
 
+Every crossing between the clocks and every asynchronous input is bounded
+to 7.0 ns, counted without clock latency. A reset release must reach every
+register within one clk_core period, less the setup uncertainty (0.26
+ns), half the tree's spread aim (0.15 ns), the 5% derate on about 3 ns of
+latency (0.15 ns) and the recovery time, which leaves about 7.2 ns.
+
 The 125 MHz grade (8.0 ns) is the one built and signed off. Release 1.2
 ran clk_core at 8.695 ns (115 MHz), and every rate of section 14.1 that
 follows the sample stream is given at both grades in section 14.7.
@@ -629,7 +635,8 @@ structure is set as follows.
   drives tree buffers. The tree builder forms leaves of at most seven
   registers within a 60 um cluster, but it may leave a register far from
   its leaf driver, which the far-register rule below corrects.
-  An SRAM clock pin joins the nearest leaf that has fewer than eight
+  An SRAM clock pin joins the nearest leaf of its own branch (below the
+  same gates) that has fewer than eight
   loads, the kit's fanout limit.
 * The tree builder uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 at
   every other level, the root included, and places no dummy load. Wire
@@ -682,7 +689,8 @@ structure is set as follows.
   buffer. One more than 0.07 ns late takes its clock from the net up to
   three buffer levels above whose arrival lies nearest the one wanted,
   where that net has fewer than eight loads and its driver lies within
-  300 um. A register gate, or a buffer that feeds register gates, up to
+  300 um. The walk up passes buffers only and stops at a gate, so a group
+  stays behind every gate that heads it. A register gate, or a buffer that feeds register gates, up to
   800 um from such a net is fed through an sg13g2_buf_8 beside the net's
   driver. Buffers that feed register gates are balanced before the gates,
   so that gates sharing a full leaf move together. A gate's output is never a tap,
@@ -710,15 +718,16 @@ structure is set as follows.
   the output buffer's first write registers lie on port paths from
   pwr_good. Delay buffers at the head of the branch, in the fence, bring
   it later where it is early.
-* An SRAM whose read data has under 0.6 ns of setup slack once the tree
-  is built is clocked 0.35 ns ahead of the mean arrival of the registers
+* An SRAM whose read data has under 0.6 ns of setup slack after the last
+  balance round is clocked 0.35 ns ahead of the mean arrival of the registers
   that capture its read data. It takes its clock through an sg13g2_buf_8
-  of its own, placed at the nearest pin of the tree net, within 500 um and
-  with fewer than eight loads, whose arrival plus the buffer and wire
+  of its own, placed at the nearest pin of a net of its own branch (reached
+  from its clock net through buffers only, so it stays behind the same
+  gates), within 500 um and with fewer than eight loads, whose arrival plus the buffer and wire
   comes nearest to that target. At 8.0 ns this concerns the 512x64
   memories (section 14.3), whose inputs have 1 ns and more to spare. It is
-  the tree's only useful skew, and the clock stage lists each move
-  (macro_leads.rpt).
+  the tree's only useful skew, and the clock stage lists each move in its
+  report.
 * Every clock buffer belongs to the domain of the registers it clocks and
   is placed on that domain's rows. The always-on branch and clk_host stay
   in the fence.
@@ -742,7 +751,7 @@ reach scan_out[7:0] through AND clamps, which stay closed while test_mode
 is 0, so those outputs read 0 in functional use.
 
 In test mode the reset inputs reach every register of their domain through
-the synchronizer bypasses. They keep the 7.5 ns bound of the asynchronous
+the synchronizer bypasses. They keep the 7.0 ns bound of the asynchronous
 inputs, counted from the mean clock arrival, in shift as in functional use,
 and not the 20 ns budget of the scan ports. The reset distribution is the
 same buffer tree in both modes and must release every register within one
@@ -788,7 +797,8 @@ The clock trees are described in section 11.4.
 14.1 Rates
 ----------
 
-The figures that fix the schedule are derived below.
+The figures that fix the schedule are derived below at 115 MHz. Section
+14.7 gives the figures that change at 125 MHz.
 
 =====================================  =========================================
 Quantity                               Value
@@ -802,8 +812,9 @@ Search revisit                         4,600 cycles, every channel
 Ring read deadline                     start by window age 126 (4,530 cycles)
 =====================================  =========================================
 
-The period of 230 cycles divides the symbol into exactly 40 slots, so the
-search slots return at the same offset every symbol.
+At 115 MHz the period of 230 cycles divides the symbol into exactly 40
+slots, so the search slots return at the same offset every symbol. At 125
+MHz the 40 slots end 400 cycles before the next trigger.
 
 14.2 Engine schedule
 --------------------
@@ -819,8 +830,9 @@ window takes at most about 219 cycles, 11 under the period.
 
 Every SRAM output is registered next to its pins with no logic in between.
 The stage budget is the period less uncertainty and setup, with 5% derate.
-The margins at 8.0 ns are those read after placement with ideal clocks
-for the 512x64 memories and after the clock stage for the others (runs/39).
+The margins at 8.0 ns are not computed like those at 8.695 ns. They were
+read with the wires of a placement, with ideal clocks for the 512x64
+memories and after the clock stage for the others.
 
 =========================  ==============  ==================  ====================
 Macro                      Clock-to-Q      Margin at 8.695 ns  Margin at 8.0 ns
@@ -964,8 +976,14 @@ pwr_ctrl       time-outs, switched reset (8), settle   clk_host cycles       swi
 host_bridge    status handshake                        synchronizer stages   shorter on the clk_core side
 =============  ======================================  ====================  ==================================================
 
-The only consequence is the idle time at the end of each symbol. Using it
-would need more payload slots a symbol, which this grade does not add.
+In the schedule, the only consequence is the idle time at the end of each
+symbol. Using it would need more payload slots a symbol, which this grade
+does not add. Power grows with the clock, since the clock tree and the
+registers' clock pins draw most of it. At the clock stage of the first
+8.0 ns build the workload read 34.8 mW (estimate at the slow corner on
+placement parasitics), against 32.0 mW at 115 MHz on the finished layout,
+and static drop scales with it, from 0.47% to about 0.51% on VDD_SW
+against the 1.6% limit (section 14.5).
 
 15. Unit interfaces
 ===================
