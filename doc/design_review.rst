@@ -443,3 +443,61 @@ E13    The repeater cell was not named, so its delay could not be     low       
 E14    A cell added after routing could end up outside PD_SW while    low       Each repeater takes the domain of the gate or    make check-domains on run 37 (every
        it sits on VDD_SW rows.                                                  register it drives.                              cell's domain and rails)
 =====  =============================================================  ========  ===============================================  ===================================
+
+7. The 125 MHz grade
+====================
+
+The 125 MHz grade (clk_core at 8.0 ns) changed the clock table, the clock
+tree's balance and SRAM rules, the test mode with its capture timing, the
+SRAM read margins and the rates of the schedule. The changed specification
+was reviewed by the same method, from the requirements and the
+specification only. The cases worked were the timing budgets at 8.0 ns
+(sample input, register port, crossings, test ports, SRAM reads), the
+balance rule with a gate, a far gate and a repeater in one group, the
+early SRAM clock, scan capture with the reset bypass, and the stream at
+125 MHz. The sample input (about 4.2 ns left to a register at the port),
+the register port, the test ports, the Gray pointers, the gating check,
+the always-on branch and every figure of the stream at 125 MHz were found
+handled as written. The faults are listed below. Runs 38 to 40 were made
+before this review, so where a row names one of them it covers the case
+only as far as that run went.
+
+=====  =============================================================  ========  ===============================================  ===================================
+Row    Failing case                                                   Severity  Fix                                              Covered by
+=====  =============================================================  ========  ===============================================  ===================================
+F1     A late group takes a tap up to three levels above, and the     high      Section 11.4 now says that the walk passes       Sign-off equivalence with each gate
+       text did not stop the walk at a gate. The trellis leaf could             buffers only and stops at a gate, as the flow's  read as an enable (release build);
+       move into the decoder's tree and lose its gate.                          walk already did.                                open until then
+F2     An SRAM clock pin, and its early tap, could join a leaf of     high      Section 11.4 now limits both to the SRAM's own   As F1
+       another gate's branch and lose writes while that gate is                 branch below the same gates, as the flow's
+       closed.                                                                  walks through buffers already did.
+F3     The balance window of 0.07 ns each side, a clock-stage slew    medium    None yet. The leaves stage's repeaters are read  Clock report on the finished layout
+       repeater inside a leaf and the leaves stage's repeaters after            on the finished layout.                          of the release build (open)
+       the balance can together exceed the 300 ps spread aim.
+F4     A gate fed through a buffer up to 800 um away can get a far-   medium    None yet. The leaves stage lists every           Leaves stage report of the release
+       gate repeater again in the leaves stage, and the tap choice              repeater it adds.                                build (open)
+       counts the feed buffer but not its wire.
+F5     The SRAM lead was set at an unstated point of the clock        medium    Section 11.4 now sets it after the last balance  Setup of the 512x64 reads in the
+       stage, and the lead is not measured on the finished layout.              round. Measuring the lead on the finished        release build (open)
+                                                                                layout is not done yet.
+F6     In test mode the output buffer's shared reset carries each     medium    None yet. An RTL change that gives each side of  Open
+       reset input into the other clock domain, where its removal is            the buffer only its own reset in test mode, or
+       not timed against that domain's clock.                                   removal timed against both clocks.
+F7     The 7.5 ns bound on resets and crossings left no room for      low       The bound is 7.0 ns, derived in section 11.1.    Recovery in shift and capture in
+       spread, derate and recovery within the 8.0 ns period, and the                                                     the release build
+       specification gave no number.
+F8     Section 4.2 chooses the payload entry four cycles before the   medium    None yet. The two figures count from different   Open
+       slot and section 14.7 two cycles, and an entry chosen at age             points of the choice and the engine start,
+       126 may pass 126 before it starts.                                       which the text does not settle.
+F9     Symbol and trigger were given as 4,600 cycles, and 14.1 said   low       Sections 2.1, 4.1 and 14.1 now give both grades  make bench-125 (5,000 cycles for 64
+       that 230 cycles divide the symbol into 40 slots.                         or point to section 14.7.                        rounds)
+F10    The faster clock raises power and static drop, which section   medium    Section 14.7 gives the clock stage's estimate    Sign-off power and IR of the release
+       14.7 did not state.                                                      (34.8 mW) and the drop scaled from release 1.2.  build
+F11    The hold pad rule needs 0.5 ns of setup slack without naming   low       None yet. The rule reads the mode whose hold it  Open
+       a mode, so a capture hold miss may stop the flow.                        pads.
+F12    pwr_good has no budget in capture, and the text does not say   low       None yet. test_mode holds the clamps open in     Open
+       whether test mode or the power-loss flag wins at the clamps.             the RTL, which the text should state.
+F13    Section 11.1 left the gate's own delay out of the gate's lead, low       Section 14.3 now says the 8.0 ns column is       None needed
+       section 14.3 mixed a computed and a measured column, and                 measured with wires, and the file names are
+       sections 11.4 and 14.3 named files.                                      gone. The gate's lead stays to be corrected.
+=====  =============================================================  ========  ===============================================  ===================================
