@@ -221,21 +221,32 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
+- Release 1.3 (125 MHz) is not built from a clean checkout and not
+  signed off. Its first full build (runs/40, commit e73301b, the clock
+  stage of release 1.2 with early SRAM clocks) reached the diodes stage
+  with the functional setup at about -0.02 ns on the extracted layout
+  (engine multiplier, soft-bit memory read), against the +0.100 ns goal.
+  The clock stage of run 38, which balances the gated groups in the tree,
+  has not been routed yet.
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
-- The switched clk_core flops spread over 751 ps at the slow corner in
-  release 1.2 against the plan's 300 ps aim (546 ps in release 1.1), while
-  their mean insertion delay of 2.779 ns meets the 3 ns aim (3.04 ns in
-  release 1.1). Register gates add their own delay to their branches, the
-  group balance only removes delay buffers, and the leaves stage's
-  repeaters come after it (runs/37, section 6).
-- The leaves stage judges clock-pin slew at the slow corner (200 ps) for a
-  limit set at the typical corner (150 ps), through one measured ratio, and
-  reads the slews once, before its own far-gate repeaters. Sign-off passed
-  at 124 ps (design review, rows E7 and E8).
-- One clock buffer of the decoder's tree (clkbuf_1_0__f_u_viterbi.gclk)
-  drives no load. The clock stage leaves it in place (runs/37, section 7).
+- Clock aims: release 1.2's switched clk_core flops spread over 751 ps at
+  the slow corner against the 300 ps aim (runs/37). At 8.0 ns the new
+  clock stage reads 284 ps and a mean of 2.991 ns on placement
+  parasitics (runs/38), which routing is likely to push over both aims.
+- Register clock gates' clock pins are not judged by sign-off's clock-pin
+  slew. On run 37's repaired database one engine gate read 255.9 ps at the
+  typical corner, which the leaves stage now repeats (runs/38).
+- The soft-bit memory u_combiner.u_ram_0 found no early tap with room
+  within 500 um (runs/39), so its read keeps the least setup slack.
+- In test mode the output buffer's shared reset carries each reset input
+  into the other clock domain, so in capture the reset inputs keep the
+  7.0 ns crossing bound and not the 20 ns test budget (design review, row
+  F6). Rows F3, F4, F5, F8, F11 and F12 of section 7 are open as well.
+- The workload scenario cannot be written for the 125 MHz stream: the
+  reference model finds 59 payload choices that depend on timing there,
+  so the 125 MHz bench run uses the clean scenario.
 - The density rules are not part of the sign-off run, and SRAMs are black
   boxes in DRC and LVS. The kit's extra DRC rules run in the sign-off of
   releases 1.1 and 1.2; release 1.0's sign-off ran the main rules only.
