@@ -293,9 +293,13 @@ use.
 ----------
 
 The two clocks are asynchronous to each other, and the block assumes no
-phase relation between them. The table gives each clock with the mean
-arrival of its edge at the block's flops after the clock pin, as the
-layout of run 37 (release 1.2) has it. Release 1.1 had 3.043 / 1.379 ns
+phase relation between them. Release 1.3 runs clk_core at 8.0 ns (125 MHz)
+in func and sw_off and times scan capture at 50 ns like shift. It has no
+finished layout yet, so the table gives each clock with the mean arrival
+of its edge at the block's flops after the clock pin as the layout of run
+37 (release 1.2, clk_core at 8.695 ns) has it. The clock stage of release
+1.3 reads a later mean (runs/38 and runs/40), and the chip must balance
+against the figures of the released layout. Release 1.1 had 3.043 / 1.379 ns
 for clk_core and 0.562 / 0.242 ns for clk_host, so a chip that balanced
 its tree against release 1.1 must balance again.
 
