@@ -77,6 +77,12 @@ within reach, so the spread stays over the 300 ps aim on this placement
 the typical corner behind its early-tap buffer, and the worst register
 clock pin 113.7 ps.
 
+A second try let leaves, and not only gates, take an earlier tap through
+a feed buffer. It raised 78 taps over six rounds against 43, and left the
+spread at 463 ps and the latest register at 3.248 ns, since the late
+groups that set the spread had no tap within reach either way. That
+change was not kept.
+
 4. Not checked
 --------------
 
