@@ -81,7 +81,10 @@ A second try let leaves, and not only gates, take an earlier tap through
 a feed buffer. It raised 78 taps over six rounds against 43, and left the
 spread at 463 ps and the latest register at 3.248 ns, since the late
 groups that set the spread had no tap within reach either way. That
-change was not kept.
+change was not kept. The latest registers are the scheduler's engine
+descriptor (u_window_sched.eng_desc, 3.24 to 3.25 ns), behind a register
+gate whose own tree has three buffer levels, and the earliest are
+g_engine[1]'s pass counter (2.78 ns).
 
 4. Not checked
 --------------
