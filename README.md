@@ -298,7 +298,10 @@ folder, build/handoff, with a manifest), `make pin-table` (the pin and
 supply tap tables of the integration notes), `make signoff` (the whole sign-off on the
 finished layout, then the project's own checks), `make checks` (scan shift,
 four-state reset, domain and power-cycle checks on the final netlist),
-`make check-floorplan`, `make supply-pins`, `make bench`, `make bench-125`
+`make check-floorplan`, `make supply-pins`, `make path-classes PATH_DB=...`
+(the worst clk_core paths of a checkpoint by start and end register, with
+logic depth, wire and clock skew), `make cts-fault` (the clock stage's
+no-load check failing on a cut leaf), `make bench`, `make bench-125`
 (the clean scenario on the 125 MHz sample stream), `make unit`,
 `make cases` (regenerates the test vectors from the reference model),
 `make picture-place`, and `make clock-report CLOCK_DB=...` (skew and
