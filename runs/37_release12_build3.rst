@@ -100,7 +100,7 @@ other checks:
    PASS  ir           3 of 3 items passed, 1176 s
    PASS  drc          3 of 3 items passed, 3560 s
    PASS  goals        6 of 6 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    figures: power_mw=32.018 period_ns=8.695 setup_slack_ns=0.17808 hold_slack_ns=0.042527
    SIGNOFF PASS haugesund_demod-lp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
