@@ -484,20 +484,31 @@ F6     In test mode the output buffer's shared reset carries each     medium    
        reset input into the other clock domain, where its removal is            the buffer only its own reset in test mode, or
        not timed against that domain's clock.                                   removal timed against both clocks.
 F7     The 7.5 ns bound on resets and crossings left no room for      low       The bound is 7.0 ns, derived in section 11.1.    Recovery in shift and capture in
-       spread, derate and recovery within the 8.0 ns period, and the                                                     the release build
+       spread, derate and recovery within the 8.0 ns period, and the                                                             the release build
        specification gave no number.
-F8     Section 4.2 chooses the payload entry four cycles before the   medium    None yet. The two figures count from different   Open
-       slot and section 14.7 two cycles, and an entry chosen at age             points of the choice and the engine start,
-       126 may pass 126 before it starts.                                       which the text does not settle.
+F8     Section 4.2 chooses the payload entry four cycles before the   medium    Sections 3.3 and 4.2 now give the RTL's timing:  Read from the RTL only. No bench
+       slot and section 14.7 two cycles, and an entry chosen at age             the choice reads the ages two cycles before the  forces a choice at age 126: the
+       126 may pass 126 before it starts.                                       slot falls due and three before the engine       model flags such a choice as
+                                                                                starts, and a held entry is never erased, so it  timing-dependent and refuses the
+                                                                                may start at age 127. Section 14.7 shows that    case
+                                                                                no slot waits at 125 MHz, so such a window is
+                                                                                still whole.
 F9     Symbol and trigger were given as 4,600 cycles, and 14.1 said   low       Sections 2.1, 4.1 and 14.1 now give both grades  make bench-125 (5,000 cycles for 64
        that 230 cycles divide the symbol into 40 slots.                         or point to section 14.7.                        rounds)
 F10    The faster clock raises power and static drop, which section   medium    Section 14.7 gives the clock stage's estimate    Sign-off power and IR of the release
        14.7 did not state.                                                      (34.8 mW) and the drop scaled from release 1.2.  build
-F11    The hold pad rule needs 0.5 ns of setup slack without naming   low       None yet. The rule reads the mode whose hold it  Open
-       a mode, so a capture hold miss may stop the flow.                        pads.
-F12    pwr_good has no budget in capture, and the text does not say   low       None yet. test_mode holds the clamps open in     Open
-       whether test mode or the power-loss flag wins at the clamps.             the RTL, which the text should state.
-F13    Section 11.1 left the gate's own delay out of the gate's lead, low       Section 14.3 now says the 8.0 ns column is       None needed
-       section 14.3 mixed a computed and a measured column, and                 measured with wires, and the file names are
-       sections 11.4 and 14.3 named files.                                      gone. The gate's lead stays to be corrected.
+F11    The hold pad rule needs 0.5 ns of setup slack without naming   low       Section 11.4 now says that the rule takes the    Diodes stage check of the release
+       a mode, so a capture hold miss may stop the flow.                        least setup slack of the modes whose hold it     build (open as a rule)
+                                                                                pads. A pad for a miss in capture alone is
+                                                                                judged on capture's setup, and the check after
+                                                                                the pads stops the flow if it costs func setup;
+                                                                                the rule does not yet read every mode.
+F12    pwr_good has no budget in capture, and the text does not say   low       Section 12 now says that pwr_good keeps the 7.0  Sign-off slack in capture (release
+       whether test mode or the power-loss flag wins at the clamps.             ns bound in capture and that test mode wins: it  build); no bench drives pwr_good in
+                                                                                holds the power-loss flag clear and the clamps   test mode
+                                                                                open, as the RTL does.
+F13    Section 11.1 left the gate's own delay out of the gate's       low       Section 14.3 now says the 8.0 ns column is       None needed
+       lead, section 14.3 mixed a computed and a measured column,               measured with wires, the file names are gone,
+       and sections 11.4 and 14.3 named files.                                  and section 11.1 counts the gate's own delay in
+                                                                                its lead.
 =====  =============================================================  ========  ===============================================  ===================================

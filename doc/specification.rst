@@ -162,9 +162,9 @@ of the same ring.
 The age of a window starting at s is (n - s) mod 65536. A window whose start
 lies up to 128 rounds ahead of n waits.
 The window is complete when n has passed s + 63, that is at age 64. Its
-oldest sample is overwritten in round s + 128, so a window is started only at
+oldest sample is overwritten in round s + 128, so a window is chosen only at
 ages 64 to 126. A window of lower age waits, and one that reaches age 127 is
-erased.
+erased unless it was already chosen for a payload slot (section 4.2).
 
 4. Window schedule and engines
 ==============================
@@ -193,11 +193,18 @@ windows) are available for headers and payload.
 The fragment matcher sends window requests, each with a descriptor (section
 15.2), into a table of 16 entries. A request that finds the table full is
 refused, and the matcher drops that context. A request takes the lowest free
-entry, and an entry is freed when its window starts. The entry for a payload
-slot is chosen four cycles before the slot starts, from the ages of that
-cycle, and is started at the slot. At a payload slot the scheduler
-starts the ready entry (window age 64 to 126) with the largest age, ties to
-the lowest entry. An entry whose age passes 126 is removed and reported to the
+entry, and an entry is freed when its window starts. The choice for a
+payload slot takes two cycles and reads the ages of its first cycle, two
+cycles before the slot falls due and three cycles before its engine
+starts: with the trigger in cycle T, the choice for slot i reads the ages
+of cycle T - 1 + 115i. It takes the ready entry (window age 64 to 126)
+with the largest age, ties to the lowest entry, and holds it until the
+slot starts it. A held entry is never erased, so an entry chosen at age
+126 may start at age 127. Its window is still whole then: at 125 MHz no
+slot waits for its engine (section 14.7), so the start follows the choice
+by three cycles, more than 75 cycles before round s + 128 overwrites
+sample s, and the load reads sample s + 2k about 2k cycles after the
+start, long before round s + 128 + k overwrites it. An entry whose age passes 126 is removed and reported to the
 peak unit as an erased window, one per cycle at most, lowest entry first
 when several expire together. A payload slot with no
 ready entry stays idle. While CTRL.RUN is 0 no slot starts and the table is
@@ -558,8 +565,8 @@ each gate read as an enable.
 The gate latches GATE while its clock input is low and passes the next
 rising edge only if GATE was 1. GATE must therefore settle before the rising
 edge at the gate, which comes earlier than at the registers by the delay of
-the buffers below the gate. That check (the clock gating setup and hold) is
-timed at every gate in every mode. A register group without a reset keeps
+the gate itself and of the buffers below it. That check (the clock gating
+setup and hold) is timed at every gate in every mode. A register group without a reset keeps
 unknown contents until its first load, as it does behind a multiplexer.
 
 11.2 Resets
@@ -709,7 +716,8 @@ structure is set as follows.
   timing was repaired, the antenna stage that follows extracts the layout
   again, reads hold at the fast and slow corners in func, sw_off, shift
   and capture, puts a delay cell in front of every endpoint under 0.040 ns that
-  has at least 0.5 ns of setup slack at the slow corner, and stops the
+  has at least 0.5 ns of setup slack at the slow corner in each mode
+  whose hold it pads (the least of them counts), and stops the
   flow where hold stays under 0.030 ns at either corner or setup under
   0.100 ns at the slow corner in any mode. The mean and spread are
   measured on the finished layout, after the last change to the tree.
@@ -762,7 +770,11 @@ shift period on both clocks. The test-mode holds stay in place and every
 register and clock gate takes its functional input, so the capture edge
 times the functional paths, the switched outputs through the open clamps
 and the switched chains' tails at scan_out[7:0]. Every port has the 20 ns
-test budget except the reset inputs and pwr_good. In test mode the output
+test budget except the reset inputs and pwr_good, which keep the 7.0 ns
+crossing bound in capture as in every mode. pwr_good then reaches only its
+two-flop synchronizer: test_mode holds the power-loss flag clear (its
+asynchronous set is gated by test_mode), the clamps open and the switched
+gate, pwr_en and sw_rst_n on, so test mode wins over a loss of pwr_good. In test mode the output
 buffer's shared reset carries each reset input into the other clock domain,
 where a 20 ns arrival could never meet the crossing bound, so the reset
 inputs keep the bound of shift. Their removal is timed from a zero input
@@ -925,7 +937,11 @@ Decode of a 341-step frame             24% of a symbol            22% of a symbo
 
 A symbol trigger still opens 40 slots of 115 cycles (section 4.1). They end
 4,600 cycles after the trigger, and both engines then stay idle for 400
-cycles until the next trigger, 8% of their time. The schedule therefore
+cycles until the next trigger, 8% of their time. An engine's slots come 230
+cycles apart and a window takes it at most 230 cycles, and the last window
+of a symbol (slot 39, started 4,487 cycles after the trigger) ends by
+cycle 4,717, before the next trigger, so at 125 MHz no slot waits for its
+engine. The schedule therefore
 serves the same 28 search and 12 payload windows a symbol as at 115 MHz,
 and the faster clock adds no payload capacity. The two engines could run
 2 x 5,000 / 230 = 43.5 windows a symbol, but no slot is opened for the
