@@ -49,7 +49,7 @@ ir           PASS      VDD_SW 0.63%, VDD_AON 0.13%, VSS 0.76%
 routing      PASS
 lvs          PASS      14 of 14, decap cells included; SRAMs black boxes
 rtl          PASS
-drc          not read eight deck parts finished with no marker (front,
+drc          not read  eight deck parts finished with no marker (front,
                        back, wells, extra1 to extra5); extra0 had not
                        finished after 96 minutes, so no verdict
 ===========  ========  ===================================================

@@ -89,17 +89,17 @@ gates save. Latency and spread are those of the switched clk_core registers
 at the slow corner (the clock report of the stage), and setup and hold are
 after the stage's repair in the functional mode.
 
-===  =============  ==========  =============  =============  ========  ========  ==========
-Row  Clock buffers  Clock net   PD_SW mean,    PD_SW spread   Setup     Hold      Hold cells
+===  =============  ==========  =============  =============  ========  =========  ==========
+Row  Clock buffers  Clock net   PD_SW mean,    PD_SW spread   Setup     Hold       Hold cells
      buf_16         power (mW)  slow (ns)      slow / fast    (ns)      fast (ns)
-===  =============  ==========  =============  =============  ========  ========  ==========
-R    1,831          31.5        3.084          0.464 / 0.318  +0.152    +0.030    663
-a    2,459          24.5        3.414          0.387 / 0.290  +0.118    +0.030    612
-b    1,637          18.4        3.573          0.601 / 0.320  +0.146    +0.030    744
-c    252            11.7        3.063          2.437 / 1.040  +0.290    +0.029    1,928
-d    37             11.9        3.288          0.717 / 0.298  +0.307    +0.029    968
-e    not counted    not read    3.335          3.204 / 1.362  +0.101    +0.026    2,480
-===  =============  ==========  =============  =============  ========  ========  ==========
+===  =============  ==========  =============  =============  ========  =========  ==========
+R    1,831          31.5        3.084          0.464 / 0.318  +0.152    +0.030     663
+a    2,459          24.5        3.414          0.387 / 0.290  +0.118    +0.030     612
+b    1,637          18.4        3.573          0.601 / 0.320  +0.146    +0.030     744
+c    252            11.7        3.063          2.437 / 1.040  +0.290    +0.029     1,928
+d    37             11.9        3.288          0.717 / 0.298  +0.307    +0.029     968
+e    not counted    not read    3.335          3.204 / 1.362  +0.101    +0.026     2,480
+===  =============  ==========  =============  =============  ========  =========  ==========
 
 Row b lowered the tree's power by a quarter against row a, but the tree
 builder still put sg13g2_buf_16 at the last H-tree level and for its 250

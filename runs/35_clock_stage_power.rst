@@ -37,17 +37,17 @@ of the finished layout, in mW. Release 1.1's sign-off figure is run 29's.
 Release 1.2's is run 32's, whose clock stage came from commit 163cf07,
 before the unit-gate taps and far-register leaves of run 31's row i.
 
-==============  ===========  ===========  ======  ===========  ===========  ======
-Group           1.1 sign-off 1.1 clock    Change  1.2 sign-off 1.2 clock    Change
-                (run 29)     stage                (run 32)     stage
-==============  ===========  ===========  ======  ===========  ===========  ======
-Clock network   26.576       26.387       -0.7%   8.689        8.103        -6.7%
-Registers       21.132       21.183       +0.2%   11.408       11.451       +0.4%
-Combinational   3.713        3.596        -3.2%   3.678        3.539        -3.8%
-Macros          8.654        8.644        -0.1%   8.655        8.644        -0.1%
-Leakage         0.114        0.103        -10%    0.105        0.092        -12%
-Total           60.075       59.803       -0.45%  32.430       31.733       -2.1%
-==============  ===========  ===========  ======  ===========  ===========  ======
+==============  ============  ===========  ======  ============  ===========  ======
+Group           1.1 sign-off  1.1 clock    Change  1.2 sign-off  1.2 clock    Change
+                (run 29)      stage                (run 32)      stage
+==============  ============  ===========  ======  ============  ===========  ======
+Clock network   26.576        26.387       -0.7%   8.689         8.103        -6.7%
+Registers       21.132        21.183       +0.2%   11.408        11.451       +0.4%
+Combinational   3.713         3.596        -3.2%   3.678         3.539        -3.8%
+Macros          8.654         8.644        -0.1%   8.655         8.644        -0.1%
+Leakage         0.114         0.103        -10%    0.105         0.092        -12%
+Total           60.075        59.803       -0.45%  32.430        31.733       -2.1%
+==============  ============  ===========  ======  ============  ===========  ======
 
 The clock-stage reading comes within 0.5% of sign-off on release 1.1 and
 within 2.1% on release 1.2, low in both. Combinational power and leakage

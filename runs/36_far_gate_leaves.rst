@@ -66,17 +66,17 @@ below were then read on run 36's repaired database at placement parasitics
 with the leaf buffer fed from the leaf net itself (a repeater beside the
 gate), from one level up and from two levels up.
 
-=============================  ========  ========  ========  ========
-Clock arrival at the gate (ns) Before    Repeater  One up    Two up
-=============================  ========  ========  ========  ========
-u_frag_matcher.cell_1768       2.315     2.554     2.177     2.028
-g_engine[0] cell_798           2.491     2.793     2.421     2.363
-g_engine[1] cell_804           2.410     2.674     2.311     2.435
-u_ring_bank.cell_533           2.580     2.758     2.561     2.332
-ram_wdata[7] setup slack       +0.32     +0.47     +0.12     -0.01
-Worst clk_core setup           +0.13     +0.13     +0.12     -0.01
-Worst clk_core hold (fast)     n/r       -0.02     -0.04     -0.08
-=============================  ========  ========  ========  ========
+==============================  ========  ========  ========  ========
+Clock arrival at the gate (ns)  Before    Repeater  One up    Two up
+==============================  ========  ========  ========  ========
+u_frag_matcher.cell_1768        2.315     2.554     2.177     2.028
+g_engine[0] cell_798            2.491     2.793     2.421     2.363
+g_engine[1] cell_804            2.410     2.674     2.311     2.435
+u_ring_bank.cell_533            2.580     2.758     2.561     2.332
+ram_wdata[7] setup slack        +0.32     +0.47     +0.12     -0.01
+Worst clk_core setup            +0.13     +0.13     +0.12     -0.01
+Worst clk_core hold (fast)      n/r       -0.02     -0.04     -0.08
+==============================  ========  ========  ========  ========
 
 The repeater costs no setup on that reading, and its hold misses are
 scan-data paths of under 0.03 ns, which the diodes stage pads. Commit

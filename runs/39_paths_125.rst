@@ -26,14 +26,14 @@ functional mode.
 After placement (row 39a) two endpoints failed, by up to 0.173 ns. The
 classes within 0.45 ns of failing are listed below, worst first.
 
-=======================================  ==================================  ======  =====  ========  ======  ===============
-Start                                    End                                 Worst   Cells  Cell (ns) Wire    Cause
-=======================================  ==================================  ======  =====  ========  ======  ===============
-engine butterfly difference and twiddle  twiddle multiply, first stage       -0.173  36-46  6.5-6.8   0.1     logic depth
-engine twiddle multiply, first stage     engine write data                   +0.109  39-43  6.6-6.8   0.06    logic depth
-synchronized run flag                    pending table full flag             +0.022  15     6.36      0.14    run flag fanout
-ring and soft-bit SRAM read data         ring read data, combiner capture    +0.220  1      0.23      0.03    SRAM access
-=======================================  ==================================  ======  =====  ========  ======  ===============
+=======================================  ==================================  ======  =====  =========  ======  ===============
+Start                                    End                                 Worst   Cells  Cell (ns)  Wire    Cause
+=======================================  ==================================  ======  =====  =========  ======  ===============
+engine butterfly difference and twiddle  twiddle multiply, first stage       -0.173  36-46  6.5-6.8    0.1     logic depth
+engine twiddle multiply, first stage     engine write data                   +0.109  39-43  6.6-6.8    0.06    logic depth
+synchronized run flag                    pending table full flag             +0.022  15     6.36       0.14    run flag fanout
+ring and soft-bit SRAM read data         ring read data, combiner capture    +0.220  1      0.23       0.03    SRAM access
+=======================================  ==================================  ======  =====  =========  ======  ===============
 
 The first stage of the twiddle multiply holds the pre-adds (x_re + x_im,
 w_im - w_re, w_re + w_im) in front of the partial products, and the
