@@ -184,5 +184,13 @@ clock-report:
 	$(call backend_run,$(CLOCK_DIR),clock_report,FLOW_ODB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report_db.tcl)
 	@cat $(CLOCK_DIR)/clock_skew.rpt
 
+# The early SRAM clocks' lead as the saved database gives it, measured
+# from the capture registers' mean arrival, at each corner
+LEADS_DB  ?= $(FINAL_DB)
+LEADS_DIR ?= $(FLOW_DIR)/macro_leads
+.PHONY: macro-leads
+macro-leads:
+	$(call backend_run,$(LEADS_DIR),macro_leads,FLOW_ODB=$(LEADS_DB) $(OPENROAD) scripts/macro_leads_db.tcl)
+
 backend-clean:
 	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(LEAVES_DIR) $(DIODES_DIR) $(FINISH_DIR)
