@@ -9,7 +9,7 @@ RUN           ?= unnamed
 
 VIEWS_STATES  := func sw_off
 VIEWS_CORNERS := slow fast
-VIEWS_MODES   := func sw_off shift
+VIEWS_MODES   := func sw_off shift capture
 VIEWS_SPEF    := slow typical fast
 
 # Inputs that carry no timing once VDD_SW is off
