@@ -1,0 +1,80 @@
+.. ==========================================================================
+.. 41_release13_build.rst : release builds of the 125 MHz grade
+.. ==========================================================================
+
+Run 41: release builds of the 125 MHz grade
+===========================================
+
+1. Runs
+-------
+
+Two clean clones, each of one commit, were built side by side with
+``make gds``, each with an empty build folder and with the locked copies
+linked beside the clone, so that a sign-off of either can judge the lock:
+
+* 41a: commit 7819bdb, the newest commit of the previous stop (balanced
+  clock stage of runs/38, early SRAM clocks, RTL of runs/39, crossings
+  bounded to 7.0 ns). The repair rounds aim at +0.15 ns of setup.
+* 41b: commit c53d8ea, which differs from 7819bdb only in
+  flow/eco_settings.tcl: the repair rounds aim at +0.25 ns of setup, since
+  run 40 lost 0.17 ns between its last extracted round (+0.15 ns) and the
+  diodes stage's check (-0.023 ns).
+
+Both started at 11:50 on a machine of the same kind with slower cores
+(2.0 GHz), where the stages took two to three times as long as in run 40.
+The two builds gave byte-equal netlists up to routing, as they must with
+the same inputs and thread counts.
+
+==================  =========  =========  ===================================================
+Stage               41a (s)    41b (s)    Result (41a; 41b equal up to routing)
+==================  =========  =========  ===================================================
+scan stitching      115        95
+clock stage         1,478      1,456      setup +0.150 ns, fast hold +0.030 ns (placement parasitics)
+shift session       87         120        setup -0.070 ns (one path class, below)
+routing             8,350      8,336      global route setup +0.036 ns, fast hold -0.004 ns
+==================  =========  =========  ===================================================
+
+2. Clock stage
+--------------
+
+On placement parasitics, the switched clk_core registers (7,852) reach a
+mean of 2.804 ns at the slow corner and spread over 447 ps (fast corner
+1.287 ns and 235 ps, typical 1.850 ns and 304 ps). Run 40's placement gave
+2.961 ns and 463 ps with the same clock stage. The spread is over the 300
+ps aim. By head gate, the group means lie between 2.686 and 2.929 ns; the
+spread is set by single leaves:
+
+* 59 registers arrive after 2.95 ns, most of them u_ring_bank's read data
+  registers behind the switched gate alone (12 buffer levels) and
+  g_engine[0]'s busy flag (3.054 ns, the latest).
+* 4 registers arrive before 2.61 ns, g_engine[0]'s spec_bin1 bits behind
+  register gate cell_794 (2.608 ns, the earliest), whose other 66
+  registers arrive from 2.68 ns.
+* The balance reported 2,152 late leaves or feeders with no earlier tap
+  within reach (1,979 leaves, 65 feeders, each round counted), most of them
+  leaves of the decoder's tree, 0.07 to 0.14 ns late.
+
+The stage removed 36 clock cells left without load and ended with none.
+Four SRAMs took their clock from an early tap (macro_leads.rpt). The worst
+register clock pin reads 119.1 ps at the typical corner. The SRAM clock pin
+of u_ring_bank.u_ram_3, 363 um from its lead buffer, reads 242 ps at the
+typical corner and u_ring_bank.u_ram_0's, on a leaf, 152 ps; neither is
+repeated, since the stage holds only register and register-gate clock pins
+to the 150 ps limit.
+
+The shift session read -0.070 ns, on the crossing bound from rst_core_n to
+g_engine[0]'s unit gate: the reset reaches the gate's enable through a
+sg13g2_nand3_1 that drives 0.182 pF to the gate, with a 2.46 ns slew at
+its GATE pin. The functional path through the same cell has margin, so
+the repair in the functional session does not touch it. The first repair
+round's test-mode session, on the routed layout, read shift at +0.11 ns.
+
+3. Repair rounds
+----------------
+
+To be completed from the builds.
+
+4. Not checked
+--------------
+
+To be completed from the builds.

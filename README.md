@@ -221,29 +221,42 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Release 1.3 (125 MHz) is not built from a clean checkout and not
-  signed off. Its first full build (runs/40, commit e73301b, the clock
-  stage of release 1.2 with early SRAM clocks) reached the diodes stage
-  with the functional setup at about -0.02 ns on the extracted layout
-  (engine multiplier, soft-bit memory read), against the +0.100 ns goal.
-  The clock stage of run 38, which balances the gated groups in the tree,
-  has not been routed yet.
+- Release 1.3 (125 MHz) is not signed off. Its first full build (runs/40,
+  commit e73301b, the clock stage of release 1.2 with early SRAM clocks)
+  reached the diodes stage with the functional setup at about -0.02 ns on
+  the extracted layout, against the +0.100 ns goal. Run 41 builds the
+  newest flow in two clean clones (commit 7819bdb, and commit c53d8ea,
+  whose repair rounds aim at +0.25 ns of setup); on this machine the
+  stages took two to three times as long as in run 40, and neither build
+  had reached its finished layout when this record was written
+  (runs/41_release13_build.rst gives the stages reached and their
+  figures).
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
 - Clock aims: release 1.2's switched clk_core flops spread over 751 ps at
   the slow corner against the 300 ps aim (runs/37). At 8.0 ns the new
   clock stage reads 284 ps and a mean of 2.991 ns on placement
-  parasitics (runs/38), which routing is likely to push over both aims.
+  parasitics (runs/38), and 447 ps and 2.804 ns on run 41's placement
+  (runs/41), set by single late and early leaves rather than by gated
+  groups. The aim is not met at the clock stage of the release build.
 - Register clock gates' clock pins are not judged by sign-off's clock-pin
   slew. On run 37's repaired database one engine gate read 255.9 ps at the
   typical corner, which the leaves stage now repeats (runs/38).
 - The soft-bit memory u_combiner.u_ram_0 found no early tap with room
   within 500 um (runs/39), so its read keeps the least setup slack.
+- SRAM and unit-gate clock pins are read but not repeated by the clock and
+  leaves stages. At run 41's clock stage u_ring_bank.u_ram_3's clock pin,
+  363 um from its early-clock buffer, reads 242 ps at the typical corner,
+  over the 150 ps that the stages hold register clock pins to.
 - In test mode the output buffer's shared reset carries each reset input
   into the other clock domain, so in capture the reset inputs keep the
   7.0 ns crossing bound and not the 20 ns test budget (design review, row
-  F6). Rows F3, F4, F5, F8, F11 and F12 of section 7 are open as well.
+  F6). Rows F3, F4 and F5 of section 7 wait for the finished layout of
+  the release build; `make macro-leads` measures the early SRAM clocks'
+  lead on it (row F5). The pad rule of row F11 reads only the modes whose
+  hold it pads. Rows F8 and F12 are answered in the specification, from
+  the RTL and without a bench that forces either case.
 - The workload scenario cannot be written for the 125 MHz stream: the
   reference model finds 59 payload choices that depend on timing there,
   so the 125 MHz bench run uses the clean scenario.
@@ -306,7 +319,10 @@ no-load check failing on a cut leaf), `make bench`, `make bench-125`
 `make cases` (regenerates the test vectors from the reference model),
 `make picture-place`, and `make clock-report CLOCK_DB=...` (skew and
 insertion delay of any saved database after the clock stage, on the
-extracted parasitics beside it where they exist, as its first line says).
+extracted parasitics beside it where they exist, as its first line says),
+and `make macro-leads LEADS_DB=...` (the lead of each early-clocked SRAM
+over the registers that capture its read data, at each corner, on the same
+parasitics).
 
 `make antenna-probe` runs the stricter antenna deck on the final GDS (or
 on PROBE_GDS) and fails on any cumulative-ratio marker (one thread, about
