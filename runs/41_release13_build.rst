@@ -20,10 +20,13 @@ linked beside the clone, so that a sign-off of either can judge the lock:
   run 40 lost 0.17 ns between its last extracted round (+0.15 ns) and the
   diodes stage's check (-0.023 ns).
 
-Both started at 11:50 on a machine of the same kind with slower cores
-(2.0 GHz), where the stages took two to three times as long as in run 40.
-The two builds gave byte-equal netlists up to routing, as they must with
-the same inputs and thread counts.
+Both started at 11:50, on a machine whose cores read 2.0 GHz, beside each
+other. The stages took two to three times as long as in run 40 (routing
+8,350 s against 2,727 s). The two builds gave byte-equal netlists up to
+routing (7_cts.v and 8_route.v), as they must with the same inputs and
+thread counts. Neither build had left the repair rounds when this record
+was written (17:20), so no leaves, diodes or finish stage, no GDS and no
+sign-off exist for run 41 yet.
 
 ==================  =========  =========  ===================================================
 Stage               41a (s)    41b (s)    Result (41a; 41b equal up to routing)
@@ -62,19 +65,56 @@ typical corner and u_ring_bank.u_ram_0's, on a leaf, 152 ps; neither is
 repeated, since the stage holds only register and register-gate clock pins
 to the 150 ps limit.
 
-The shift session read -0.070 ns, on the crossing bound from rst_core_n to
-g_engine[0]'s unit gate: the reset reaches the gate's enable through a
-sg13g2_nand3_1 that drives 0.182 pF to the gate, with a 2.46 ns slew at
-its GATE pin. The functional path through the same cell has margin, so
-the repair in the functional session does not touch it. The first repair
-round's test-mode session, on the routed layout, read shift at +0.11 ns.
+The shift session read -0.070 ns, on the 7.0 ns crossing bound from
+rst_core_n to g_engine[0]'s unit gate (and -0.065 ns to the decoder's):
+the reset reaches the gate's enable through a sg13g2_nand3_1 that drives
+0.182 pF to the gate, with a 2.46 ns slew at its GATE pin and 1.86 ns of
+delay. The session's resizer left it (RSZ-0062). The first repair round's
+test-mode session read shift at +0.11 ns on the routed layout.
 
 3. Repair rounds
 ----------------
 
-To be completed from the builds.
+Each round extracts the database that the round before wrote and repairs
+shift in a session of its own, then the functional mode. The table gives
+the worst slack at the slow corner (setup) and the fast corner (hold) as
+each session read it. "Before" is on the round's extraction; "after" is
+the resizer's reading with placement estimates on the changed nets.
+
+=========================  ===============  ===============
+Reading                    41a (+0.15 aim)  41b (+0.25 aim)
+=========================  ===============  ===============
+Round 1 shift, before      +0.11            +0.11
+Round 1 shift, after       +0.16            +0.23
+Round 1 func, before       -1.65 / -0.05    -1.65 / -0.05
+Round 1 func, after        +0.16 / +0.05    -0.67 / +0.05
+Round 1 cells changed      222              230
+Round 2 shift, before      +0.25            +0.35
+Round 2 func, before       +0.16 / -0.11    +0.22 / -0.13
+Round 2 func, after        +0.16 / +0.05    +0.23 / +0.05
+Round 2 cells changed      50               52
+=========================  ===============  ===============
+
+The round-1 functional miss of -1.65 ns ends at
+u_out_fifo.commit_ptr[3] and was repaired by resizing 11 (41a) or 15
+(41b) cells and 3 buffers. In 41b the resizer's own reading after round 1
+was -0.67 ns, after legalization moved one decoder register 290 um; round
+2's extraction of the routed result read +0.22 ns, so that reading was
+the estimate's and not the layout's. Round 1 of 41a needed three antenna
+repairs and routings, which made it the slower of the two.
+
+With the higher aim, 41b enters its last round 0.06 ns better than 41a
+(+0.22 against +0.16 ns) and leaves it at +0.23 ns, 0.13 ns above the goal,
+against 0.06 ns for 41a. Run 40 lost 0.17 ns after its last round, so
+41a would reach the diodes stage's check at about -0.01 ns and 41b at
+about +0.06 ns if the loss repeats. That is an estimate from one run; the
+clock stage of these builds differs from run 40's.
 
 4. Not checked
 --------------
 
-To be completed from the builds.
+The leaves, diodes and finish stages, the GDS, the sign-off, power, IR
+drop, DRC, the antenna probe, the project's checks and equivalence were
+not reached in this session. The clock aims on the extracted layout, the
+early SRAM clocks' lead on the finished layout (``make macro-leads``) and
+the SRAM clock-pin slew after routing were not read.

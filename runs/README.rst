@@ -44,7 +44,10 @@ balanced in the tree (its row g, placement parasitics). Run 39 reads the
 worst paths with clk_core at 8.0 ns and judges each fix on a placement and
 clock stage of its own; its clock-stage rows give the stage's setup and
 fast hold after repair. Run 40 is the first full build at 8.0 ns; its row
-is the diodes stage's own check, which stopped it. Areas from run 22 on exclude the
+is the diodes stage's own check, which stopped it. Runs 41a and 41b are
+the release builds of commits 7819bdb and c53d8ea; their rows are the second
+repair round's reading of its extraction, the last stage that they reached
+in this record. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -99,6 +102,8 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 39d  39_paths_125.rst            cts        +0.108    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
 39e  39_paths_125.rst            cts        +0.135    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
 40   40_release13_trial.rst      diodes     -0.023    n/a        +0.040    0         n/r   not read
+41a  41_release13_build.rst      eco r2     +0.16     0.000      -0.11     0         n/r   not read
+41b  41_release13_build.rst      eco r2     +0.22     0.000      -0.13     0         n/r   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run

@@ -30,8 +30,9 @@ sign-off configuration is signoff/haugesund_demod-lp.toml at that commit.
 The figures below are those of run 37 unless a row names another run.
 
 The newest commit carries release 1.3, a 125 MHz speed grade of the same
-block (clk_core at 8.0 ns), which is not yet built from a clean checkout
-and not signed off. Its sign-off configuration is
+block (clk_core at 8.0 ns), which is not signed off. Its release build
+(run 41, clean clones of commits 7819bdb and c53d8ea) had reached the
+second repair round when this record was written (runs/41). Its sign-off configuration is
 signoff/haugesund_demod-125.toml, which includes the same locked limits
 and adds the goals of the grade: clk_core at 8.0 ns, power at the workload
 at most 38.0 mW, setup slack at least +0.100 ns, hold slack at least
