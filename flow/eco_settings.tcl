@@ -14,9 +14,12 @@ set eco_slew_margin    10
 set eco_cap_margin     10
 set eco_sram_reach     200.0
 set eco_sram_buffer    sg13g2_buf_4
-# The release's setup goal is 0.100 ns, and the last round's edits are
-# not extracted again, so the rounds repair to 50 ps above it
-set eco_setup_margin   0.15
+# The release's setup goal is 0.100 ns, and the last round's edits, the
+# leaves stage and the diodes stage come after the last extraction that
+# the rounds read. Run 40 lost 0.17 ns of func setup between its second
+# round's extraction (+0.15 ns) and the diodes stage's check (-0.023 ns),
+# so the rounds repair to 150 ps above the goal
+set eco_setup_margin   0.25
 set eco_hold_margin    0.05
 set eco_hold_cells     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
