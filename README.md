@@ -32,7 +32,10 @@ The figures below are those of run 37 unless a row names another run.
 The newest commit carries release 1.3, a 125 MHz speed grade of the same
 block (clk_core at 8.0 ns), which is not signed off. Its release build
 (run 41, clean clones of commits 7819bdb and c53d8ea) had reached the
-second repair round when this record was written (runs/41). Its sign-off configuration is
+second repair round when this record was written (runs/41). The newest
+commit carries the flow of c53d8ea (build 41b), whose repair rounds aim at
++0.25 ns of setup; 7819bdb (build 41a) differs from it only in that aim
+(+0.15 ns). Its sign-off configuration is
 signoff/haugesund_demod-125.toml, which includes the same locked limits
 and adds the goals of the grade: clk_core at 8.0 ns, power at the workload
 at most 38.0 mW, setup slack at least +0.100 ns, hold slack at least
