@@ -24,9 +24,9 @@ Both started at 11:50, on a machine whose cores read 2.0 GHz, beside each
 other. The stages took two to three times as long as in run 40 (routing
 8,350 s against 2,727 s). The two builds gave byte-equal netlists up to
 routing (7_cts.v and 8_route.v), as they must with the same inputs and
-thread counts. Neither build had left the repair rounds when this record
-was written (17:20), so no leaves, diodes or finish stage, no GDS and no
-sign-off exist for run 41 yet.
+thread counts. Both builds finished their repair rounds at about 17:30
+and had just started the leaves stage when this record was written, so no
+diodes or finish stage, no GDS and no sign-off exist for run 41 yet.
 
 ==================  =========  =========  ===================================================
 Stage               41a (s)    41b (s)    Result (41a; 41b equal up to routing)
@@ -35,6 +35,7 @@ scan stitching      115        95
 clock stage         1,478      1,456      setup +0.150 ns, fast hold +0.030 ns (placement parasitics)
 shift session       87         120        setup -0.070 ns (one path class, below)
 routing             8,350      8,336      global route setup +0.036 ns, fast hold -0.004 ns
+repair rounds       9,522      9,601      two rounds each (section 3)
 ==================  =========  =========  ===================================================
 
 2. Clock stage

@@ -32,7 +32,8 @@ The figures below are those of run 37 unless a row names another run.
 The newest commit carries release 1.3, a 125 MHz speed grade of the same
 block (clk_core at 8.0 ns), which is not signed off. Its release build
 (run 41, clean clones of commits 7819bdb and c53d8ea) had reached the
-second repair round when this record was written (runs/41). The newest
+leaves stage, after both repair rounds, when this record was written
+(runs/41). The newest
 commit carries the flow of c53d8ea (build 41b), whose repair rounds aim at
 +0.25 ns of setup; 7819bdb (build 41a) differs from it only in that aim
 (+0.15 ns). Its sign-off configuration is
@@ -231,8 +232,9 @@ is given below. The die adds a 10 um margin to the core on every side.
   the extracted layout, against the +0.100 ns goal. Run 41 builds the
   newest flow in two clean clones (commit 7819bdb, and commit c53d8ea,
   whose repair rounds aim at +0.25 ns of setup); on this machine the
-  stages took two to three times as long as in run 40, and neither build
-  had reached its finished layout when this record was written
+  stages took two to three times as long as in run 40, and both builds
+  had just finished their repair rounds (+0.16 and +0.22 ns of setup on the
+  last round's extraction) when this record was written
   (runs/41_release13_build.rst gives the stages reached and their
   figures).
 - The repair loop is held to two rounds: a third round, which read every
