@@ -101,7 +101,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # ---------------------------------------------------------------- power
 [power]
-workload = "test=workload +period_ns=8.0"
+workload = "test=workload,period_ns=8.0"
 
 # The supply pins that flow/pdn.tcl places where the chip's TopMetal2 lands,
 # as make supply-pins lists them
