@@ -111,7 +111,55 @@ against 0.06 ns for 41a. Run 40 lost 0.17 ns after its last round, so
 about +0.06 ns if the loss repeats. That is an estimate from one run; the
 clock stage of these builds differs from run 40's.
 
-4. Not checked
+4. Leaves stage
+---------------
+
+Both builds took up their leaves stage again when a new session started at
+17:53, since the stage had not finished; the stage's extraction of the
+repaired database ran again (36 and 37 s). The stage took 3,761 s (41a)
+and 3,738 s (41b) with the two builds side by side, against 1,226 s in run
+40. It made the same edits in both builds:
+
+.. code-block:: text
+
+   Capacitance: u_viterbi.u_output.frame_done$_DFF_PN0_/Q, sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+   Far clock gates: 13 nets, 13 leaf buffers
+   Slow clock pins: 2 nets, 0 leaf buffers
+   Clock cells without load removed: 0
+   Nets routed again: 32
+   Detailed route violations left: 0
+   Worst register clock-pin slew at the typical corner after the stage: 120.7 ps
+
+The two slow pins are register gates' clock pins (g_engine[0]'s cell_796
+at 156.0 ps and g_engine[1]'s u_load.cell_390 at 174.5 ps in 41a and
+172.3 ps in 41b, typical corner, before the stage's edits). Both are also
+far gates, which the far-gate rule moves to a repeater of their own
+first, so the slow-pin rule found them on another net and added none, and the stage's own extraction
+after its edits holds every register clock pin under 150 ps (120.7 ps).
+After the stage, with placement estimates on the changed nets, func setup
+reads +0.133 ns in 41a and +0.196 ns in 41b; fast hold reads -0.035 ns in
+both (18 endpoints), which the diodes stage pads.
+
+Build 41a was stopped at 19:00, as its diodes stage started, so that 41b,
+whose repair rounds aim higher and whose flow the newest commit carries,
+had the machine to itself. 41a has no diodes or finish stage.
+
+Before the leaves stage finished, the sign-off's clock check alone
+(``signoff run signoff/haugesund_demod-125.toml --only clocks`` in a
+scratch clone of c53d8ea, with 41b's repaired database standing as the
+final one) passed 32 of 32 items in 541 s. It judges the clock-pin slew
+at 8,206 register clock pins and none of the 18 SRAM clock pins (its tree
+item counts 8,224 clock pins): worst 120.7 ps at the typical corner. Its
+own extraction read func setup +0.223 ns at the slow corner
+(u_combiner.capture_0[14] from u_combiner.u_ram_0, the SRAM without an
+early tap) and hold +0.047 ns at the fast corner, so the repair rounds'
+last reading of +0.23 ns held on sign-off's extraction of the repaired
+database. The project's probe of the same database read the SRAM clock
+pins at the typical corner: g_engine[0]'s u_bank_b B_CLK 155.9 ps and
+u_viterbi.u_ram A_CLK 151.7 ps are over 150 ps, the others 149 ps or
+less (u_ring_bank.u_ram_3 no longer among the worst 30).
+
+5. Not checked
 --------------
 
 The leaves, diodes and finish stages, the GDS, the sign-off, power, IR
