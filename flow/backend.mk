@@ -192,5 +192,15 @@ LEADS_DIR ?= $(FLOW_DIR)/macro_leads
 macro-leads:
 	$(call backend_run,$(LEADS_DIR),macro_leads,FLOW_ODB=$(LEADS_DB) $(OPENROAD) scripts/macro_leads_db.tcl)
 
+# Each register's clock arrival with its head gate on a finished database's
+# extracted parasitics, summed by head gate at the slow and fast corners
+ARRIVALS_DB  ?= $(FINAL_DB)
+ARRIVALS_DIR ?= $(FLOW_DIR)/clock_arrivals
+.PHONY: clock-arrivals
+clock-arrivals:
+	$(call backend_run,$(ARRIVALS_DIR),clock_arrivals,FLOW_ODB=$(ARRIVALS_DB) $(OPENROAD) scripts/clock_arrivals.tcl)
+	python3 scripts/clock_arrivals.py $(ARRIVALS_DIR)/clock_arrivals.tsv
+	python3 scripts/clock_arrivals.py --corner fast $(ARRIVALS_DIR)/clock_arrivals.tsv
+
 backend-clean:
 	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(LEAVES_DIR) $(DIODES_DIR) $(FINISH_DIR)
