@@ -471,21 +471,28 @@ F1     A late group takes a tap up to three levels above, and the     high      
 F2     An SRAM clock pin, and its early tap, could join a leaf of     high      Section 11.4 now limits both to the SRAM's own   As F1
        another gate's branch and lose writes while that gate is                 branch below the same gates, as the flow's
        closed.                                                                  walks through buffers already did.
-F3     The balance window of 0.07 ns each side, a clock-stage slew    medium    None yet. The leaves stage's repeaters are read  Clock report on the finished layout
-       repeater inside a leaf and the leaves stage's repeaters after            on the finished layout.                          of the release build (open)
-       the balance can together exceed the 300 ps spread aim.
-F4     A gate fed through a buffer up to 800 um away can get a far-   medium    None yet. The leaves stage lists every           Leaves stage report of the release
-       gate repeater again in the leaves stage, and the tap choice              repeater it adds.                                build (open)
-       counts the feed buffer but not its wire.
-F5     The SRAM lead was set at an unstated point of the clock        medium    Section 11.4 now sets it after the last balance  Setup of the 512x64 reads in the
-       stage, and the lead is not measured on the finished layout.              round. Measuring the lead on the finished        release build (open)
-                                                                                layout is not done yet.
+F3     The balance window of 0.07 ns each side, a clock-stage slew    medium    None yet. The leaves stage's repeaters are read  Clock arrivals on build 41b's
+       repeater inside a leaf and the leaves stage's repeaters after            on the finished layout.                          finished layout (runs/41, section
+       the balance can together exceed the 300 ps spread aim.                                                                    8): 498 ps, the aim missed; four of
+                                                                                                                                 the six latest groups sit behind
+                                                                                                                                 the leaves stage's far-gate
+                                                                                                                                 repeaters (open)
+F4     A gate fed through a buffer up to 800 um away can get a far-   medium    None yet. The leaves stage lists every repeater  Leaves stage of builds 41a and 41b
+       gate repeater again in the leaves stage, and the tap choice              it adds.                                         (runs/41, section 4): 11 of its 13
+       counts the feed buffer but not its wire.                                                                                  far-gate repeaters went on gates
+                                                                                                                                 that the clock stage already fed
+                                                                                                                                 through a feed buffer, the row's
+                                                                                                                                 case (open)
+F5     The SRAM lead was set at an unstated point of the clock        medium    Section 11.4 now sets it after the last balance  make macro-leads on build 41b
+       stage, and the lead is not measured on the finished layout.              round. make macro-leads measures the lead on     (runs/41, section 8): leads 0.063
+                                                                                the finished layout.                             to 0.435 ns slow, reads keep 0.343
+                                                                                                                                 to 0.822 ns of setup
 F6     In test mode the output buffer's shared reset carries each     medium    None yet. An RTL change that gives each side of  Open
        reset input into the other clock domain, where its removal is            the buffer only its own reset in test mode, or
        not timed against that domain's clock.                                   removal timed against both clocks.
-F7     The 7.5 ns bound on resets and crossings left no room for      low       The bound is 7.0 ns, derived in section 11.1.    Recovery in shift and capture in
-       spread, derate and recovery within the 8.0 ns period, and the                                                             the release build
-       specification gave no number.
+F7     The 7.5 ns bound on resets and crossings left no room for      low       The bound is 7.0 ns, derived in section 11.1.    Recovery in shift and capture on
+       spread, derate and recovery within the 8.0 ns period, and the                                                             build 41b: +0.258 ns at the diodes
+       specification gave no number.                                                                                             check (runs/41, section 5)
 F8     Section 4.2 chooses the payload entry four cycles before the   medium    Sections 3.3 and 4.2 now give the RTL's timing:  Read from the RTL only. No bench
        slot and section 14.7 two cycles, and an entry chosen at age             the choice reads the ages two cycles before the  forces a choice at age 126: the
        126 may pass 126 before it starts.                                       slot falls due and three before the engine       model flags such a choice as
@@ -495,8 +502,10 @@ F8     Section 4.2 chooses the payload entry four cycles before the   medium    
                                                                                 still whole.
 F9     Symbol and trigger were given as 4,600 cycles, and 14.1 said   low       Sections 2.1, 4.1 and 14.1 now give both grades  make bench-125 (5,000 cycles for 64
        that 230 cycles divide the symbol into 40 slots.                         or point to section 14.7.                        rounds)
-F10    The faster clock raises power and static drop, which section   medium    Section 14.7 gives the clock stage's estimate    Sign-off power and IR of the release
-       14.7 did not state.                                                      (34.8 mW) and the drop scaled from release 1.2.  build
+F10    The faster clock raises power and static drop, which section   medium    Section 14.7 gives the clock stage's estimate    Sign-off power and IR drop on build
+       14.7 did not state.                                                      (34.8 mW) and the drop scaled from release 1.2.  41b with the fixed configuration:
+                                                                                                                                 36.5 mW, both pass (runs/41,
+                                                                                                                                 section 6)
 F11    The hold pad rule needs 0.5 ns of setup slack without naming   low       Section 11.4 now says that the rule takes the    Diodes stage check of the release
        a mode, so a capture hold miss may stop the flow.                        least setup slack of the modes whose hold it     build (open as a rule)
                                                                                 pads. A pad for a miss in capture alone is

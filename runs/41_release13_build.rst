@@ -24,9 +24,18 @@ Both started at 11:50, on a machine whose cores read 2.0 GHz, beside each
 other. The stages took two to three times as long as in run 40 (routing
 8,350 s against 2,727 s). The two builds gave byte-equal netlists up to
 routing (7_cts.v and 8_route.v), as they must with the same inputs and
-thread counts. Both builds finished their repair rounds at about 17:30
-and had just started the leaves stage when this record was written, so no
-diodes or finish stage, no GDS and no sign-off exist for run 41 yet.
+thread counts. Both builds finished their repair rounds at about 17:30.
+41a was stopped as its diodes stage started (section 4). 41b ran to its
+GDS at 20:53 and its sign-off ended in SIGNOFF FAIL on a fault of the
+configuration, not of the layout: the power check's workload named no run
+of the bench (section 6). The fault was fixed at commit 5b551b4, which
+changes no input of the flow.
+
+* 41c: commit fad1613, a clean clone with an empty build folder and the
+  locked copies beside it, started at 21:10 as the release build of the
+  fixed configuration. Its flow inputs equal those of c53d8ea, so it is
+  expected to build 41b's layout again. It had reached the clock stage
+  when this record was written (section 9).
 
 ==================  =========  =========  ===================================================
 Stage               41a (s)    41b (s)    Result (41a; 41b equal up to routing)
@@ -159,11 +168,177 @@ pins at the typical corner: g_engine[0]'s u_bank_b B_CLK 155.9 ps and
 u_viterbi.u_ram A_CLK 151.7 ps are over 150 ps, the others 149 ps or
 less (u_ring_bank.u_ram_3 no longer among the worst 30).
 
-5. Not checked
+5. Diodes and finish stages of 41b
+----------------------------------
+
+The diodes stage took 6,811 s (first session 4,455 s, the pads 1,783 s).
+Its first session moved the diodes of 7 always-on nets off the VDD_SW rows
+(6 re-drive buffers, 3 diodes moved into the fence), put 17 diodes beside
+SRAM inputs and 25 beside cell inputs whose estimated ratio of the
+stricter antenna deck was 180 or more (worst after: 178.9, at
+g_engine[0]'s u_bank_b B_DIN[18]), and routed 51 nets again with no
+violation. Each mode was then read on the extraction of the result, and 3
+hold endpoints under 0.040 ns were padded:
+
+=================================  ==========  ==========  ==========  ==========
+Extraction and mode                Setup slow  Setup fast  Hold fast   Hold slow
+=================================  ==========  ==========  ==========  ==========
+first session, func and sw_off     +0.2227     +3.7751     -0.0002     +0.1003
+first session, shift and capture   +0.2588     +4.3370     -0.0001     +0.1003
+after the pads, func and sw_off    +0.2227     +3.7755     +0.0422     +0.1080
+after the pads, shift and capture  +0.2579     +4.3367     +0.0422     +0.1080
+=================================  ==========  ==========  ==========  ==========
+
+The check passed: setup +0.223 ns against the stage's 0.100 ns target,
+hold +0.042 ns fast and +0.108 ns slow against 0.030 ns. So 41b lost no
+setup after its last repair round (+0.23 ns on the resizer's reading,
++0.223 ns on sign-off's extraction of the repaired database in section 4,
++0.223 ns at the diodes check), where run 40 lost 0.17 ns. The finish
+stage (133 s) then read the same figures on its own extraction, and the
+GDS and layout picture followed (20 s and 19 s).
+
+6. Sign-off of 41b
+------------------
+
+``signoff run signoff/haugesund_demod-125.toml --record --out
+build/signoff/full`` ran in 41b's clone (commit c53d8ea, locked copies
+beside it) from 20:53. The lock passed (2 of 2 items), and so did design,
+size, structure, bench (13 of 13), antenna, equivalence, placement,
+crossings, coverage, parasitics, electrical (37 of 37), grid, slack (81 of
+81), corners and LVS (14 of 14). Power and IR drop stopped with ERROR:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 161 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=clean,
+           test=long, test=workload,period_ns=8.0, test=rst_core, ...
+
+The configuration gave the workload as ``test=workload +period_ns=8.0``,
+a run's name followed by plusargs, while the bench's run of the workload
+is named ``test=workload,period_ns=8.0``, since its plusargs carry the
+period. No earlier run of the 125 MHz configuration had reached the power
+check. Commit 5b551b4 names the run. ``signoff run --only power,ir,goals``
+with the fixed configuration on 41b's build, in a scratch clone, then
+passed power (4 of 4 items, 592 s) and IR drop (3 of 3, 1,077 s):
+36.505 mW at the workload, against the goal of 38.0 mW. Its goals check
+failed only on the figures that the checks left out of that run produce.
+41b itself therefore ends in SIGNOFF FAIL and is not a release. The DRC of
+its sign-off run was still running when this record was written.
+
+The project's checks on 41b's final netlist and database, beside the
+sign-off run, all passed:
+
+.. code-block:: text
+
+   check-floorplan: 10 checks, 0 failed
+   PASS supply pins match signoff/haugesund_demod.base.toml
+   PASS scan shift: 10 chains, 2156 shifts
+   PASS no unknown control output after reset, 548 clk_host cycles
+   check-domains: checks: 16, failures: 0
+   PASS power cycles: 18692 clk_core cycles, no unknown at always-on flops, buffer or pins, frame 0 words and status after each power-up as the model
+
+The scan shift takes 32 shifts more than release 1.2's 2,124, since the
+longest switched chain holds 982 registers of the 7,852 (release 1.2:
+7,726).
+
+7. Power of 41b
+---------------
+
+By group and by unit, from scripts/power_tables.py on the scratch power
+run and scripts/clock_tree_tables.tcl on 41b's final database (every sum
+within 0.0005 mW of the report's figures), against release 1.2 (run 37):
+
+========================================  ===============  ===============
+Group or unit (mW)                        Run 37 (1.2)     41b (1.3)
+========================================  ===============  ===============
+total at the workload                     32.018           36.505
+  clock network                           8.283            10.392
+  registers                               11.408           12.949
+  combinational                           3.672            3.683
+  macros                                  8.655            9.482
+  leakage (in the groups above)           0.104            0.104
+g_engine[0]                               9.693            10.938
+g_engine[1]                               9.373            10.757
+switched branch (u_sw_gate)               3.806            4.873
+u_ring_bank                               1.905            2.155
+u_peak_unit                               1.673            1.819
+u_window_sched                            1.448            1.577
+top level (repair, hold, fill, decap)     1.132            1.056
+u_frag_matcher                            0.673            0.732
+clk_core root and always-on tree          0.662            0.845
+u_out_fifo                                0.557            0.597
+u_combiner                                0.482            0.523
+clk_host tree                             0.196            0.201
+u_host_regs                               0.183            0.183
+u_viterbi                                 0.107            0.118
+u_host_bridge                             0.026            0.028
+other always-on units                     0.100            0.103
+========================================  ===============  ===============
+
+Release 1.2's 32.018 mW scaled by the clock ratio (8.695 / 8.0) is 34.80
+mW; 41b reads 1.70 mW (4.9%) more. The clock network takes 1.39 mW of it
+over the scaled 9.00 mW: the switched tree has 1,419 cells against 1,194
+(225 more, whose kinds were not broken down against run 37), and 2,635
+clock cells in all against 2,300. The registers take 0.55 mW over
+the scaled 12.40 mW, with 126 registers more (8,206 against 8,080, from
+the RTL changes of runs/39). The macros scale with the clock
+(8.655 to 9.408 mW scaled, 9.482 read). The activity comes from the same
+workload run at 8.0 ns, so every toggle rate per second is 8.7% higher.
+The branch tables are kept in the build folder and not repeated here.
+
+8. Clock aims of 41b
+--------------------
+
+On the extracted final layout (finish stage's clock report, repeated by
+``make clock-report`` and summed by head gate by ``make clock-arrivals``),
+the switched clk_core registers reach a mean insertion delay of 2.688 ns
+at the slow corner, under the 3.0 ns aim, and spread over 498 ps, over
+the 300 ps aim. At the fast corner the mean is 1.129 ns and the spread
+214 ps. 7,419 of the 7,852 registers (94.5%) lie within 150 ps of the
+slow mean and 6,327 (80.6%) within 100 ps.
+
+* The earliest group is g_engine[0]'s cell_794 (70 registers, 2.497 ns
+  mean, earliest register 2.472 ns), the group that read earliest at the
+  clock stage as well (section 2).
+* The latest registers are 8 trellis registers of the decoder's state 19
+  (2.94 to 2.97 ns) on one leaf, clkbuf_leaf_59 of the trellis tree.
+* The latest groups are u_frag_matcher's cell_1769 (86 registers, 2.888
+  ns) and cell_1768 (64, 2.879 ns), g_engine[1]'s cell_804 (42, 2.887 ns),
+  u_window_sched's u_table.cell_2475 (33, 2.884 ns) and the engines'
+  u_load gates cell_390 and cell_392 (2.849 to 2.870 ns). Four of these
+  six (cell_804, cell_2475, g_engine[1]'s cell_390, g_engine[0]'s
+  cell_392) took a far-gate repeater in the leaves stage (section 4),
+  which comes after the balance and adds its delay to the group. All four
+  hang on the balance's feed nets (clock_feed_net_*): the balance had
+  raised them to an earlier tap through a feed buffer because they were
+  late, and the repeater, placed beside the gate on the extracted layout,
+  made them late again. 11 of the 13 far-gate repeaters sit on such feed
+  nets, the case of design review row F4.
+
+So the spread is set by both ends: one early gated group of the engine
+and the groups behind the leaves stage's far-gate repeaters together with
+the late trellis leaf. Release 1.2 spread over 751 ps (run 37) with the
+late groups at up to 3.26 ns; cell_1769, untraced in run 37 at 3.22 ns,
+now sits 200 ps after the mean. The aim stays missed.
+
+The early SRAM clocks on the finished layout (``make macro-leads``, slow
+corner): u_ring_bank.u_ram_3 leads its capture registers by 0.435 ns, u_ram_2
+by 0.357 ns, u_combiner.u_ram_1 by 0.262 ns and u_ring_bank.u_ram_1 by
+0.063 ns (fast corner 0.180, 0.154, 0.106 and 0.018 ns); their reads keep
+0.822, 0.343, 0.533 and 0.458 ns of setup slack. The worst register clock
+pin reads 120.7 ps at the typical corner (sign-off's clock check). No
+clock cell is without load (``Clock cells without load: 0`` in the tree
+tables).
+
+9. Not checked
 --------------
 
-The leaves, diodes and finish stages, the GDS, the sign-off, power, IR
-drop, DRC, the antenna probe, the project's checks and equivalence were
-not reached in this session. The clock aims on the extracted layout, the
-early SRAM clocks' lead on the finished layout (``make macro-leads``) and
-the SRAM clock-pin slew after routing were not read.
+41b is not signed off (section 6). Its DRC and the stricter antenna probe
+were still running when this record was written. The release build 41c
+had reached the clock stage; no figure of it is given here. The SRAM
+clock pins of g_engine[0]'s u_bank_b (B_CLK 155.9 ps) and u_viterbi.u_ram
+(A_CLK 151.7 ps) read over 150 ps at the typical corner on the repaired
+database and were not read again after the leaves stage; sign-off does
+not judge SRAM clock pins. Equivalence of 41b passed with 62 of its
+28,536 compare points resting on 20,000 random cycles rather than a proof
+(the multiply's k1_high bits of g_engine[0]), as the check notes.

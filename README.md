@@ -30,20 +30,27 @@ sign-off configuration is signoff/haugesund_demod-lp.toml at that commit.
 The figures below are those of run 37 unless a row names another run.
 
 The newest commit carries release 1.3, a 125 MHz speed grade of the same
-block (clk_core at 8.0 ns), which is not signed off. Its release build
-(run 41, clean clones of commits 7819bdb and c53d8ea) had reached the
-leaves stage, after both repair rounds, when this record was written
-(runs/41). The newest
-commit carries the flow of c53d8ea (build 41b), whose repair rounds aim at
-+0.25 ns of setup; 7819bdb (build 41a) differs from it only in that aim
-(+0.15 ns). Its sign-off configuration is
-signoff/haugesund_demod-125.toml, which includes the same locked limits
-and adds the goals of the grade: clk_core at 8.0 ns, power at the workload
-at most 38.0 mW, setup slack at least +0.100 ns, hold slack at least
-+0.030 ns, DRC with the kit's main and extra rules, and a fourth timing
-mode for scan capture. `make gds` and `make signoff` at the newest commit
-build and judge release 1.3 only. The worst paths at 8.0 ns and the RTL
-and clock-stage changes made for them are recorded in runs/39.
+block (clk_core at 8.0 ns), which is not signed off. Its sign-off
+configuration is signoff/haugesund_demod-125.toml, which includes the same
+locked limits and adds the goals of the grade: clk_core at 8.0 ns, power
+at the workload at most 38.0 mW, setup slack at least +0.100 ns, hold
+slack at least +0.030 ns, DRC with the kit's main and extra rules, and a
+fourth timing mode for scan capture. `make gds` and `make signoff` at the
+newest commit build and judge release 1.3 only. The worst paths at 8.0 ns
+and the RTL and clock-stage changes made for them are recorded in runs/39.
+
+Run 41 (runs/41_release13_build.rst) built the grade from clean clones.
+Build 41b (commit c53d8ea) reached its GDS with setup +0.223 ns and hold
++0.042 ns on the extracted layout, and its sign-off passed lock, bench,
+equivalence, slack (81 items), electrical, clocks, LVS and the other
+checks that had finished, but stopped with ERROR in power and IR drop: the
+configuration named the power workload by a run name that the bench does
+not have. Commit 5b551b4 fixes the name and changes no flow input. On
+41b's build the fixed configuration passes power (36.5 mW) and IR drop.
+The release build of the fixed commit, 41c (commit fad1613, empty build
+folder, locked copies beside the clone), is running; its netlists equal
+41b's through the clock stage. Release 1.3 is marked here only when 41c's
+sign-off passes.
 
 Release 1.2 stays buildable at its own commit:
 
@@ -226,35 +233,33 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Release 1.3 (125 MHz) is not signed off. Its first full build (runs/40,
-  commit e73301b, the clock stage of release 1.2 with early SRAM clocks)
-  reached the diodes stage with the functional setup at about -0.02 ns on
-  the extracted layout, against the +0.100 ns goal. Run 41 builds the
-  newest flow in two clean clones (commit 7819bdb, and commit c53d8ea,
-  whose repair rounds aim at +0.25 ns of setup); on this machine the
-  stages took two to three times as long as in run 40, and both builds
-  had just finished their repair rounds (+0.16 and +0.22 ns of setup on the
-  last round's extraction) when this record was written
-  (runs/41_release13_build.rst gives the stages reached and their
-  figures).
+- Release 1.3 (125 MHz) is not signed off. Run 41's build 41b (commit
+  c53d8ea) met the grade's setup and hold goals on its finished layout
+  (+0.223 and +0.042 ns) and 36.5 mW at the workload, but its sign-off
+  stopped on the power workload's name in the configuration (fixed at
+  5b551b4); the release build 41c of commit fad1613 was at its routing
+  stage when this was written (runs/41).
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
 - Clock aims: release 1.2's switched clk_core flops spread over 751 ps at
-  the slow corner against the 300 ps aim (runs/37). At 8.0 ns the new
-  clock stage reads 284 ps and a mean of 2.991 ns on placement
-  parasitics (runs/38), and 447 ps and 2.804 ns on run 41's placement
-  (runs/41), set by single late and early leaves rather than by gated
-  groups. The aim is not met at the clock stage of the release build.
+  the slow corner against the 300 ps aim (runs/37). On build 41b's
+  finished layout at 8.0 ns they spread over 498 ps, with a mean of 2.688
+  ns (under the 3.0 ns aim) and 94.5% of them within 150 ps of it; one
+  early engine group and the groups behind the leaves stage's far-gate
+  repeaters set the spread: 11 of those 13 repeaters went on gates that
+  the balance had raised to an earlier tap, and made them late again
+  (runs/41, section 8; design review row F4). The spread aim is not met.
 - Register clock gates' clock pins are not judged by sign-off's clock-pin
   slew. On run 37's repaired database one engine gate read 255.9 ps at the
   typical corner, which the leaves stage now repeats (runs/38).
 - The soft-bit memory u_combiner.u_ram_0 found no early tap with room
   within 500 um (runs/39), so its read keeps the least setup slack.
 - SRAM and unit-gate clock pins are read but not repeated by the clock and
-  leaves stages. At run 41's clock stage u_ring_bank.u_ram_3's clock pin,
-  363 um from its early-clock buffer, reads 242 ps at the typical corner,
-  over the 150 ps that the stages hold register clock pins to.
+  leaves stages, and sign-off's clock-pin slew judges register clock pins
+  only (8,206 pins, not the 18 SRAM clock pins). On build 41b's repaired
+  database g_engine[0]'s u_bank_b (B_CLK, 155.9 ps) and u_viterbi.u_ram
+  (A_CLK, 151.7 ps) read over 150 ps at the typical corner (runs/41).
 - In test mode the output buffer's shared reset carries each reset input
   into the other clock domain, so in capture the reset inputs keep the
   7.0 ns crossing bound and not the 20 ns test budget (design review, row
