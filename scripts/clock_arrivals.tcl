@@ -10,19 +10,8 @@
 # the extracted SPEF files beside the database and stops without them, so
 # that no figure rests on placement estimates. scripts/clock_arrivals.py
 # sums the file by head gate.
-source flow/backend.tcl
-set database $::env(FLOW_ODB)
-backend_read_checkpoint $database
-set ::clock_tree_built 1
-flow_read_sdc $::env(FLOW_SDC) 0
-backend_set_rc
-set prefix [file rootname $database]
-foreach corner {slow fast} {
-  if {![file exists ${prefix}_$corner.spef]} {
-    utl::error FLW 130 "no extracted parasitics ${prefix}_$corner.spef beside $database"
-  }
-  read_spef -corner $corner ${prefix}_$corner.spef
-}
+source scripts/saved_db.tcl
+saved_db_read 1
 
 # The nearest clock gate above a clock net, walking up through repeaters
 proc arrivals_head_gate {net} {
@@ -52,7 +41,7 @@ proc arrivals_head_gate {net} {
     }
     set net $input
   }
-  utl::error FLW 131 "clock walk above [$net getName] did not end within 64 cells"
+  utl::error FLW 133 "clock walk above [$net getName] did not end within 64 cells"
 }
 
 proc arrivals_driver {net} {
@@ -76,7 +65,7 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
     foreach corner {slow fast} {
       if {![dict exists $corners $corner]} {
-        utl::error FLW 132 "no $corner latency at [$inst getName]"
+        utl::error FLW 134 "no $corner latency at [$inst getName]"
       }
     }
     set net [$iterm getNet]

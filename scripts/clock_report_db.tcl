@@ -6,22 +6,9 @@
 # corner (6_final_slow.spef for 6_final.odb). The report reads those where
 # both exist, and the placement estimate otherwise, and its first line
 # names the source.
-source flow/backend.tcl
+source scripts/saved_db.tcl
 set database $::env(FLOW_ODB)
-backend_read_checkpoint $database
-set ::clock_tree_built 1
-flow_read_sdc $::env(FLOW_SDC) 0
-backend_set_rc
-
-set prefix [file rootname $database]
-if {[file exists ${prefix}_slow.spef] && [file exists ${prefix}_fast.spef]} {
-  read_spef -corner slow ${prefix}_slow.spef
-  read_spef -corner fast ${prefix}_fast.spef
-  set source "extracted parasitics ([file tail $prefix]_slow.spef, [file tail $prefix]_fast.spef)"
-} else {
-  estimate_parasitics -placement
-  set source "placement estimates (no extracted parasitics beside the database)"
-}
+set source [saved_db_read 0]
 
 source scripts/clock_report.tcl
 

@@ -12,24 +12,11 @@
 # extracted parasitics beside the database where they exist, as the clock
 # report does, and stops where a lead buffer has no SRAM, an SRAM's read
 # data reaches no register, or an arrival is missing.
-source flow/backend.tcl
+source scripts/saved_db.tcl
 source flow/cts_settings.tcl
 source flow/clock_skew.tcl
 set database $::env(FLOW_ODB)
-backend_read_checkpoint $database
-set ::clock_tree_built 1
-flow_read_sdc $::env(FLOW_SDC) 0
-backend_set_rc
-
-set prefix [file rootname $database]
-if {[file exists ${prefix}_slow.spef] && [file exists ${prefix}_fast.spef]} {
-  read_spef -corner slow ${prefix}_slow.spef
-  read_spef -corner fast ${prefix}_fast.spef
-  set source "extracted parasitics ([file tail $prefix]_slow.spef, [file tail $prefix]_fast.spef)"
-} else {
-  estimate_parasitics -placement
-  set source "placement estimates (no extracted parasitics beside the database)"
-}
+set source [saved_db_read 0]
 
 # Arrival of every clk_core sink pin, by corner
 set arrival [dict create]
