@@ -471,12 +471,14 @@ F1     A late group takes a tap up to three levels above, and the     high      
 F2     An SRAM clock pin, and its early tap, could join a leaf of     high      Section 11.4 now limits both to the SRAM's own   As F1
        another gate's branch and lose writes while that gate is                 branch below the same gates, as the flow's
        closed.                                                                  walks through buffers already did.
-F3     The balance window of 0.07 ns each side, a clock-stage slew    medium    None yet. The leaves stage's repeaters are read  Clock arrivals on build 41b's
-       repeater inside a leaf and the leaves stage's repeaters after            on the finished layout.                          finished layout (runs/41, section
-       the balance can together exceed the 300 ps spread aim.                                                                    8): 498 ps, the aim missed; four of
-                                                                                                                                 the six latest groups sit behind
-                                                                                                                                 the leaves stage's far-gate
-                                                                                                                                 repeaters (open)
+F3     The balance window of 0.07 ns each side, a clock-stage slew    medium    None yet. The leaves stage's repeaters are read  Clock arrivals on build 41b
+       repeater inside a leaf and the leaves stage's repeaters after            on the finished layout.                          (runs/41, section 8): 498 ps, aim
+       the balance can together exceed the 300 ps spread aim.                                                                    missed. Both ends are set before
+                                                                                                                                 the leaves stage (493 ps): late
+                                                                                                                                 trellis leaves and one early engine
+                                                                                                                                 group; the leaves stage's repeaters
+                                                                                                                                 add 0.15 to 0.19 ns to 13 groups
+                                                                                                                                 (open)
 F4     A gate fed through a buffer up to 800 um away can get a far-   medium    None yet. The leaves stage lists every repeater  Leaves stage of builds 41a and 41b
        gate repeater again in the leaves stage, and the tap choice              it adds.                                         (runs/41, section 4): 11 of its 13
        counts the feed buffer but not its wire.                                                                                  far-gate repeaters went on gates

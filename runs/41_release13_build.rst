@@ -297,29 +297,51 @@ the 300 ps aim. At the fast corner the mean is 1.129 ns and the spread
 214 ps. 7,419 of the 7,852 registers (94.5%) lie within 150 ps of the
 slow mean and 6,327 (80.6%) within 100 ps.
 
-* The earliest group is g_engine[0]'s cell_794 (70 registers, 2.497 ns
-  mean, earliest register 2.472 ns), the group that read earliest at the
-  clock stage as well (section 2).
-* The latest registers are 8 trellis registers of the decoder's state 19
-  (2.94 to 2.97 ns) on one leaf, clkbuf_leaf_59 of the trellis tree.
-* The latest groups are u_frag_matcher's cell_1769 (86 registers, 2.888
-  ns) and cell_1768 (64, 2.879 ns), g_engine[1]'s cell_804 (42, 2.887 ns),
-  u_window_sched's u_table.cell_2475 (33, 2.884 ns) and the engines'
-  u_load gates cell_390 and cell_392 (2.849 to 2.870 ns). Four of these
-  six (cell_804, cell_2475, g_engine[1]'s cell_390, g_engine[0]'s
-  cell_392) took a far-gate repeater in the leaves stage (section 4),
-  which comes after the balance and adds its delay to the group. All four
-  hang on the balance's feed nets (clock_feed_net_*): the balance had
-  raised them to an earlier tap through a feed buffer because they were
-  late, and the repeater, placed beside the gate on the extracted layout,
-  made them late again. 11 of the 13 far-gate repeaters sit on such feed
-  nets, the case of design review row F4.
+The same figures on the repaired database before the leaves stage (its
+own extraction, ``scripts/clock_arrivals.tcl`` with that SPEF beside it)
+and on the leaves stage's result show where the spread comes from:
 
-So the spread is set by both ends: one early gated group of the engine
-and the groups behind the leaves stage's far-gate repeaters together with
-the late trellis leaf. Release 1.2 spread over 751 ps (run 37) with the
-late groups at up to 3.26 ns; cell_1769, untraced in run 37 at 3.22 ns,
-now sits 200 ps after the mean. The aim stays missed.
+===============================  ==============  ==============  ==============
+Figure, slow corner              Repaired (eco)  After leaves    Finished
+===============================  ==============  ==============  ==============
+mean (ns)                        2.687           2.692           2.688
+spread (ps)                      493             497             498
+earliest register (ns)           2.477           2.475           2.472
+latest register (ns)             2.970           2.972           2.970
+===============================  ==============  ==============  ==============
+
+* Both ends are there before the leaves stage. The earliest registers are
+  g_engine[0]'s group behind register gate cell_794 (70 registers, mean
+  2.50 ns, from 2.477 ns). At the clock stage the same group's spec_bin1
+  registers were the earliest too, while its other registers arrived from
+  2.68 ns (section 2), so the group came about 0.18 ns earlier through
+  routing and repair; the cause was not traced.
+* The latest registers are 8 trellis registers of the decoder's state 19
+  on one leaf, clkbuf_leaf_59 of the trellis tree (2.94 to 2.97 ns). The
+  trellis's 832 registers behind its unit gate alone, with no register
+  gate, span 2.578 to 2.970 ns (392 ps). The clock stage's balance
+  reported clkbuf_leaf_59 late by 0.148 to 0.201 ns with no earlier tap
+  within reach in each of its 6 rounds, and 671 such reports name leaves
+  of the trellis tree (section 2).
+* The leaves stage's 13 far-gate repeaters moved their groups by +0.15 to
+  +0.19 ns each, for example g_engine[1]'s cell_804 from 2.701 to 2.890
+  ns, u_window_sched's u_table.cell_2475 from 2.725 to 2.886 ns and
+  g_engine[0]'s cell_798 from 2.492 to 2.678 ns. The early groups among
+  them came nearer the mean and the on-time ones became late; the spread
+  moved by 4 ps. 11 of the 13 repeaters sit on the balance's feed nets
+  (clock_feed_net_*), on gates that the balance had raised to an earlier
+  tap through a feed buffer placed beside that tap, and so counted one
+  buffer where the layout has two: the case of design review row F4.
+* u_frag_matcher's cell_1769 (86 registers, 2.889 ns), untraced at 3.22
+  ns in run 37, now sits 200 ps after the mean, unchanged by the leaves
+  stage.
+
+So the spread aim stays missed for two causes inside the clock stage, the
+trellis tree's late leaves and one early engine group, and the leaves
+stage's repeaters would move it only once both are closed. Moving each
+feed buffer beside its gate in the leaves stage, in place of a second
+buffer, was written and its trial stopped, since it leaves both ends where
+they are; it is not in the flow.
 
 The early SRAM clocks on the finished layout (``make macro-leads``, slow
 corner): u_ring_bank.u_ram_3 leads its capture registers by 0.435 ns, u_ram_2

@@ -245,11 +245,14 @@ is given below. The die adds a 10 um margin to the core on every side.
 - Clock aims: release 1.2's switched clk_core flops spread over 751 ps at
   the slow corner against the 300 ps aim (runs/37). On build 41b's
   finished layout at 8.0 ns they spread over 498 ps, with a mean of 2.688
-  ns (under the 3.0 ns aim) and 94.5% of them within 150 ps of it; one
-  early engine group and the groups behind the leaves stage's far-gate
-  repeaters set the spread: 11 of those 13 repeaters went on gates that
-  the balance had raised to an earlier tap, and made them late again
-  (runs/41, section 8; design review row F4). The spread aim is not met.
+  ns (under the 3.0 ns aim) and 94.5% of them within 150 ps of it. Both
+  ends are set in the clock stage and are there before the leaves stage
+  (493 ps): the trellis tree's late leaves, for which the balance finds no
+  earlier tap within reach, and one early engine group (g_engine[0]'s
+  cell_794). The leaves stage's far-gate repeaters add 0.15 to 0.19 ns to
+  13 groups, 11 of them on gates that the balance had fed through a
+  buffer of their own (runs/41, section 8; design review rows F3 and F4).
+  The spread aim is not met.
 - Register clock gates' clock pins are not judged by sign-off's clock-pin
   slew. On run 37's repaired database one engine gate read 255.9 ps at the
   typical corner, which the leaves stage now repeats (runs/38).
