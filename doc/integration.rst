@@ -425,8 +425,9 @@ haugesund_demod_slow.spef,            parasitics of one extraction, capacitance 
 haugesund_demod_typical.spef,         by 1.12, 1.0 and 0.88
 haugesund_demod_fast.spef
 haugesund_demod_func.sdc,             constraints of each mode written out flat, with     flat timing, port budgets
-haugesund_demod_sw_off.sdc,           the reference pins of the slow corner
-haugesund_demod_shift.sdc
+haugesund_demod_sw_off.sdc,           the reference pins of the slow corner; capture
+haugesund_demod_shift.sdc,            from release 1.3 on
+haugesund_demod_capture.sdc
 constraints/                          the source mode files and haugesund_demod.sdc       as the flow reads them
 haugesund_demod.upf                   domains, supplies, states and isolation             chip power intent, power-aware
                                                                                           simulation
@@ -500,7 +501,9 @@ The checks below were not made, or rest on models that are estimates.
 * A clamp edge inside the setup window of the output buffer's first write
   register cannot be simulated. The bench shows only that a frame cut by a
   power loss is never stored.
-* Only the scan shift is timed and simulated. The capture cycle, with
-  test_mode at 1 and scan_en at 0, has no timing mode of its own.
+* Release 1.2 times only the scan shift. From release 1.3 on the capture
+  cycle, with test_mode at 1 and scan_en at 0, is timed as a mode of its
+  own (constraints/capture.sdc). No check simulates a capture cycle; the
+  scan check of the netlist shifts only.
 * The tables of sections 3 and 4 come from the layout of run 26. Run 37's
   layout gives the same tables.
