@@ -26,9 +26,11 @@ set views [list \
   ${d}_func.sdc               "sdc_func"            "Constraints, functional mode, written out on the final database" \
   ${d}_sw_off.sdc             "sdc_sw_off"          "Constraints, VDD_SW off with clamps closed, written out likewise" \
   ${d}_shift.sdc              "sdc_shift"           "Constraints, scan shift at 20 MHz, written out likewise" \
+  ${d}_capture.sdc            "sdc_capture"         "Constraints, scan capture at 20 MHz, written out likewise" \
   constraints/func.sdc        "repository"          "Functional mode file as the flow reads it" \
   constraints/sw_off.sdc      "repository"          "VDD_SW off mode file as the flow reads it" \
   constraints/shift.sdc       "repository"          "Scan shift mode file as the flow reads it" \
+  constraints/capture.sdc     "repository"          "Scan capture mode file as the flow reads it" \
   constraints/$d.sdc          "repository"          "Clocks, ports and crossings, sourced by every mode file" \
   upf/$d.upf                  "repository"          "Power domains, supplies and isolation, as the flow reads them" \
   SHA256SUMS                  "make handoff"        "SHA-256 of every file above" \
