@@ -352,6 +352,16 @@ pin reads 120.7 ps at the typical corner (sign-off's clock check). No
 clock cell is without load (``Clock cells without load: 0`` in the tree
 tables).
 
+The hand-off views were built from 41b's final database as a trial, with
+``make handoff RUN="run 41b"`` at commit 74631ae into a scratch folder:
+every view was written, the abstract check passed and the sw_off models
+carry no arc at smp_*, but the manifest step stopped on the capture mode's
+two constraint files, which it did not list. Commit f1b5fc7 lists them,
+and the same step then wrote the manifest with all 22 files. Commit
+fad1613, the release build's, has the manifest without them, so the
+release's hand-off folder is to be built at a later commit on 41c's build
+folder. The trial folder is not a hand-off, since 41b is not signed off.
+
 9. Not checked
 --------------
 
