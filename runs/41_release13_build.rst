@@ -222,8 +222,44 @@ with the fixed configuration on 41b's build, in a scratch clone, then
 passed power (4 of 4 items, 592 s) and IR drop (3 of 3, 1,077 s):
 36.505 mW at the workload, against the goal of 38.0 mW. Its goals check
 failed only on the figures that the checks left out of that run produce.
-41b itself therefore ends in SIGNOFF FAIL and is not a release. The DRC of
-its sign-off run was still running when this record was written.
+41b itself therefore ends in SIGNOFF FAIL and is not a release. The rest
+of its sign-off run passed, DRC with the kit's main and extra rules
+included (3 of 3 items, 6,909 s), and its goals check passed every goal
+but power, which that run could not measure:
+
+.. code-block:: text
+
+   PASS  clocks       32 of 32 items passed, 737 s
+   PASS  sdc          43 of 43 items passed, 822 s
+   PASS  gatesim      18 of 18 items passed, 838 s
+   PASS  mutants      2 of 2 items passed, 1314 s
+   PASS  lvs          14 of 14 items passed, 1840 s
+   PASS  drc          3 of 3 items passed, 6909 s
+   ERROR goals        6 of 7 items passed, 0 s
+   figures: ... synth_cells=72880 cell_area_um2=1.278e+06 wire_length_um=4.2988e+06
+            period_ns=8 setup_slack_ns=0.2227 hold_slack_ns=0.032034 ...
+   SIGNOFF FAIL haugesund_demod-125 (not signed off): 26 passed; failed: power, ir, goals
+
+Worst slack by mode at the slow (setup) and fast (hold) corners, from the
+run's timing reports:
+
+==========  ============  ===============  ===========  ===========  ==============
+Mode        Setup, slow   Recovery, slow   Hold, fast   Hold, slow   Removal, fast
+==========  ============  ===============  ===========  ===========  ==============
+func        +0.2227       +2.7707          +0.0422      +0.1080      +0.2250
+sw_off      +0.2227       +2.7707          +0.0422      +0.1080      +0.2250
+shift       +0.4478       +0.3647          +0.0422      +0.1080      not timed
+capture     +0.4478       +0.3647          +0.0422      +0.1080      +0.0320
+==========  ============  ===============  ===========  ===========  ==============
+
+The hold figure of the run, +0.032 ns against the goal of +0.030 ns, is
+the removal of rst_core_n at u_core_clocks.u_sw_rst.released in capture
+at the fast corner: the reset reaches the register's reset pin
+through the bypass with a zero input delay. The diodes stage pads hold
+endpoints, not removal, so this margin of 2 ps is the flow's as routed.
+Hold of the data paths is +0.042 ns. The sign-off's record check wrote
+41b's figures into runs/signoff.csv of its own clone only; they are not
+in the committed file, since 41b is not a release.
 
 The project's checks on 41b's final netlist and database, beside the
 sign-off run, all passed:
@@ -365,8 +401,8 @@ folder. The trial folder is not a hand-off, since 41b is not signed off.
 9. Not checked
 --------------
 
-41b is not signed off (section 6). Its DRC and the stricter antenna probe
-were still running when this record was written. The release build 41c
+41b is not signed off (section 6). The stricter antenna probe found no
+marker on its GDS. The release build 41c
 had reached the clock stage; no figure of it is given here. The SRAM
 clock pins of g_engine[0]'s u_bank_b (B_CLK 155.9 ps) and u_viterbi.u_ram
 (A_CLK 151.7 ps) read over 150 ps at the typical corner on the repaired

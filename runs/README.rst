@@ -47,9 +47,10 @@ fast hold after repair. Run 40 is the first full build at 8.0 ns; its row
 is the diodes stage's own check, which stopped it. Runs 41a and 41b are
 the release builds of commits 7819bdb and c53d8ea. 41a was stopped after
 its leaves stage, whose row is the stage's reading with placement
-estimates on the changed nets. 41b's row is its finish stage on the
-extracted layout; its sign-off failed on a fault of the configuration
-(the power workload's name), fixed at commit 5b551b4. Run 41c is the
+estimates on the changed nets. 41b's row is its sign-off, whose hold
+figure is a removal check of capture; that sign-off failed only on a
+fault of the configuration (the power workload's name), fixed at commit
+5b551b4. Run 41c is the
 release build of commit fad1613, which carries that fix. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
@@ -106,7 +107,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 39e  39_paths_125.rst            cts        +0.135    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
 40   40_release13_trial.rst      diodes     -0.023    n/a        +0.040    0         n/r   not read
 41a  41_release13_build.rst      leaves     +0.133    0.000      -0.035    0         n/r   not read
-41b  41_release13_build.rst      finish     +0.223    0.000      +0.042    0         n/r   not read
+41b  41_release13_build.rst      sign-off   +0.223    n/a        +0.032    0         0     1,278,043
 41c  41_release13_build.rst      running    n/r       n/r        n/r       n/r       n/r   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 

@@ -42,10 +42,10 @@ and the RTL and clock-stage changes made for them are recorded in runs/39.
 Run 41 (runs/41_release13_build.rst) built the grade from clean clones.
 Build 41b (commit c53d8ea) reached its GDS with setup +0.223 ns and hold
 +0.042 ns on the extracted layout, and its sign-off passed lock, bench,
-equivalence, slack (81 items), electrical, clocks, LVS and the other
-checks that had finished, but stopped with ERROR in power and IR drop: the
-configuration named the power workload by a run name that the bench does
-not have. Commit 5b551b4 fixes the name and changes no flow input. On
+equivalence, slack (81 items), electrical, clocks, LVS, DRC with the
+kit's main and extra rules and every other check, but stopped with ERROR
+in power and IR drop: the configuration named the power workload by a run
+name that the bench does not have. Commit 5b551b4 fixes the name and changes no flow input. On
 41b's build the fixed configuration passes power (36.5 mW) and IR drop.
 The release build of the fixed commit, 41c (commit fad1613, empty build
 folder, locked copies beside the clone), is running; its netlists equal
@@ -239,6 +239,10 @@ is given below. The die adds a 10 um margin to the core on every side.
   stopped on the power workload's name in the configuration (fixed at
   5b551b4); the release build 41c of commit fad1613 was at its routing
   stage when this was written (runs/41).
+- Sign-off's hold figure on build 41b is +0.032 ns against the +0.030 ns
+  goal: the removal of rst_core_n through the reset bypass in capture at
+  the fast corner, which the diodes stage does not pad (data-path hold is
+  +0.042 ns; runs/41, section 6).
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
