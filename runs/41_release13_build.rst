@@ -398,8 +398,52 @@ fad1613, the release build's, has the manifest without them, so the
 release's hand-off folder is to be built at a later commit on 41c's build
 folder. The trial folder is not a hand-off, since 41b is not signed off.
 
-9. Not checked
---------------
+9. Figures against release 1.2
+-------------------------------
+
+41b against run 37, each from the sign-off run of its build (41b's power
+and IR drop from the scratch run of section 6 with the fixed
+configuration), the clock figures from the clock report of the finished
+layout:
+
+======================================  ==================  ==================
+Figure                                  Run 37 (1.2)        41b (1.3 build)
+======================================  ==================  ==================
+clk_core period (ns)                    8.695               8.0
+Power at the workload (mW)              32.018              36.505
+  clock network                         8.283               10.392
+  registers                             11.408              12.949
+  combinational                         3.672               3.683
+  macros                                8.655               9.482
+  leakage                               0.104               0.104
+Setup, slow, func and sw_off (ns)       +0.178              +0.223
+Setup or recovery, slow, shift (ns)     +0.234              +0.365
+Setup or recovery, slow, capture (ns)   not timed           +0.365
+Hold, fast, every mode (ns)             +0.043              +0.042
+Removal, fast, capture (ns)             not timed           +0.032
+Hold, slow, every mode (ns)             +0.097              +0.108
+Switched clk_core mean, slow (ns)       2.779               2.688
+Switched clk_core spread, slow (ps)     751                 498
+Switched clk_core mean, spread, fast    1.154 ns, 268 ps    1.129 ns, 214 ps
+Clock-pin slew, typical, worst (ps)     124                 117
+Port-register skew (ps)                 191                 125
+IR drop VDD_SW / AON / VSS (%)          0.47 / 0.09 / 0.38  0.44 / 0.11 / 0.42
+Synthesized cells                       73,672              72,880
+Registers                               8,080               8,206
+Clock cells                             2,300               2,635
+Cell area (um2)                         1,279,914           1,278,043
+Wire length (um)                        4,290,971           4,298,776
+Die area (um2)                          6,317,539           6,317,539
+DRC markers, main and extra rules       0                   0
+Stricter antenna probe markers          0                   0
+======================================  ==================  ==================
+
+The worst setup path of 41b ends at u_combiner.capture_0[14], the read
+of the soft-bit SRAM u_combiner.u_ram_0, which found no early clock
+(runs/39). Run 37's shift figure is the one its record gives for shift.
+
+10. Not checked
+---------------
 
 41b is not signed off (section 6). The stricter antenna probe found no
 marker on its GDS. The release build 41c
