@@ -34,8 +34,10 @@ changes no input of the flow.
 * 41c: commit fad1613, a clean clone with an empty build folder and the
   locked copies beside it, started at 21:10 as the release build of the
   fixed configuration. Its flow inputs equal those of c53d8ea, so it is
-  expected to build 41b's layout again. It had reached the clock stage
-  when this record was written (section 9).
+  expected to build 41b's layout again. Its routing took 7,383 s and its
+  netlists equal 41b's through routing (1_synth.v, 7_cts.v and
+  8_route.v, byte for byte); its first repair round was running when
+  this record was written.
 
 ==================  =========  =========  ===================================================
 Stage               41a (s)    41b (s)    Result (41a; 41b equal up to routing)

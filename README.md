@@ -49,7 +49,7 @@ name that the bench does not have. Commit 5b551b4 fixes the name and changes no 
 41b's build the fixed configuration passes power (36.5 mW) and IR drop.
 The release build of the fixed commit, 41c (commit fad1613, empty build
 folder, locked copies beside the clone), is running; its netlists equal
-41b's through the clock stage. Release 1.3 is marked here only when 41c's
+41b's through routing. Release 1.3 is marked here only when 41c's
 sign-off passes.
 
 Release 1.2 stays buildable at its own commit:
@@ -237,8 +237,8 @@ is given below. The die adds a 10 um margin to the core on every side.
   c53d8ea) met the grade's setup and hold goals on its finished layout
   (+0.223 and +0.042 ns) and 36.5 mW at the workload, but its sign-off
   stopped on the power workload's name in the configuration (fixed at
-  5b551b4); the release build 41c of commit fad1613 was at its routing
-  stage when this was written (runs/41).
+  5b551b4); the release build 41c of commit fad1613 had finished routing,
+  with netlists equal to 41b's, when this was written (runs/41).
 - Sign-off's hold figure on build 41b is +0.032 ns against the +0.030 ns
   goal: the removal of rst_core_n through the reset bypass in capture at
   the fast corner, which the diodes stage does not pad (data-path hold is
