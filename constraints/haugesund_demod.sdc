@@ -173,8 +173,8 @@ if {$sdc_mode eq "capture"} {
 
 # clk_core and clk_host are asynchronous. Every crossing is a two-flop
 # synchronizer, a Gray-coded pointer, a handshake or a configuration
-# register held static while the datapath runs, so its paths are bounded
-# to less than one clk_core period rather than timed by phase.
+# register held static while its clk_core copy is taken, so its paths are
+# bounded to less than one clk_core period rather than timed by phase.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
 

@@ -226,7 +226,7 @@ R6, D4   Model self-test (spread bound, SFD    make model-test, CI lane    bench
          at every s0 mod 64)                   model-test                  workload's full-scale frames take 23 of the 64
                                                                            values of s0 mod 64, 31 among them.
 R8, D2   Engine unit test (odd starts, window  make unit, CI lane unit     PERFSPEC at most 240 and SPECSIG in the bench and
-         of at most 230 cycles)                                            gatesim runs, goals bench_spectrum_cycles
+         of 203 cycles and one per refusal)                                gatesim runs, goals bench_spectrum_cycles
 R10      First floorplan and global route      runs 03 and 12 only (run    macros, placement and routing on the final database
                                                records)
 R11      Utilization script                    make check-floorplan on     goals die_area_um2 on the final database, size cells

@@ -226,9 +226,10 @@ Weak frames with collisions                errors    frames at amplitude shift 4
                                                      model decodes all four with good CRCs, and a
                                                      decoder with one metric bit changed fails on
                                                      some of them (design specification, section 8).
-Lock age limit                             errors    a 12-symbol preamble on channel 2 is locked,
-                                                     lost at age 7 and locked again too late for the
-                                                     start-of-frame delimiter, so it gives no sync
+Lock age limit                             errors    a 12-symbol preamble on channel 2 is locked and
+                                                     lost at age 8 in its last full window, so no
+                                                     lock is held at the start-of-frame delimiter
+                                                     and it gives no sync
 Revisit monitor saturation                 clean     a hold of 19,974 cycles before round 128 makes
                                                      every revisit 24,574 cycles, past two laps of the
                                                      monitor, so PERFVISIT must read 8,191

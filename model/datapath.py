@@ -215,7 +215,7 @@ class SearchState:
             s0 = (start + d) if straddles else (start + d - 64)
             self.count = 0
             return (s0 % 65536, frequency_offset(mags, b_exp, soft_shift))
-        if m_pre < detect_thr or self.age == 7:
+        if m_pre < detect_thr or self.age == 8:
             self.count = 0
         else:
             self.age += 1

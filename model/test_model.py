@@ -14,6 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from datapath import (SearchState, dechirp, encode, fft_dif, magnitudes,  # noqa: E402
                       spectrum, viterbi, BRANCHES)
 from frame_tx import Frame, synthesize                                    # noqa: E402
+from make_early_lock_case import CHANNEL, SECOND_S0, early_lock           # noqa: E402
+from make_early_lock_case import run as run_early_lock                    # noqa: E402
 from receiver import Receiver                                             # noqa: E402
 
 # Six passes each round once by half an LSB, and the twiddles are
@@ -88,6 +90,33 @@ class ModelTest(unittest.TestCase):
                 if result is not None:
                     found.append(result[0])
             self.assertEqual(found, [s0], "s0 mod 64 = %d" % k)
+
+    def test_lock_two_windows_early(self):
+        scenario = early_lock()
+        samples = synthesize(scenario.symbols(), SECOND_S0 + 128)[CHANNEL]
+        state = SearchState()
+        locked = []
+        found = []
+        for start in range(0, SECOND_S0 + 64, 64):
+            mags = magnitudes(spectrum(samples[start:start + 64]))
+            was_locked = state.count == 3
+            result = state.update(start, mags, scenario.detect_thr, scenario.soft_shift)
+            if state.count == 3 and not was_locked:
+                locked.append(start)
+            if result is not None:
+                found.append((start, result[0]))
+
+        # The second preamble alone would be locked at 1088, so a lock at 960
+        # shows that the scenario still locks two windows early.
+        self.assertIn(960, locked)
+        self.assertEqual(found, [(640, 607), (1536, SECOND_S0)])
+
+        receiver = run_early_lock(scenario)
+        stored = [frame for frame in receiver.frames
+                  if frame.context.chan == CHANNEL and frame.context.s0 == SECOND_S0]
+        self.assertEqual(len(stored), 1)
+        self.assertTrue(stored[0].good)
+        self.assertEqual(receiver.words[-len(stored[0].words):], stored[0].words)
 
     # -----------------------------------------------------------------------
     # Frames

@@ -34,7 +34,7 @@ module fft_engine
 );
 
   localparam int WRITE_LATENCY = 5;
-  localparam int WINDOW_LIMIT  = 230;
+  localparam int WINDOW_CYCLES = 203;
   localparam int RAW_SPACING   = 8;
   localparam int HISTORY       = RAW_SPACING - 1;
 
@@ -461,6 +461,9 @@ module fft_engine
   // ==========================================================================
 
   // ---------------------------------------------------------------- window
+  // Every refused ring request delays the window by one cycle, and a ring
+  // written on every cycle of a sample burst refuses without limit, so only
+  // the cycles without a refusal are bounded. A slot waits for a longer window.
   logic [7:0] window_cycles;
 
   always_ff @(posedge clk_engine or negedge rst_n) begin
@@ -468,13 +471,13 @@ module fft_engine
       window_cycles <= 8'd0;
     end else if (start) begin
       window_cycles <= 8'd1;
-    end else if (busy && window_cycles != 8'hff) begin
+    end else if (busy && !(rd_req && !rd_gnt) && window_cycles != 8'hff) begin
       window_cycles <= window_cycles + 8'd1;
     end
   end
 
   window_length : assert property (@(posedge clk_engine) disable iff (!rst_n)
-    !busy || window_cycles <= 8'(WINDOW_LIMIT));
+    !busy || window_cycles <= 8'(WINDOW_CYCLES));
 
   start_when_idle : assert property (@(posedge clk_engine) disable iff (!rst_n)
     !start || !busy);

@@ -221,6 +221,8 @@ module haugesund_demod
   assign scan_tail = scan_in[7:0];
 
   logic        run_core;
+  logic [16:0] detect_thr_core;
+  logic [3:0]  soft_shift_core;
 
   // ---------------------------------------------------------------- sample rings
   logic [15:0] n_cur;
@@ -342,8 +344,8 @@ module haugesund_demod
   peak_unit u_peak_unit (
     .clk         (clk_sw),
     .rst_n       (sw_rst_n),
-    .detect_thr  (cfg_detect_thr),
-    .soft_shift  (cfg_soft_shift),
+    .detect_thr  (detect_thr_core),
+    .soft_shift  (soft_shift_core),
     .spec_valid  (spec_valid),
     .spec_last   (spec_last),
     .spec_bin0   (spec_bin0),
@@ -476,31 +478,35 @@ module haugesund_demod
 
   // ---------------------------------------------------------------- host bridge
   host_bridge u_host_bridge (
-    .clk           (clk_sw),
-    .rst_n         (sw_rst_n),
-    .cfg_run       (cfg_run),
-    .run           (run_core),
-    .eng_busy      (eng_busy),
-    .dec_busy      (dec_busy),
-    .table_empty   (table_empty),
-    .idle          (sw_idle),
-    .status_req    (status_req),
-    .status_idx    (status_idx),
-    .status_data   (sw_status_data),
-    .status_ack    (sw_status_ack),
-    .cnt_badchan   (cnt_badchan),
-    .cnt_sync      (cnt_sync),
-    .cnt_hdrfail   (cnt_hdrfail),
-    .cnt_ctxdrop   (cnt_ctxdrop),
-    .cnt_windrop   (cnt_windrop),
-    .cnt_framedrop (cnt_framedrop),
-    .cnt_crcfail   (cnt_crcfail),
-    .cnt_frameok   (cnt_frameok),
-    .spec_sig      (spec_sig),
-    .soft_sig      (soft_sig),
-    .perf_spectrum (perf_spectrum),
-    .perf_revisit  (perf_revisit),
-    .cnt_seqerr    (cnt_seqerr)
+    .clk            (clk_sw),
+    .rst_n          (sw_rst_n),
+    .cfg_run        (cfg_run),
+    .cfg_detect_thr (cfg_detect_thr),
+    .cfg_soft_shift (cfg_soft_shift),
+    .run            (run_core),
+    .detect_thr     (detect_thr_core),
+    .soft_shift     (soft_shift_core),
+    .eng_busy       (eng_busy),
+    .dec_busy       (dec_busy),
+    .table_empty    (table_empty),
+    .idle           (sw_idle),
+    .status_req     (status_req),
+    .status_idx     (status_idx),
+    .status_data    (sw_status_data),
+    .status_ack     (sw_status_ack),
+    .cnt_badchan    (cnt_badchan),
+    .cnt_sync       (cnt_sync),
+    .cnt_hdrfail    (cnt_hdrfail),
+    .cnt_ctxdrop    (cnt_ctxdrop),
+    .cnt_windrop    (cnt_windrop),
+    .cnt_framedrop  (cnt_framedrop),
+    .cnt_crcfail    (cnt_crcfail),
+    .cnt_frameok    (cnt_frameok),
+    .spec_sig       (spec_sig),
+    .soft_sig       (soft_sig),
+    .perf_spectrum  (perf_spectrum),
+    .perf_revisit   (perf_revisit),
+    .cnt_seqerr     (cnt_seqerr)
   );
 
 endmodule

@@ -1,5 +1,5 @@
 // ===========================================================================
-// host_bridge.sv : run, idle and status fetch on clk_sw
+// host_bridge.sv : run, configuration copy, idle and status fetch
 // ===========================================================================
 
 module host_bridge
@@ -8,7 +8,11 @@ module host_bridge
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_run,
+  input  logic [16:0] cfg_detect_thr,
+  input  logic [3:0]  cfg_soft_shift,
   output logic        run,
+  output logic [16:0] detect_thr,
+  output logic [3:0]  soft_shift,
   input  logic [NUM_ENGINES-1:0] eng_busy,
   input  logic        dec_busy,
   input  logic        table_empty,
@@ -32,6 +36,14 @@ module host_bridge
   input  logic [15:0] cnt_seqerr
 );
 
+  // The peak unit reads DETECT_THR and SOFT_SHIFT until 11 cycles after an
+  // engine's busy falls.
+  localparam logic [3:0] QUIET_LAST = 4'd15;
+
+  logic        run_seen;
+  logic [3:0]  quiet_count;
+  logic        quiet;
+  logic        take_config;
   logic        req_sync;
   logic [31:0] selected;
 
@@ -40,7 +52,7 @@ module host_bridge
     .clk   (clk),
     .rst_n (rst_n),
     .d     (cfg_run),
-    .q     (run)
+    .q     (run_seen)
   );
 
   sync_2ff u_req_sync (
@@ -49,6 +61,41 @@ module host_bridge
     .d     (status_req),
     .q     (req_sync)
   );
+
+  // ---------------------------------------------------------------- run and configuration copy
+  // The datapath reads clk_sw copies of DETECT_THR and SOFT_SHIFT. They are
+  // taken as run rises, only while no window is in an engine or the peak
+  // unit, so a window left over from an earlier run delays the start. The
+  // host values are stable whenever run_seen is 1: writes need CTRL.RUN at
+  // 0, and an access to CTRL and one to either register are at least two
+  // clk_host cycles apart, longer than run_seen lags CTRL.RUN.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= QUIET_LAST;
+    end else if (|eng_busy) begin
+      quiet_count <= '0;
+    end else if (!quiet) begin
+      quiet_count <= quiet_count + 4'd1;
+    end
+  end
+
+  assign quiet       = (quiet_count == QUIET_LAST);
+  assign take_config = run_seen & ~run & quiet;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run        <= 1'b0;
+      detect_thr <= '0;
+      soft_shift <= '0;
+    end else begin
+      run <= run_seen & (run | quiet);
+
+      if (take_config) begin
+        detect_thr <= cfg_detect_thr;
+        soft_shift <= cfg_soft_shift;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- status select
   // status_idx comes from clk_host and is held while the request is high, so
@@ -90,7 +137,7 @@ module host_bridge
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~run & ~(|eng_busy) & ~dec_busy & table_empty;
+      idle <= ~run_seen & ~run & ~(|eng_busy) & ~dec_busy & table_empty;
     end
   end
 

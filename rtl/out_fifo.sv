@@ -49,6 +49,8 @@ module out_fifo (
   logic        buffer_rst_n;
   logic        wr_rst_n;
   logic        rd_rst_n;
+  logic        rd_core_rst_n;
+  logic        rd_rst_sync_n;
   logic        drop_rst_n;
 
   logic        clamp_sync;
@@ -97,12 +99,26 @@ module out_fifo (
     .rst_out_n (wr_rst_n)
   );
 
-  sync_reset u_rd_rst (
+  // The read side's outputs feed host_regs, which rst_core_n does not reset,
+  // so rst_core_n reaches the read side only at a clk_host edge, its
+  // assertion too. u_rd_core_rst holds even a short core reset until
+  // clk_host has seen it, and u_rd_rst asserts it two edges later.
+  sync_reset u_rd_core_rst (
     .clk       (clk_host),
-    .rst_in_n  (buffer_rst_n),
+    .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (rd_rst_n)
+    .rst_out_n (rd_core_rst_n)
   );
+
+  sync_2ff u_rd_rst (
+    .clk   (clk_host),
+    .rst_n (rst_host_n),
+    .d     (rd_core_rst_n),
+    .q     (rd_rst_sync_n)
+  );
+
+  // Scan bypass as in sync_reset
+  assign rd_rst_n = test_mode ? buffer_rst_n : rd_rst_sync_n;
 
   // The drop toggle is counted in clk_host, so it follows the host reset
   // only. A core reset alone would otherwise fake one drop.

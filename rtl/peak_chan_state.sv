@@ -11,18 +11,18 @@ module peak_chan_state
   input  logic [4:0] rd_chan,
   output logic [1:0] rd_count,
   output logic [5:0] rd_phase,
-  output logic [2:0] rd_age,
+  output logic [3:0] rd_age,
 
   input  logic       wr_en,
   input  logic [4:0] wr_chan,
   input  logic [1:0] wr_count,
   input  logic [5:0] wr_phase,
-  input  logic [2:0] wr_age
+  input  logic [3:0] wr_age
 );
 
   logic [NUM_CHANNELS-1:0][1:0] count;
   logic [NUM_CHANNELS-1:0][5:0] phase;
-  logic [NUM_CHANNELS-1:0][2:0] age;
+  logic [NUM_CHANNELS-1:0][3:0] age;
 
   // ---------------------------------------------------------------- read port
   always_comb begin

@@ -50,7 +50,9 @@ module peak_unit
   logic [31:0] in_val1;
   win_desc_t   in_desc;
 
-  // Engine outputs are 115 cycles apart, so the OR of the valid engines is a select
+  // Starts at least 100 cycles apart keep engine outputs apart (ring refusals
+  // would have to delay one window 69 cycles more than the next), so the OR
+  // of the valid engines is a select
   always_comb begin
     in_valid = 1'b0;
     in_last  = 1'b0;
@@ -231,10 +233,10 @@ module peak_unit
 
   logic [1:0] state_count;
   logic [5:0] state_phase;
-  logic [2:0] state_age;
+  logic [3:0] state_age;
   logic [1:0] window_count;
   logic [5:0] window_phase;
-  logic [2:0] window_age;
+  logic [3:0] window_age;
   logic [5:0] expected_bin;
   logic [5:0] bin_pre;
   logic [5:0] bin_sfd;
@@ -244,7 +246,7 @@ module peak_unit
   logic       state_wr_en;
   logic [1:0] next_count;
   logic [5:0] next_phase;
-  logic [2:0] next_age;
+  logic [3:0] next_age;
 
   peak_chan_state u_chan_state (
     .clk      (clk),
@@ -433,13 +435,13 @@ module peak_unit
     if (window_count == 2'd3) begin
       if (sfd_seen) begin
         sync_found = 1'b1;
-      end else if (!pre_low && window_age != 3'd7) begin
+      end else if (!pre_low && window_age != 4'd8) begin
         next_count = 2'd3;
-        next_age   = window_age + 3'd1;
+        next_age   = window_age + 4'd1;
       end
     end else if (detect && window_count != 2'd0 && peak_phase == window_phase) begin
       next_count = window_count + 2'd1;
-      next_age   = 3'd0;
+      next_age   = 4'd0;
     end else if (detect) begin
       next_count = 2'd1;
       next_phase = peak_phase;

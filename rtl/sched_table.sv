@@ -16,6 +16,7 @@ module sched_table
 
   input  logic        choose,
   input  logic        take,
+  input  logic        skip,
   input  logic        cancel,
   output logic        choice_busy,
   output logic        choice_done,
@@ -223,7 +224,7 @@ module sched_table
       choice_done <= 1'b0;
       held        <= 1'b0;
       held_index  <= '0;
-    end else if (!run || cancel || take) begin
+    end else if (!run || cancel || take || skip) begin
       choice_done <= 1'b0;
       held        <= 1'b0;
     end else if (choice_busy) begin

@@ -39,11 +39,20 @@ module window_sched
   // slot falls due and the payload window starts on time.
   localparam int CHOICE_LEAD = 2;
 
+  // A window's 32 beats come 172 to 203 cycles after its start, and the peak
+  // unit needs 12 cycles after the last beat before the next window's first.
+  // Starts 100 apart leave 57 cycles for ring refusals that delay one window
+  // more than the next, and two starts still fit in the 205 cycles between
+  // starts of one engine, so a late schedule catches up at the engines' pace.
+  localparam int START_SPACING = 100;
+  localparam int WAIT_BITS     = $clog2(START_SPACING);
+
   localparam logic [SLOT_BITS-1:0]   SLOT_END     = SLOT_BITS'(SLOTS_PER_SYMBOL);
   localparam logic [SLOT_BITS-1:0]   SLOT_SEARCH  = SLOT_BITS'(SEARCH_SLOTS);
   localparam logic [TIMER_BITS-1:0]  TIMER_LAST   = TIMER_BITS'(SLOT_CYCLES - 1);
   localparam logic [TIMER_BITS-1:0]  TIMER_CHOOSE = TIMER_BITS'(SLOT_CYCLES - CHOICE_LEAD);
   localparam logic [ENGINE_BITS-1:0] ENGINE_LAST  = ENGINE_BITS'(NUM_ENGINES - 1);
+  localparam logic [WAIT_BITS-1:0]   WAIT_LOAD    = WAIT_BITS'(START_SPACING - 1);
 
   // ==========================================================================
   // Slot timing
@@ -96,6 +105,8 @@ module window_sched
   logic                   slot_search;
   logic                   slot_payload;
   logic                   engine_free;
+  logic [WAIT_BITS-1:0]   start_wait;
+  logic                   spacing_met;
   logic                   slot_fire;
   logic                   slot_skip;
   logic                   choose;
@@ -109,8 +120,9 @@ module window_sched
   assign slot_search  = slot_next < SLOT_SEARCH;
   assign slot_payload = ~slot_search & (slot_next != SLOT_END);
   assign engine_free  = ~eng_busy[slot_engine] & ~eng_start[slot_engine];
+  assign spacing_met  = start_wait == '0;
 
-  assign slot_fire = run & ~trigger & slot_open & engine_free & (slot_search | held);
+  assign slot_fire = run & ~trigger & slot_open & engine_free & spacing_met & (slot_search | held);
   assign slot_skip = run & ~trigger & slot_open & slot_payload & choice_done & ~held;
 
   assign choose = run & ~trigger & slot_payload & ~choice_busy & ~choice_done
@@ -129,6 +141,18 @@ module window_sched
     end else if (slot_fire || slot_skip) begin
       slot_next   <= slot_next + 1'b1;
       slot_engine <= (slot_engine == ENGINE_LAST) ? '0 : slot_engine + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------- start spacing
+  // Held across triggers and CTRL.RUN, since a running window still reaches the bus
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_wait <= '0;
+    end else if (slot_fire) begin
+      start_wait <= WAIT_LOAD;
+    end else if (!spacing_met) begin
+      start_wait <= start_wait - 1'b1;
     end
   end
 
@@ -173,6 +197,7 @@ module window_sched
     .req_full    (req_full),
     .choose      (choose),
     .take        (slot_fire & slot_payload),
+    .skip        (slot_skip),
     .cancel      (trigger),
     .choice_busy (choice_busy),
     .choice_done (choice_done),

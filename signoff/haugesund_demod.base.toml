@@ -56,9 +56,24 @@ reason = "level flags, the status handshake, the drop toggle and the Gray-coded 
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_host_n", "u_aon_clamps.u_clamp_sync.released", "u_core_clocks.u_sw_rst.released", "u_pwr_ctrl.clamp_q", "u_pwr_ctrl.pwr_lost", "u_pwr_ctrl.sw_rst_n_q"]
+from   = ["rst_core_n"]
+to     = ["u_core_clocks.u_aon_rst.*", "u_core_clocks.u_sw_rst.*", "u_out_fifo.u_wr_rst.*", "u_out_fifo.u_rd_core_rst.*"]
 modes  = ["func", "sw_off"]
-reason = "resets and clamp enables are asserted asynchronously and released through reset synchronizers of the receiving clock"
+reason = "the core reset is asserted asynchronously and released through reset synchronizers of clk_core. In clk_host it reaches only u_rd_core_rst, which holds it until the two-flop u_rd_rst passes it to the buffer's read side, so every other clk_host register sees the core reset at a clk_host edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_host_n"]
+to     = ["u_host_rst.*", "u_out_fifo.u_rd_rst.*", "u_out_fifo.u_wr_rst.*", "u_out_fifo.u_drop_rst.*"]
+modes  = ["func", "sw_off"]
+reason = "the host reset is asserted asynchronously and released through reset synchronizers of the receiving clock. In clk_core it resets only the buffer's write side and drop toggle, whose registers it all resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_aon_clamps.u_clamp_sync.released", "u_core_clocks.u_sw_rst.released", "u_pwr_ctrl.clamp_q", "u_pwr_ctrl.pwr_lost", "u_pwr_ctrl.sw_rst_n_q"]
+to     = ["u_pwr_ctrl.u_clamp_core_sync.meta", "u_host_regs.u_sw_rst_sync.meta", "u_aon_clamps.u_clamp_sync.*", "u_core_clocks.u_sw_rst.*"]
+modes  = ["func", "sw_off"]
+reason = "the switched reset and the clamp enables are asserted asynchronously and released through reset synchronizers of the receiving clock, and the host side reads them through two-flop synchronizers"
 
 [[crossing]]
 scheme = "other"
@@ -67,9 +82,10 @@ to     = ["u_pwr_ctrl.pwr_lost"]
 reason = "pwr_good low sets the power-loss flag asynchronously so that a dip the synchronizer misses still closes the clamps; the flag is synchronized before the sequencer reads it"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from   = ["u_host_regs.cfg_soft_shift", "u_host_regs.cfg_detect_thr"]
-reason = "configuration registers accept writes only while CTRL.RUN is 0, so they are static whenever the datapath reads them"
+to     = ["u_host_bridge.soft_shift", "u_host_bridge.detect_thr"]
+reason = "the datapath reads clk_core copies, taken as the synchronized CTRL.RUN rises with no window in flight. The registers accept writes only while CTRL.RUN is 0, and an access to CTRL and one to either register are two clk_host cycles apart, so they are stable while the synchronized CTRL.RUN is 1"
 
 [[crossing]]
 scheme = "qualified"

@@ -239,6 +239,8 @@ module aon_tb;
   // ==========================================================================
 
   logic        run_core;
+  logic [16:0] detect_thr_core;
+  logic [3:0]  soft_shift_core;
   logic        eng_busy    = 1'b0;
   logic        dec_busy    = 1'b0;
   logic        table_empty = 1'b1;
@@ -255,31 +257,35 @@ module aon_tb;
   end
 
   host_bridge u_host_bridge (
-    .clk           (clk_sw),
-    .rst_n         (sw_rst_n),
-    .cfg_run       (cfg_run),
-    .run           (run_core),
-    .eng_busy      ({1'b0, eng_busy}),
-    .dec_busy      (dec_busy),
-    .table_empty   (table_empty),
-    .idle          (bridge_idle),
-    .status_req    (status_req),
-    .status_idx    (status_idx),
-    .status_data   (bridge_data),
-    .status_ack    (bridge_ack),
-    .cnt_badchan   (counter[0]),
-    .cnt_sync      (counter[1]),
-    .cnt_hdrfail   (counter[2]),
-    .cnt_ctxdrop   (counter[3]),
-    .cnt_windrop   (counter[4]),
-    .cnt_framedrop (counter[5]),
-    .cnt_crcfail   (counter[6]),
-    .cnt_frameok   (counter[7]),
-    .spec_sig      ({counter[8], 16'hC0DE}),
-    .soft_sig      ({counter[9], 16'hBEEF}),
-    .perf_spectrum (counter[10]),
-    .perf_revisit  (counter[11]),
-    .cnt_seqerr    (counter[12])
+    .clk            (clk_sw),
+    .rst_n          (sw_rst_n),
+    .cfg_run        (cfg_run),
+    .cfg_detect_thr (cfg_detect_thr),
+    .cfg_soft_shift (cfg_soft_shift),
+    .run            (run_core),
+    .detect_thr     (detect_thr_core),
+    .soft_shift     (soft_shift_core),
+    .eng_busy       ({1'b0, eng_busy}),
+    .dec_busy       (dec_busy),
+    .table_empty    (table_empty),
+    .idle           (bridge_idle),
+    .status_req     (status_req),
+    .status_idx     (status_idx),
+    .status_data    (bridge_data),
+    .status_ack     (bridge_ack),
+    .cnt_badchan    (counter[0]),
+    .cnt_sync       (counter[1]),
+    .cnt_hdrfail    (counter[2]),
+    .cnt_ctxdrop    (counter[3]),
+    .cnt_windrop    (counter[4]),
+    .cnt_framedrop  (counter[5]),
+    .cnt_crcfail    (counter[6]),
+    .cnt_frameok    (counter[7]),
+    .spec_sig       ({counter[8], 16'hC0DE}),
+    .soft_sig       ({counter[9], 16'hBEEF}),
+    .perf_spectrum  (counter[10]),
+    .perf_revisit   (counter[11]),
+    .cnt_seqerr     (counter[12])
   );
 
   // ---------------------------------------------------------------- frame writer

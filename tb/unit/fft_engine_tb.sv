@@ -13,7 +13,7 @@ module fft_engine_tb;
   // ==========================================================================
 
   localparam real PERIOD         = 8.695;
-  localparam int  WINDOW_LIMIT   = 230;
+  localparam int  WINDOW_CYCLES  = 203;
   localparam int  SLOT_PERIOD    = 230;
   localparam int  TIMEOUT        = 400;
   localparam int  RUN_LIMIT      = 60000;
@@ -280,6 +280,7 @@ module fft_engine_tb;
   int        expect_im [64];
   int        expect_peak;
   int        start_cycle;
+  int        start_refusals;
   logic      window_open = 1'b0;
 
   // Fills the channel's ring slot for the window, computes the expected
@@ -327,6 +328,7 @@ module fft_engine_tb;
     start       = 1'b1;
     desc_in     = expect_desc;
     start_cycle = cycle;
+    start_refusals = refusals;
     window_open = 1'b1;
     @(negedge clk);
     start   = 1'b0;
@@ -368,7 +370,9 @@ module fft_engine_tb;
     if (expect_peak >= 0 && peak != expect_peak) begin
       fail($sformatf("chirp peak at bin %0d, expected %0d", peak, expect_peak));
     end
-    if (length > WINDOW_LIMIT) fail($sformatf("window took %0d cycles", length));
+    // Each refused ring request delays the window by one cycle
+    if (length - (refusals - start_refusals) > WINDOW_CYCLES)
+      fail($sformatf("window took %0d cycles with %0d refusals", length, refusals - start_refusals));
     if (length < window_min) window_min = length;
     if (length > window_max) window_max = length;
 

@@ -170,7 +170,7 @@ module peak_unit_tb;
             expected.push_back(entry);
             model_syncs++;
             model_count[c] = 0;
-          end else if (mags[expected_bin] < int'(detect_thr) || model_age[c] == 7) begin
+          end else if (mags[expected_bin] < int'(detect_thr) || model_age[c] == 8) begin
             model_count[c] = 0;
           end else begin
             model_age[c] = model_age[c] + 1;
@@ -408,6 +408,42 @@ module peak_unit_tb;
   endtask
 
   // ==========================================================================
+  // Preamble locked two windows early
+  // ==========================================================================
+
+  localparam int EARLY_CHAN = 18;
+  localparam int EARLY_S0   = 1503;
+
+  // Value 0 runs from s0 - 640, two symbols ahead of the preamble, after a
+  // symbol of value 53, and the SFD starts at s0.
+  task automatic early_lock_window(input int start);
+    int rel;
+    int bin;
+    int zero;
+    int other;
+    int sfd;
+    rel   = start - EARLY_S0;
+    bin   = rel & 63;
+    zero  = 0;
+    other = 0;
+    sfd   = 0;
+    for (int n = rel; n < rel + 64; n++) begin
+      if (n >= -704 && n < -640) other++;
+      if (n >= -640 && n < 0) zero++;
+      if (n >= 0 && n < 128) sfd++;
+    end
+
+    // Where the preamble ends the SFD part of a window leaks into the
+    // neighbouring bins, so its own bin stays below the preamble bin.
+    if (zero > 0) sfd = sfd / 2;
+
+    fill_noise(NOISE);
+    spectrum[bin] = add_values(spectrum[bin], tone(AMPLITUDE * zero / 64, 0));
+    spectrum[(bin + 53) & 63] = add_values(spectrum[(bin + 53) & 63], tone(AMPLITUDE * other / 64, 0));
+    spectrum[(bin + 32) & 63] = add_values(spectrum[(bin + 32) & 63], tone(AMPLITUDE * sfd / 64, 1));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -482,6 +518,21 @@ module peak_unit_tb;
         end
       end
     end
+
+    // ---------------------------------------------------------------- lock two windows early
+    // Windows 832 and 896 peak at the preamble's phase, so the lock comes at
+    // 960 and the SFD is found at 1536, the ninth window after the lock.
+    seen_sync_chan.delete();
+    seen_sync_s0.delete();
+    for (int k = 0; k < 12; k++) begin
+      start = 832 + 64 * k;
+      early_lock_window(start);
+      send_spectrum(k & 1, make_desc(KIND_SEARCH, EARLY_CHAN, start, 0), k + 7);
+    end
+    drain();
+    check(seen_sync_chan.size() == 1 && seen_sync_chan[0] == EARLY_CHAN && seen_sync_s0[0] == EARLY_S0,
+          $sformatf("%0d sync events for the early lock, expected one on chan %0d with s0 %0d",
+                    seen_sync_chan.size(), EARLY_CHAN, EARLY_S0));
 
     // ---------------------------------------------------------------- two results held back
     ready_mode = 2;

@@ -17,6 +17,10 @@ module window_sched_tb;
   localparam int  BUSY_CYCLES  = 204;
   localparam int  DONE_CYCLES  = 236;
   localparam int  SLOW_CYCLES  = 250;
+  localparam int  BEATS        = 32;
+  localparam int  EARLY_TRIALS = 70;
+  localparam int  EARLY_FIRST  = 1600;
+  localparam int  EARLY_STEP   = 41;
   localparam int  HISTORY      = 65536;
   localparam int  MAX_RECORDS  = 4096;
 
@@ -84,20 +88,25 @@ module window_sched_tb;
   // ==========================================================================
 
   // Round r starts floor(r * 4600 / 64) cycles after the stream start, so a
-  // trigger comes exactly every 4,600 cycles.
+  // trigger comes exactly every 4,600 cycles. Rounds up to rush_to come one
+  // a cycle, as extra channel 0 samples would bring them, and the rounds
+  // after keep the regular spacing from there, so the next trigger is early.
   logic [15:0] n_history [HISTORY];
   bit          stream_on    = 0;
   int          stream_cycle = 0;
   int          round        = 0;
   int          trigger_cycle = -1;
+  int          rush_to      = -1;
 
   always @(posedge clk) begin
     trigger <= 1'b0;
     if (!stream_on) begin
       stream_cycle = 0;
       round        = 0;
+      rush_to      = -1;
     end else begin
-      if (stream_cycle == (round * SYMBOL_CYCLES) / ROUNDS) begin
+      if (stream_cycle == (round * SYMBOL_CYCLES) / ROUNDS || round <= rush_to) begin
+        stream_cycle = (round * SYMBOL_CYCLES) / ROUNDS;
         n_cur <= 16'(round);
         if (round % ROUNDS == 0 && round >= ROUNDS) begin
           trigger <= 1'b1;
@@ -114,22 +123,38 @@ module window_sched_tb;
 
   // Overlap mode drops busy before the last pass, as an engine that loads
   // the next window during its unload would. Slow mode holds busy through
-  // done and is slower than the slot period.
+  // done and is slower than the slot period. Every window sends its 32
+  // spectrum beats on the shared bus in the cycles up to its done.
   bit slow_engines = 0;
   int done_queue [NUM_ENGINES][$];
   int busy_until [NUM_ENGINES];
   int started_count = 0;
+  int last_done [NUM_ENGINES];
+  int overlaps = 0;
 
   always @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (!rst_n) begin
         done_queue[e].delete();
         busy_until[e] = -1;
+        last_done[e]  = -1;
       end else if (eng_start[e]) begin
+        int done_at;
         if (eng_busy[e]) fail($sformatf("engine %0d started while busy", e));
         started_count++;
+        done_at       = cycle + (slow_engines ? SLOW_CYCLES : DONE_CYCLES);
         busy_until[e] = cycle + (slow_engines ? SLOW_CYCLES : BUSY_CYCLES);
-        done_queue[e].push_back(cycle + (slow_engines ? SLOW_CYCLES : DONE_CYCLES));
+        done_queue[e].push_back(done_at);
+
+        // beats on the shared bus
+        for (int other = 0; other < NUM_ENGINES; other++) begin
+          if (other != e && last_done[other] > done_at - BEATS && last_done[other] < done_at + BEATS) begin
+            overlaps++;
+            fail($sformatf("engine %0d beats %0d to %0d overlap engine %0d beats up to %0d",
+                           e, done_at - BEATS + 1, done_at, other, last_done[other]));
+          end
+        end
+        last_done[e] = done_at;
       end
       eng_busy[e] <= (busy_until[e] > cycle);
       eng_done[e] <= (done_queue[e].size() != 0 && done_queue[e][0] == cycle + 1);
@@ -161,6 +186,8 @@ module window_sched_tb;
   int        refused = 0;
   int        dropped = 0;
   int        payload_started = 0;
+  int        payload_slots [$];
+  int        payload_ages [$];
   bit        drop_was_valid = 0;
   bit        drop_was_ready = 0;
 
@@ -223,7 +250,9 @@ module window_sched_tb;
 
   bit check_slots = 1;
   bit exact_drops = 0;
+  bit count_searches = 0;
   int slot_base = -1;
+  int search_next = 0;
   int table_count;
 
   always @(posedge clk) begin
@@ -236,7 +265,13 @@ module window_sched_tb;
       drop_was_valid = 0;
       slot_base      = -1;
     end else begin
-      if (trigger && run) slot_base = cycle;
+      if (trigger && run) begin
+        if (count_searches && slot_base >= 0 && cycle - slot_base >= SYMBOL_CYCLES && search_next != SEARCH_SLOTS) begin
+          fail($sformatf("%0d search slots started in the symbol of cycle %0d", search_next, slot_base));
+        end
+        slot_base   = cycle;
+        search_next = 0;
+      end
       if (!run) slot_base = -1;
 
       // ---------------------------------------------------------- drops
@@ -276,6 +311,10 @@ module window_sched_tb;
             if (winner != r && !slow_engines) fail($sformatf("window %0d started, oldest ready is %0d", records[r].id,
                                             winner < 0 ? -1 : records[winner].id));
             close_record(r, cycle - 1);
+            if (slot_base >= 0) begin
+              payload_slots.push_back((cycle - slot_base - 2) / SLOT_CYCLES);
+              payload_ages.push_back(age_at(cycle - 4, records[r].start));
+            end
           end
         end
       end
@@ -301,6 +340,22 @@ module window_sched_tb;
             end
           end
           if (eng_start[e] !== expect_start) fail($sformatf("eng_start[%0d] %0b, expected %0b", e, eng_start[e], expect_start));
+        end
+      end
+
+      // ---------------------------------------------------------- search order
+      // Waiting slots start late but in order, each on its own engine
+      if (slot_base >= 0 && cycle - slot_base >= 2) begin
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+          if (eng_start[e] && eng_desc.kind == KIND_SEARCH) begin
+            if (eng_desc.chan != 5'(search_next) || e != search_next % NUM_ENGINES
+                || eng_desc.start != 16'(n_history[slot_base % HISTORY] - 16'd64)) begin
+              fail($sformatf("search slot %0d started channel %0d on engine %0d", search_next, eng_desc.chan, e));
+            end else if (cycle - slot_base - 2 < SLOT_CYCLES * search_next) begin
+              fail($sformatf("search slot %0d started %0d cycles after the trigger", search_next, cycle - slot_base));
+            end
+            search_next++;
+          end
         end
       end
 
@@ -348,8 +403,21 @@ module window_sched_tb;
     req_valid <= 1'b0;
   endtask
 
+  task automatic send_window(int start);
+    @(posedge clk);
+    req_valid <= 1'b1;
+    req_desc  <= id_desc(next_id, 16'(start));
+    next_id++;
+    @(posedge clk);
+    req_valid <= 1'b0;
+  endtask
+
   task automatic wait_round(int value);
     while (int'(n_cur) != value) @(posedge clk);
+  endtask
+
+  task automatic wait_trigger();
+    do @(posedge clk); while (!trigger);
   endtask
 
   task automatic random_traffic(int cycles, int percent, bit random_ready);
@@ -374,6 +442,12 @@ module window_sched_tb;
   // ==========================================================================
 
   int drops_before;
+  int started_before;
+  int trigger_at;
+  int early_first;
+  int early_last;
+  int early_busy;
+  int slot_start_at;
 
   initial begin
     repeat (4) @(posedge clk);
@@ -465,6 +539,74 @@ module window_sched_tb;
     wait_round(ROUNDS + 30);
     $display("stream pause: perf_revisit %0d", perf_revisit);
     if (perf_revisit != 16'd8191) fail($sformatf("perf_revisit %0d after the pause", perf_revisit));
+
+    // ---------------------------------------------------------- idle payload slots
+    // With the trigger at round 192, window A is 63 rounds old at the choice
+    // of slot 28 and 65 at that of slot 29. Window B is 63 at the choice of
+    // slot 32 and 64 at that of slot 33.
+    slow_engines = 0;
+    wait_round(ROUNDS * 2 + 1);
+    check_slots    = 1;
+    drops_before   = dropped;
+    started_before = payload_started;
+    payload_slots.delete();
+    payload_ages.delete();
+    send_window(ROUNDS * 3 - 19);
+    send_window(ROUNDS * 3 - 12);
+    wait_round(ROUNDS * 4 - 1);
+    $display("idle payload slots: %0d started, %0d dropped", payload_started - started_before, dropped - drops_before);
+    foreach (payload_slots[k]) $display("  slot %0d at age %0d", payload_slots[k], payload_ages[k]);
+    if (payload_slots.size() != 2 || payload_slots[0] != 29 || payload_slots[1] != 33 || dropped != drops_before) begin
+      fail("windows A and B not started in slots 29 and 33");
+    end
+
+    // ---------------------------------------------------------- early triggers
+    // Each trial brings a trigger early, later in the symbol every time, and
+    // a regular symbol follows it. Search windows only.
+    check_slots    = 0;
+    count_searches = 1;
+    early_first    = SYMBOL_CYCLES;
+    early_last     = 0;
+    early_busy     = 0;
+    for (int trial = 0; trial < EARLY_TRIALS; trial++) begin
+      wait_trigger();
+      trigger_at = cycle;
+      repeat (EARLY_FIRST + trial * EARLY_STEP) @(posedge clk);
+      rush_to = (int'(n_cur) / ROUNDS + 1) * ROUNDS - 1;
+      wait_trigger();
+      if (cycle - trigger_at < early_first) early_first = cycle - trigger_at;
+      if (cycle - trigger_at > early_last) early_last = cycle - trigger_at;
+      if (eng_busy[0]) early_busy++;
+    end
+    wait_trigger();
+    $display("early triggers: %0d at %0d to %0d cycles, engine 0 busy at %0d, %0d output overlaps",
+             EARLY_TRIALS, early_first, early_last, early_busy, overlaps);
+    if (early_last >= SYMBOL_CYCLES || early_busy == 0) fail("early triggers missed a busy engine");
+
+    // ---------------------------------------------------------- early trigger after a payload start
+    // Slot 28 is idle, so engine 0 is free when the trigger comes a few
+    // cycles after window A started on engine 1 in slot 29.
+    payload_slots.delete();
+    send_window(int'(n_cur) - 19);
+    slot_start_at = -1;
+    for (int t = 0; t < SYMBOL_CYCLES && slot_start_at < 0; t++) begin
+      @(posedge clk);
+      if (eng_start[1] && eng_desc.kind != KIND_SEARCH) slot_start_at = cycle;
+    end
+    if (slot_start_at < 0) fail("window A not started in slot 29");
+    rush_to = (int'(n_cur) / ROUNDS + 1) * ROUNDS;
+    wait_trigger();
+    if (slot_start_at >= 0 && (eng_busy[0] || cycle - slot_start_at >= BEATS)) begin
+      fail($sformatf("trigger %0d cycles after window A, engine 0 busy %0b", cycle - slot_start_at, eng_busy[0]));
+    end
+    wait_trigger();
+    $display("early trigger after a payload start: %0d started, %0d output overlaps", payload_slots.size(), overlaps);
+
+    // ---------------------------------------------------------- regular symbol after
+    wait_trigger();
+    check_slots = 1;
+    wait_round(int'(n_cur) + ROUNDS - 2);
+    count_searches = 0;
 
     $display("window_sched_tb: %0d cycles, %0d errors", cycle, errors);
     if (errors == 0) $display("PASS");
