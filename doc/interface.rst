@@ -47,10 +47,12 @@ test_mode and scan_en are 0 in functional use, and scan_out[7:0] then read 0.
 A sample is taken on every clk_core edge at which smp_valid is 1. Rounds,
 channel order and the sample index are given in the design specification,
 section 3. The port takes no sample while the switched domain is off, in
-reset, or before the first channel 0 sample after CTRL.RUN rises, and such
-samples are lost without a count. A channel number of 28 or more is dropped
-and counted in BADCHAN. A channel out of order is stored and counted in
-SEQERR.
+reset, or before the first channel 0 sample after the datapath starts on
+CTRL.RUN (design specification, section 10). Such samples are lost, and
+only those with a channel number of 28 or more are counted. A channel
+number of 28 or more is dropped and counted in BADCHAN whenever the
+datapath runs on CTRL.RUN, also before the first channel 0 sample. A
+channel out of order is stored and counted in SEQERR.
 
 3. Register port
 ================
@@ -96,7 +98,8 @@ Addr     Name          Access  Reset      Fields
 0x007    SOFT_SHIFT    RW      7          [3:0] right shift of soft-bit and frequency-offset values
 0x008    OUT_LEVEL     RO      0          [8:0] committed words ready to read
 0x009    OUT_DATA      RO      0          [15:0] next word, [16] valid. A read with valid 1 removes it.
-0x00A    OUT_DROPS     RO      0          [15:0] frames dropped for lack of buffer space, wrapping
+0x00A    OUT_DROPS     RO      0          [15:0] frames dropped for lack of buffer space, wrapping,
+                                          cleared by rst_host_n only
 0x010    BADCHAN       RO      0          [15:0] samples dropped for channel 28 or more
 0x011    SYNC          RO      0          [15:0] sync events sent to the matcher
 0x012    HDRFAIL       RO      0          [15:0] invalid headers
@@ -114,6 +117,9 @@ Addr     Name          Access  Reset      Fields
 0x01C    SEQERR        RO      0          [15:0] samples with a channel out of order
 =======  ============  ======  =========  =============================================================
 
+reg_irq is the OR of the IRQ_STATUS bits enabled in IRQ_ENABLE, registered
+once on clk_host.
+
 The power states in PWR_STATUS are coded as follows.
 
 =====  ==========  ==============================================================
@@ -129,10 +135,11 @@ Code   State       Meaning
 7      DOWN_LOW    switched reset asserted, gate closed, pwr_en low, waiting for pwr_good low
 =====  ==========  ==============================================================
 
-The time-out flags and the power-loss flag of PWR_STATUS stay set until the
-next write of PWR_CTRL. PWR_DONE is raised on reaching ON and on every
-arrival in OFF from DOWN_LOW, after a loss too. The controller follows
-PWR_CTRL.ON whenever it is in OFF, so after a loss or a time-out the host
+The time-out flags of PWR_STATUS stay set until the next write of PWR_CTRL.
+The power-loss flag stays set until the first write of PWR_CTRL after the
+controller has reached OFF and cleared its own flag. PWR_DONE is raised on
+reaching ON and on every arrival in OFF from DOWN_LOW, after a loss too.
+The controller follows PWR_CTRL.ON whenever it is in OFF, so after a loss or a time-out the host
 clears ON to stay off. The host clears CTRL.RUN before it clears ON;
 otherwise the datapath never becomes idle and power-down waits for the idle
 time-out.
@@ -144,8 +151,8 @@ Addresses 0x010 to 0x01C are held in the switched domain and fetched through
 the status handshake of the design specification, section 10, in at most 16
 clk_host cycles. While the clamps are closed or the switched reset is
 asserted, they read 0 at once without a fetch, and a fetch under way when
-either happens ends at once with 0. All counters wrap at 2^16 and clear with
-the switched reset.
+either happens ends at once with 0. These counters wrap at 2^16 and clear
+with the switched reset.
 
 3.4 Output buffer reads
 -----------------------

@@ -118,9 +118,15 @@ to P - 1, and the fragment count runs on, so the copy hops on.
 2.5 Channel conditions assumed
 ------------------------------
 
-The channelizer corrects each channel to within half a bin (12.5 kHz), so the
-preamble's dechirped peak gives the timing offset directly. The residual
-offset is reported, not corrected (section 5.3).
+The channelizer corrects each channel to within half a bin (12.5 kHz). The
+chips of a frame may also lag the sample grid, and a lag of a fraction of a
+chip moves every dechirped tone that fraction of a bin lower. A frame is
+received when its preamble tone, counting both, lies within 0.44 bin (11 kHz)
+of a bin at a signal-to-noise ratio of 10 dB or more per sample, or within
+0.46 bin without noise. The preamble's dechirped peak then gives the timing
+offset directly. Nearer half a bin the integer peak and the plain binary
+header symbols fall on either bin, and the frame can be lost at any signal
+level. The residual offset is reported, not corrected (section 5.3).
 
 3. Sample stream and rings
 ==========================
@@ -135,7 +141,8 @@ once and in order. At 115 MHz a round lasts 71.875 cycles on average (64
 rounds in exactly 4,600 cycles), and at 125 MHz 78.125 cycles (64 rounds in
 exactly 5,000 cycles, section 14.7). A sample with a channel number of 28 or more is dropped
 and counted (BADCHAN) while CTRL.RUN is 1. A sample whose channel is not the previous channel plus
-one (27 followed by 0) is stored as usual and counted (SEQERR). A sample
+one (27 followed by 0) is stored as usual and counted (SEQERR). The first
+channel 0 sample after the index restarts (section 3.2) is not counted. A sample
 dropped for BADCHAN leaves the channel sequence check untouched.
 
 3.2 Sample index
@@ -173,14 +180,21 @@ erased unless it was already chosen for a payload slot (section 4.2).
 -----------------
 
 A symbol trigger occurs at every channel 0 sample whose index n is a multiple
-of 64 and at least 64, that is every 64 rounds (5,000 cycles at 125 MHz). Each trigger opens 40 slots
+of 64, that is every 64 rounds (5,000 cycles at 125 MHz). The first trigger
+after the index restarts (section 3.2) is at n = 64, and n = 0 after a wrap
+of the index triggers as usual. Each trigger opens 40 slots
 of 115 cycles. Slot i starts 115i cycles after the trigger, on engine i mod 2.
-An engine runs one window in at most 230 cycles, so each engine starts a
-window every 230 cycles and the two engines stay 115 cycles apart. With the
-trigger in cycle T, slot i starts in cycle T + 2 + 115i. If an engine is
-still busy at its slot's start, the slot waits for it, and later slots that
-fall due before it starts wait too. A trigger restarts the schedule at slot
-0 and abandons slots of the previous symbol that have not started.
+A window keeps its engine busy until its last beat, 203 cycles after its
+start and one cycle later for each refused ring request (section 14.2). With
+the channels in order each engine therefore starts a window every 230 cycles
+and the two engines stay 115 cycles apart. With the trigger in cycle T, slot
+i starts in cycle T + 2 + 115i. A slot starts only while its engine is idle
+and at least 100 cycles after the previous start on either engine (section
+4.5). A slot that falls due before then waits, and later slots that fall due
+before it starts wait too. The spacing counts from the last start, also
+across a trigger or a time with CTRL.RUN at 0. A trigger restarts the
+schedule at slot 0 and abandons slots of the previous symbol that have not
+started.
 
 Slots 0 to 27 are search windows of channel i, starting at s = n_trig - 64
 (the last complete 64-sample grid window of every channel). Slots 28 to 39
@@ -197,18 +211,23 @@ entry, and an entry is freed when its window starts. The choice for a
 payload slot takes two cycles and reads the ages of its first cycle, two
 cycles before the slot falls due and three cycles before its engine
 starts: with the trigger in cycle T, the choice for slot i reads the ages
-of cycle T - 1 + 115i. It takes the ready entry (window age 64 to 126)
-with the largest age, ties to the lowest entry, and holds it until the
-slot starts it. A held entry is never erased, so an entry chosen at age
+of cycle T - 1 + 115i. A slot that waits (section 4.1) makes its choice as
+soon as the slot before it has started or stayed idle. The choice takes the
+ready entry (window age 64 to 126) with the largest age, ties to the lowest
+entry, and holds it until the slot starts it. A held entry is never erased, so an entry chosen at age
 126 may start at age 127. Its window is still whole then: at 125 MHz no
-slot waits for its engine (section 14.7), so the start follows the choice
-by three cycles, more than 75 cycles before round s + 128 overwrites
+slot waits while the channels arrive in order (section 14.7), so the start
+follows the choice by three cycles, more than 75 cycles before round s + 128 overwrites
 sample s, and the load reads sample s + 2k about 2k cycles after the
 start, long before round s + 128 + k overwrites it. An entry whose age passes 126 is removed and reported to the
 peak unit as an erased window, one per cycle at most, lowest entry first
 when several expire together. A payload slot with no
-ready entry stays idle. While CTRL.RUN is 0 no slot starts and the table is
-emptied without erasure reports.
+ready entry stays idle, and the next payload slot makes a choice of its
+own. While CTRL.RUN is 0 no slot starts and the table is emptied without
+erasure reports. A window already running when CTRL.RUN falls runs to its
+end. Its spectrum counts in SPECSIG, a search window updates its channel's
+state and a sync it finds counts in SYNC, a payload window's soft bits count
+in SOFTSIG, and the matcher discards its result.
 
 4.3 Engine
 ----------
@@ -273,8 +292,19 @@ rtl/chirp_rom.sv and rtl/twiddle_rom.sv.
 
 The last pass sends two bins a cycle for 32 cycles to the peak unit, each
 with its bin index, together with the window descriptor. Beat n carries
-positions 2n and 2n + 1, that is bins bitrev6(2n) and bitrev6(2n) + 32. Engines are 115 cycles apart,
-so their outputs never overlap on the shared bus.
+positions 2n and 2n + 1, that is bins bitrev6(2n) and bitrev6(2n) + 32.
+
+The beats of a window come 172 to 203 cycles after its start, one cycle
+later for each refused ring request. The peak unit needs the first beat of a
+window at least 12 cycles after the last beat of the one before. Starts at
+least 100 cycles apart (section 4.1) put 69 cycles between the two when no
+request is refused, which leaves 57 cycles for refused requests that delay
+the earlier window more than the later one. With the channels in order a
+load meets at most 16 (section 14.2), and only a stream that sends about 40
+extra samples to one ring during a single load can use up the rest. The
+spacing is below half of the shortest time between two starts of one engine
+(205 cycles), so slots that wait after an early trigger catch up as fast as
+the engines allow.
 
 5. Peak unit
 ============
@@ -291,7 +321,8 @@ lowest bin index. Every spectrum adds to the spectrum signature SPECSIG
 -------------------
 
 The peak unit keeps a state for each channel: a count (0 to 3, 3 meaning
-locked), a phase phi (6 bits) and an age (0 to 7). For a search window of
+locked), a phase phi (6 bits) and an age (0 to 8). CTRL.RUN leaves this
+state as it is, and the switched reset clears it. For a search window of
 channel c starting at s with peak b and peak magnitude M:
 
 * not locked: if M >= DETECT_THR and the count is at least 1 and
@@ -306,8 +337,11 @@ channel c starting at s with peak b and peak magnitude M:
   wholly inside the SFD, and the share of preamble left in the window
   decides. The unit sends a sync
   event {c, s0, foff} to the matcher and the count becomes 0. Otherwise, if
-  m_pre < DETECT_THR or the age is 7, the count becomes 0 (lock lost);
-  else the age goes up by one.
+  m_pre < DETECT_THR or the age is 8, the count becomes 0 (lock lost);
+  else the age goes up by one. A lock made in the third window of an
+  eight-symbol preamble meets the SFD at age 6 at most, so the limit leaves
+  room for two earlier windows that peak at the preamble's phase, and a
+  preamble of twelve symbols loses its lock before the SFD.
 
 DETECT_THR must lie below half the weakest preamble peak to be detected,
 because the window that holds the end of the preamble sees only part of the
@@ -476,7 +510,8 @@ after the data of that read returns.
 ================
 
 The buffer is a two-port 256x16 macro on VDD_AON, port A written on clk_core,
-port B read on clk_host. The write side puts a frame's words after the commit
+port B read on clk_host. The buffer holds 256 words, and no word is kept
+free. The write side puts a frame's words after the commit
 pointer and moves the commit pointer past the frame only at a last word that
 carries a good verdict. A bad frame, an unfinished frame when the clamps
 close, and a frame that would overrun the read pointer (buffer full) are
@@ -502,9 +537,14 @@ frame.
 
 The register map, the port protocol and the outcome of every collision are
 given in the interface specification, sections 3 and 4. Configuration
-registers that the switched domain reads (DETECT_THR, SOFT_SHIFT) accept
-writes only while CTRL.RUN is 0, so they are static whenever the datapath
-runs.
+registers that the switched domain uses (DETECT_THR, SOFT_SHIFT) accept
+writes only while CTRL.RUN is 0. The peak unit reads clk_core copies of
+them, taken when the datapath starts on the synchronized CTRL.RUN. A start
+waits until no window of an earlier run is left in an engine or the peak
+unit, 16 cycles after the last one leaves its engine, so a copy never
+changes while a window can use it. The registers cannot change while the
+copies are taken, because an access to CTRL and one to either register are
+at least two clk_host cycles apart.
 
 Status registers of the switched domain are fetched over a four-phase
 request/acknowledge handshake: clk_host raises the request with the status
@@ -576,7 +616,10 @@ Each clock has its own reset input, asserted asynchronously and released
 through a two-flop reset synchronizer. The switched domain's reset is
 asserted by rst_core_n or by the controller's sw_rst_n and released on
 clk_core. The output buffer has one reset asserted by either reset input and
-released into each side through that side's synchronizer.
+released into each side through that side's synchronizer. The read side
+takes the assertion of rst_core_n through a clk_host synchronizer too, two
+or three clk_host edges late, because the registers that read it are reset
+by rst_host_n alone.
 
 The table gives what a reset of one domain alone does.
 
@@ -617,6 +660,8 @@ The power controller runs on clk_host. Its sequences are:
    the clamps (reset, gate, pwr_en), with the error flag and an interrupt.
    The flag is cleared only when the controller reaches off, so a short dip
    that the synchronizer misses still completes a full power-down.
+   PWR_STATUS[6] keeps showing it until the first write of PWR_CTRL after
+   the flag has cleared (interface specification, section 3.2).
 
 Each clamp-enable copy is asserted asynchronously and released synchronously
 in its own clock domain. The datapath idle flag is set while CTRL.RUN (as
@@ -833,9 +878,12 @@ MHz the 40 slots end 400 cycles before the next trigger.
 
 A window takes 203 cycles from start to its last spectrum beat: 64 cycles
 of load and pass 1, three passes of 32 cycles, and the last pass of 32 cycles
-with its pipeline. A refused ring request delays the window by one cycle. A
-load of 32 or 33 words meets at most one ring write every 4 cycles, so the
-window takes at most about 219 cycles, 11 under the period.
+with its pipeline. A refused ring request delays the window by one cycle.
+With the channels in order, a load of 32 or 33 words meets at most one ring
+write every 4 cycles, so the window takes at most about 219 cycles, 11 under
+the period. A burst of extra channel 0 samples (section 3.1) writes ring 0
+in every cycle and delays a load for as long as it lasts. The start spacing
+of section 4.1 then keeps the outputs apart (section 4.5).
 
 14.3 SRAM read margins
 ----------------------
@@ -937,8 +985,9 @@ Decode of a 341-step frame             24% of a symbol            22% of a symbo
 
 A symbol trigger still opens 40 slots of 115 cycles (section 4.1). They end
 4,600 cycles after the trigger, and both engines then stay idle for 400
-cycles until the next trigger, 8% of their time. An engine's slots come 230
-cycles apart and a window takes it at most 230 cycles, and the last window
+cycles until the next trigger, 8% of their time. With the channels in order
+an engine's slots come 230 cycles apart and a window takes it at most about
+219 cycles (section 14.2), and the last window
 of a symbol (slot 39, started 4,487 cycles after the trigger) ends by
 cycle 4,717, before the next trigger, so at 125 MHz no slot waits for its
 engine. The schedule therefore
@@ -974,14 +1023,15 @@ Unit           Counter                                 Counts                At 
 ring_bank      sample index, symbol trigger            channel 0 samples     trigger every 5,000 cycles
 window_sched   slot timer (115) and slot count (40)    cycles from trigger   slots end at 4,600 cycles, 400 idle cycles follow
 window_sched   payload choice, 2 cycles before a slot  cycles                unchanged
+window_sched   start spacing (100)                     cycles                unchanged
 sched_table    entry age, ready at 64, erased at 127   rounds                deadline about 4,920 cycles
 sched_perf     spectrum interval, chain limit 287      cycles                230 within a symbol, and the 630 cycles from
                                                                              slot 38 to the next slot 0 are not counted
 sched_perf     revisit stamp, 13 bits, saturating      cycles                5,000, which is 3,191 under saturation
-fft_engine     pass, beat and window length (230)      cycles                unchanged
-peak_unit      lock count (3) and lock age (7)         search windows        one a symbol, unchanged
+fft_engine     pass, beat and window length (203)      cycles                unchanged, refused requests not counted
+peak_unit      lock count (3) and lock age (8)         search windows        one a symbol, unchanged
 peak_unit      soft-value lanes (6)                    cycles                unchanged
-frag_matcher   context scan (64 words)                 cycles                unchanged, results at least 115 cycles apart
+frag_matcher   context scan (64 words)                 cycles                unchanged, results at least 100 cycles apart
 combiner       access phase                            cycles                unchanged
 viterbi        trellis step, traceback every 64 steps  trellis steps         unchanged
 viterbi_queue  queue level (8)                         frames                unchanged
