@@ -52,7 +52,7 @@ def main():
     samples = synthesize(scenario.symbols(), scenario.rounds)
     receiver = Receiver(samples, scenario.rounds, scenario.detect_thr,
                         scenario.soft_shift, scenario.badchan).run()
-    make_cases.report(scenario, receiver, 0.0)
+    make_cases.report(scenario.name, scenario, receiver, 0.0)
     if receiver.flags:
         for when, text in receiver.flags[:10]:
             print("    timing: cycle %s: %s" % (when, text))
