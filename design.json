@@ -82,6 +82,7 @@
    "+test=clean",
    "+test=long",
    "+test=workload +period_ns=8.0",
+   "+test=workload +cases=tests/cases/full_load +period_ns=8.0",
    "+test=rst_core",
    "+test=rst_host",
    "+test=power",

@@ -12,12 +12,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from datapath import NUM_CHANNELS                          # noqa: E402
 from frame_tx import CHIRP, Frame, synthesize              # noqa: E402
-from frame_tx import PAYLOAD_OFFSET                        # noqa: E402
+from frame_tx import HEADER_OFFSET, PAYLOAD_OFFSET         # noqa: E402
 from receiver import STATUS_NAMES, STREAM_115, STREAM_125  # noqa: E402
 from receiver import Receiver                              # noqa: E402
 
-CASES     = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-CASES_125 = os.path.join(CASES, "clk125")
+CASES      = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES_125  = os.path.join(CASES, "clk125")
+CASES_FULL = os.path.join(CASES, "full_load")
 
 END_MARK     = 0xFFFFFFFF
 PLAN_LINES   = 8
@@ -214,6 +215,75 @@ def overload():
     return Scenario("overload", frames)
 
 
+class HeaderBurst(Frame):
+    """Preamble, delimiter and a header that fails its check.
+
+    The receiver never asks for the payload of such a frame, so it is left
+    off the air to keep the channels free.
+    """
+
+    def __init__(self, channel, s0, pattern):
+        super().__init__(channel, s0, [0], pattern, 0, flip_header_crc=True)
+
+    def symbols(self):
+        return super().symbols()[:self.preamble + 6]
+
+    def end(self):
+        return self.s0 + PAYLOAD_OFFSET
+
+
+def unique_start(frames, s0):
+    """First start from s0 on whose s0 mod 64 no frame on air shares."""
+    while any((s0 - f.s0) % 64 == 0 and f.end() > s0 - 512 for f in frames):
+        s0 += 1
+    return s0
+
+
+def full_load():
+    rng = random.Random(603)
+    frames = []
+    first = 576
+
+    # Eight lanes carry frames of 23 payload symbols back to back, each next
+    # payload starting one symbol after the lane's last one ends, so the eight
+    # soft slots stay taken. The lanes form two groups of four, and the second
+    # group starts with a frame half as long again and ends with one half as
+    # long, so only four new headers meet the eight frames' payload windows at
+    # a time, and every lane ends in the same symbol.
+    size = 23
+    plans = [[size] * 3] * 4 + [[size + size // 2, size, size - size // 2]] * 4
+    left = [list(plan) for plan in plans]
+    starts = [first + 9 * (k % 4) + 2 * (k // 4) for k in range(8)]
+    while any(left):
+        lane = min((n for n in range(8) if left[n]), key=lambda n: starts[n])
+        s0 = unique_start(frames, starts[lane])
+        length = 2 * left[lane].pop(0) - 22 - rng.randint(0, 1)
+        frame = place(rng, frames, lambda c, p: Frame(c, s0, bits(rng, length), p, 0))
+        starts[lane] = frame.end() + 64 - PAYLOAD_OFFSET
+    horizon = max(frame.end() for frame in frames)
+
+    # The host reads the first eight frames decoded and then holds off
+    decoded = sorted(frames, key=lambda f: f.end())[:8]
+    read_first = sum(2 + (f.length + 15) // 16 for f in decoded)
+
+    # Headers that fail their check take most of the payload slots that the
+    # lanes leave. At most three contexts are in their header symbols at a
+    # time, because the 16 pending entries also hold a request of every lane
+    # and of each context that waits for its first header symbol.
+    def in_header(j):
+        return sum(1 for f in frames
+                   if f.s0 + HEADER_OFFSET < 64 * (j + 1) and f.s0 + PAYLOAD_OFFSET > 64 * j)
+
+    for j in range((first + HEADER_OFFSET) // 64, horizon // 64 - 5):
+        while all(in_header(j + h) < 3 for h in range(4)):
+            s0 = unique_start(frames, 64 * j - HEADER_OFFSET)
+            try:
+                place(rng, frames, lambda c, p: HeaderBurst(c, s0, p))
+            except RuntimeError:
+                break
+    return Scenario("workload", frames, read_first=read_first)
+
+
 SCENARIOS     = (clean, long_frame, workload, errors, overload)
 SCENARIOS_125 = (clean,)
 
@@ -229,9 +299,9 @@ def write_lines(name, values, digits, folder=CASES):
             handle.write("%0*X\n" % (digits, value))
 
 
-def write_chirp_table():
+def write_chirp_table(folder=CASES):
     write_lines("chirp_table.hex",
-                [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in CHIRP], 6)
+                [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in CHIRP], 6, folder)
 
 
 def write_scenario(scenario, receiver, folder=CASES):
@@ -301,6 +371,13 @@ def main():
     for build in SCENARIOS_125:
         if not build_case(build, STREAM_125, CASES_125, "clk125/"):
             failed = True
+
+    # Full load for power, under the workload's file names in a folder of
+    # its own, which the testbench's workload run reads with +cases
+    os.makedirs(CASES_FULL, exist_ok=True)
+    write_chirp_table(CASES_FULL)
+    if not build_case(full_load, STREAM_115, CASES_FULL, "full_load/"):
+        failed = True
 
     return 1 if failed else 0
 

@@ -22,7 +22,9 @@ POWER_NAMES   = $(POWER_SIM)/nets.txt
 POWER_TOGGLES = $(POWER_SIM)/toggles.dat
 POWER_DUTY    = $(POWER_SIM)/duty.txt
 POWER_STEPS   = $(POWER_DIR)/steps.tsv
-POWER_RUN    := +test=workload +period_ns=8.0
+# The full-load run of sign-off's power check. The estimate counts the whole
+# run, where sign-off reads its window from 630 to 3,206 us.
+POWER_RUN    := +test=workload +cases=tests/cases/full_load +period_ns=8.0
 
 # ============================================================================
 # Gate-level workload run

@@ -117,7 +117,13 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # ---------------------------------------------------------------- power
 [power]
-workload = "test=workload,period_ns=8.0"
+# Full load of the IR budget as far as the design can be driven: every
+# channel searched and eight frames assembling, which keep the decoder busy
+# about 1% of the time. The window leaves out the first preambles and
+# headers and ends after the last frames are decoded.
+workload = "test=workload,cases=full_load,period_ns=8.0"
+from_ns  = 630000
+to_ns    = 3206000
 
 # The supply pins that flow/pdn.tcl places where the chip's TopMetal2 lands,
 # as make supply-pins lists them
