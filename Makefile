@@ -197,7 +197,7 @@ signoff: $(FINAL_DB) $(FINAL_GDS)
 # Continuous integration
 # ============================================================================
 
-.PHONY: ci ci-verify ci-flow ci-bench ci-mutants ci-coverage
+.PHONY: ci ci-verify ci-flow ci-bench ci-bench-125 ci-mutants ci-coverage
 
 # Cores of the 15-core CI machine
 CI_FLOW_CORES     := 4
@@ -209,7 +209,7 @@ CI_COVERAGE_CORES := 2
 # about nine minutes on one core, so they run side by side, each in its own
 # output folder. Bench and coverage need few cores after that compile, and
 # the mutants take the cores that the flow lane leaves.
-CI_VERIFY := ci-mutants ci-coverage ci-bench model-test unit
+CI_VERIFY := ci-mutants ci-coverage ci-bench ci-bench-125 model-test unit
 
 # Every lane starts at once. With -k the other lanes run to their end after
 # one has failed, and make still exits with an error.
@@ -221,6 +221,11 @@ ci-verify:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_BENCH_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Both cases of the 125 MHz stream, one after the other in one build folder
+ci-bench-125:
+	$(MAKE) bench-125
+	$(MAKE) bench-125 STREAM_125_ARGS=+cases=tests/cases/clk125_early_lock
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_MUTANT_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants

@@ -145,7 +145,20 @@ errors      bad CRC-16, bad header CRC, weak frame,    every word, CRCFAIL, HDRF
             channels 28 to 31, requests that meet
 overload    20 frames with one s0, 16 contexts         every word, SYNC, CTXDROP, WINDROP,         none    411,283
             admitted                                   FRAMEDROP, HDRFAIL
+full_load   the workload sequence on the vectors of    every word, status, OUT_LEVEL, OUT_DROPS,   C5      412,319
+            tests/cases/full_load: eight lanes of      PERFSPEC at most 240, PERFVISIT at most
+            back-to-back frames (24) and 27 failing    4,600
+            headers, host reading 36 words
 ==========  =========================================  ==========================================  ======  =========
+
+The full_load run is the workload run with ``+cases=tests/cases/full_load``
+(sign-off names it test=workload,cases=full_load). Its vectors give the
+load at which power and static drop are signed off. Between 630 and 3,206
+us, the window that the power check reads, every channel is searched in
+every symbol, eight frames assemble 93.0% of the time, the engines' gates
+are open 86.2% and 83.9% of it and the decoder's 1.09%. These figures were
+read once by a monitor around the testbench, which is not part of the
+project, and no check holds the run to them.
 
 Frames that a run cuts on purpose are expected optionally: the host may read
 them whole or not at all, and every frame before them must arrive.
@@ -436,7 +449,8 @@ PERFSPEC in 1 to 240 and PERFVISIT in 1 to 5,000 cycles, and powers down
 through the idle flag. Acknowledges must come within 4 clk_host cycles,
 16 for status reads. It is built with Verilator like the unit testbenches,
 with the RTL assertions on, and is not part of the sign-off bench check.
-The result is listed below.
+CI runs it on this case and on the case of section 10.7 (``make
+ci-bench-125``). The result is listed below.
 
 ================  ======  ========  ======  =================================================
 Run               Result  Cycles    CPU     Figures
@@ -472,6 +486,46 @@ mutants             pass                  27 of 30 and 14 of 20, the survivors o
                                           section 10.4, 618 s on four cores
 bench               pass, 13 of 13 items  48 to 57 s on three cores
 ==================  ====================  =============================================
+
+10.7 Repairs of release 1.3
+---------------------------
+
+Five faults of the RTL were mended after run 41 (design specification,
+sections 4.1, 4.2, 4.5, 5.2, 10 and 11.2). The first three have tests that
+fail on the RTL before the mend. The other two are crossings, which no
+simulation shows. For them the crossing waivers of the sign-off
+configuration name the synchronizers that each reset may reach and the
+clk_core copies of DETECT_THR and SOFT_SHIFT, and the crossings check fails
+the RTL before the mend on them. The tests are listed below.
+
+============================  ==============================================  ==============================  ==========================
+Fault                         Test                                            Before the mend                 After the mend
+============================  ==============================================  ==============================  ==========================
+Payload choice after an       window_sched_tb, idle payload slots: windows    no start in slots 29 to 39,     both start, in slots 29
+idle payload slot             at age 63 at slots 28 and 32, ready at the      windows not started             and 33, at ages 65 and 64
+                              next slot
+Engine outputs after an       window_sched_tb: no beats of the two engines    73 errors, 57 overlaps in the   pass
+early trigger                 overlap, search slots follow section 4.1, over  70 early triggers
+                              70 early triggers (engine 0 busy at 33) and
+                              one after a payload start
+Window length under ring      fft_engine_tb: a window takes 203 cycles and    the bound fails at 202 (208     pass at 203
+refusals                      one for each refused request                    cycles with 5 refusals)
+Lock two windows early        peak_unit_tb, lock two windows early; model     no sync; 4 of 8 words, SYNC 1   sync at 1,536 with s0
+                              self-test test_lock_two_windows_early; stream   of 2                            1,503; 8 of 8 words
+                              case tests/cases/clk125_early_lock
+rst_core_n into clk_host,     sign-off crossings with the narrowed waivers,   11 of 16 items                  16 of 16 items
+configuration copies          on a scan database of each RTL
+============================  ==============================================  ==============================  ==========================
+
+The stream case runs with ``make bench-125
+STREAM_125_ARGS=+cases=tests/cases/clk125_early_lock``. The case in the
+noise-free model needs header 0x0B5020 (LEN 22, PAT 10) for frame 0, whose
+header symbol 0 peaks at frame 1's phase in the windows at 832 and 896. The
+scheduler's bench models each engine's output as a fixed delay from its
+start, so it sees an overlap only where two starts are fewer than 32 cycles
+apart, and a window delayed by ring refusals is judged by the engine's own
+assertion. A lock that three earlier windows move forward is still lost,
+since the age limit is a margin.
 
 11. Power checks on the final layout
 ====================================

@@ -314,7 +314,8 @@ make ci
 
 `make ci` runs the reference model's self-test, the unit benches, the
 top-level bench with the locked limits (`signoff run --only
-lock,design,bench`), mutants and coverage, and, beside them, the flow from
+lock,design,bench`), the two cases of the 125 MHz stream bench, mutants and
+coverage, and, beside them, the flow from
 synthesis through detailed placement with its stops on unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies,
 the floorplan and scan check on the placed database, and `signoff run
