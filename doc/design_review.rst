@@ -295,8 +295,12 @@ C4     The specification did not say where clock buffers are placed.  high      
                                                                                 of each new buffer).
 C5     The power shares in the clock section named no run, and        medium    Shares now name release 1.1's sign-off power     Power reading of the clock stage
        gating can cost power at full load, where most enables are               check as estimates. Gates are inferred only for  against release 1.1; sign-off power
-       high, while the IR budget was derived without gates.                     groups of four or more registers. The IR check   and ir. Full-load power is not
-                                                                                runs at the new workload power.                  simulated (open)
+       high, while the IR budget was derived without gates.                     groups of four or more registers. Power and IR   and ir on the full-load run (every
+                                                                                are judged at full load on the testbench's       channel searched, eight frames
+                                                                                full-load run (specification, section 14.5).     assembling 93% of the time, decoder
+                                                                                                                                 busy 1.1%, its most). A decoder busy
+                                                                                                                                 in every cycle is not simulated
+                                                                                                                                 (open)
 C6     The 150 ps clock-pin slew limit is given at the typical        low       Every clock net also meets the kit's slew limit  Clock stage electrical report at
        corner, which the flow does not time, and a gate of drive 1              at the slow corner. The tree builder buffers     the slow corner; sign-off
        can carry several leaves.                                                every gate's net like any other clock net.       electrical and clocks (typical

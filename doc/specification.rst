@@ -595,8 +595,8 @@ follows scan_en. Smaller groups keep the multiplexer, and so do the
 always-on units and the decoder. Some always-on enables follow the clamps
 and the power-loss flag, which change at any time in a cycle, and a gate's
 latch must not be the first to sample them. The decoder's own gate is open
-for under 1% of the workload, so register gates behind it would save
-nothing. A register and its gate are always in the same module, domain and
+about 1% of the time even at full load (section 14.5), so register gates
+behind it would save nothing. A register and its gate are always in the same module, domain and
 clock, so gating adds no crossing, and a gate may stand behind an engine's
 unit gate. Gated registers hold their value between loads exactly as
 behind the multiplexer, so the netlist is proven equivalent to the RTL with
@@ -921,7 +921,19 @@ that bound. 12-bit metrics compare correctly whenever the spread is under
 
 The drop limit is 2% at 1.25 times the full-load power, held separately on
 VDD_SW, VDD_AON and VSS at the slow corner. Static drop scales with current,
-so the workload's full-load power is held to 1.6%.
+so the drop at full-load power is held to 1.6%.
+
+Full load is every channel searched in every symbol, eight frames
+assembling and the decoder busy. Power and drop are signed off on the
+testbench's full-load run (tests/cases/full_load) between 630 and 3,206 us,
+in which every channel is searched, eight frames assemble 93% of the time
+and the engines run 86% and 84% of it. The decoder cannot be kept busy by
+traffic. Each assembling frame brings two trellis steps a symbol and a step
+takes about 3.2 cycles, so eight frames keep the decoder busy about 1.1% of
+the time (1.09% in that run), and a frame keeps its soft-bit slot until it
+is decoded. A decoder busy in every cycle is not simulated. The testbench
+sends a symbol every 4,600 cycles at any clock, so at 8.0 ns every rate
+that follows the stream is 8.7% above that of the air.
 
 14.6 Planned size
 -----------------
