@@ -36,8 +36,10 @@ changes no input of the flow.
   fixed configuration. Its flow inputs equal those of c53d8ea, so it is
   expected to build 41b's layout again. Its routing took 7,383 s and its
   netlists equal 41b's through routing (1_synth.v, 7_cts.v and
-  8_route.v, byte for byte); its first repair round was running when
-  this record was written.
+  8_route.v, byte for byte). Its first repair round was running when
+  the build folder was lost with the machine it ran on. 41c was not
+  started again, because five faults of the RTL were mended before the
+  next build, and release 1.3 is built anew from the mended RTL in run 42.
 
 ==================  =========  =========  ===================================================
 Stage               41a (s)    41b (s)    Result (41a; 41b equal up to routing)

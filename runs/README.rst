@@ -50,8 +50,10 @@ its leaves stage, whose row is the stage's reading with placement
 estimates on the changed nets. 41b's row is its sign-off, whose hold
 figure is a removal check of capture; that sign-off failed only on a
 fault of the configuration (the power workload's name), fixed at commit
-5b551b4. Run 41c is the
-release build of commit fad1613, which carries that fix. Areas from run 22 on exclude the
+5b551b4. Run 41c, the
+release build of commit fad1613, which carries that fix, was lost during
+its first repair round with its build folder. Run 42 builds release 1.3
+from the RTL with the repairs of five faults (commit b484529). Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -108,7 +110,8 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 40   40_release13_trial.rst      diodes     -0.023    n/a        +0.040    0         n/r   not read
 41a  41_release13_build.rst      leaves     +0.133    0.000      -0.035    0         n/r   not read
 41b  41_release13_build.rst      sign-off   +0.223    n/a        +0.032    0         0     1,278,043
-41c  41_release13_build.rst      running    n/r       n/r        n/r       n/r       n/r   not read
+41c  41_release13_build.rst      eco        n/r       n/r        n/r       n/r       n/r   not read
+42   42_release13_repairs.rst    running    n/r       n/r        n/r       n/r       n/r   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run

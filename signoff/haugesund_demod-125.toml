@@ -18,7 +18,8 @@ gds   = "build/flow/9_finish/6_final.gds"
 figure = "period_ns"
 max    = 8.0
 
-# Release 1.2's 32.02 mW scaled to 125 MHz is 34.8 mW
+# Set at the former workload run, where release 1.2's 32.02 mW scales to
+# 34.8 mW at 125 MHz. Power is now judged at full load (signoff/pending).
 [[goal]]
 figure = "power_mw"
 max    = 38.0
