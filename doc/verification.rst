@@ -581,7 +581,7 @@ the output buffer that soon after a cold start, since the shortest frame is
 state of the RTL a few hundred cycles before frame 0 of the clean vectors is
 written. scripts/power_cycle_snapshot_tb.sv runs the RTL on Verilator (two
 values) with the clean vectors from reset and power-up, and at stream cycle
-187,150 writes the value of every flop of the netlist, by the RTL register
+183,700 writes the value of every flop of the netlist, by the RTL register
 and bit in the flop's name, and every word and read register of the 13
 memories. It then checks that the four words of frame 0 follow and equal the
 model's (words 0 and 1 at 303 and 304 cycles after the state, words 2 and 3
@@ -617,7 +617,7 @@ sample of the stream in each step.
 Step  Stimulus                            Checked
 ====  ==================================  ================================================
 1     state of the clean vectors at       every flop holds its value
-      stream cycle 187,150
+      stream cycle 183,700
 2     pwr_good lost right after frame 0   words 0 to 2 equal the model's, and after
       word 2 is written (3 of 4 words)    power-up the power-loss flag is set, OUT_LEVEL
                                           is 0, OUT_DATA holds no word and OUT_DROPS is 0
@@ -770,7 +770,7 @@ clk_core cycles, 311 s). The results are listed below.
 ====================  ======  ===================================================
 Check                 Result  Figures
 ====================  ======  ===================================================
-power-cycle           pass    18,692 clk_core cycles of netlist after 187,150
+power-cycle           pass    18,692 clk_core cycles of netlist after 183,700
                               stream cycles of RTL, 3 off periods, no unknown
                               sample, SPECSIG 927F8352 and SOFTSIG 0 after both
                               power-ups as the model; 477 s

@@ -121,10 +121,10 @@ x-check: scripts/xcheck_tb.sv scripts/netlist_flops.v $(CHECK_CELLS)
 # so it must be the one the netlist was written from. A two-state RTL run of
 # the clean vectors writes the state that the netlist starts from, a few
 # hundred cycles before frame 0 reaches the output buffer (RTL word 0 at
-# stream cycle 187,453).
+# stream cycle 184,003).
 CHECK_NETS      = $(CHECK_DIR)/power_cycle_nets
 CHECK_SNAPSHOT  = $(CHECK_DIR)/power_cycle_snapshot
-SNAPSHOT_CYCLE ?= 187150
+SNAPSHOT_CYCLE ?= 183700
 CUT_WORDS      ?= 3
 FAULT_CLAMP    ?= u_aon_clamps.u_iso_fifo_wr_valid.u_iso
 
