@@ -10,6 +10,7 @@ ROUTE_DIR      := $(FLOW_DIR)/8_route
 ECO_DIR        := $(FLOW_DIR)/8_eco
 LEAVES_DIR     := $(FLOW_DIR)/8_leaves
 DIODES_DIR     := $(FLOW_DIR)/8_diodes
+SLEW_DIR       := $(FLOW_DIR)/8_slew
 FINISH_DIR     := $(FLOW_DIR)/9_finish
 
 STITCH_DB      := $(STITCH_DIR)/6_stitch.odb
@@ -18,6 +19,7 @@ ROUTE_DB       := $(ROUTE_DIR)/8_route.odb
 ECO_DB         := $(ECO_DIR)/8_eco.odb
 LEAVES_DB      := $(LEAVES_DIR)/8_leaves.odb
 DIODES_DB      := $(DIODES_DIR)/8_diodes.odb
+SLEW_DB        := $(SLEW_DIR)/8_slew.odb
 FINAL_DB       := $(FINISH_DIR)/6_final.odb
 FINAL_GDS      := $(FINISH_DIR)/6_final.gds
 FINAL_PNG      := $(FINISH_DIR)/layout.png
@@ -35,7 +37,7 @@ define backend_run
 	echo "flow: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(1)/$(2).log
 endef
 
-.PHONY: stitch cts route eco leaves diodes finish gds backend-clean
+.PHONY: stitch cts route eco leaves diodes slew finish gds backend-clean
 
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
@@ -43,6 +45,7 @@ route: $(ROUTE_DB)
 eco: $(ECO_DB)
 leaves: $(LEAVES_DB)
 diodes: $(DIODES_DB)
+slew: $(SLEW_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
@@ -160,8 +163,16 @@ $(DIODES_DB): $(LEAVES_DB) $(STAMPS)/diodes.sha
 	cp $(DIODES_PADS)/8_diodes.v $(DIODES_DIR)/8_diodes.v
 	@echo "flow: diodes stage took $$(( $$(date +%s) - $$(cat $(DIODES_DIR)/start.txt) )) s"
 
+# Drivers of pins over their slew limit on the padded layout's extraction
+$(eval $(call stamp_rule,slew,flow/slew.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(SLEW_DB): $(DIODES_DB) $(STAMPS)/slew.sha
+	@rm -rf $(SLEW_DIR)
+	$(call backend_run,$(SLEW_DIR),extract,FLOW_ODB=$< $(OPENROAD) flow/extract.tcl)
+	$(call backend_run,$(SLEW_DIR),slew,FLOW_ODB=$< FLOW_SPEF_DIR=$(SLEW_DIR) $(OPENROAD_ROUTE) flow/slew.tcl)
+	@grep -E "^Slew pass|^Driver made larger|^Nets routed|^Detailed route|^Nets without|^Pins over" $(SLEW_DIR)/slew.log
+
 $(eval $(call stamp_rule,finish,flow/finish.tcl flow/finish_settings.tcl flow/eco_settings.tcl flow/parasitics.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
-$(FINAL_DB): $(DIODES_DB) $(STAMPS)/finish.sha
+$(FINAL_DB): $(SLEW_DB) $(STAMPS)/finish.sha
 	$(call backend_run,$(FINISH_DIR),finish,FLOW_ODB=$< $(OPENROAD) flow/finish.tcl)
 	@cat $(FINISH_DIR)/clock_skew.rpt $(FINISH_DIR)/timing_final.rpt
 
