@@ -171,27 +171,37 @@ The block holds its own static drop, from the taps to every cell, under
 1.6% of the supply at full-load power, which is 2% at 1.25 times that load
 (design specification, section 14.5). The drop of the chip's grid up to
 the taps adds to it, so the chip's budget must leave that share to the
-block. The table gives the block's figures.
+block. The table gives the block's figures for the 125 MHz grade (release
+1.3, run 42 sign-off, not yet signed off) at full load.
 
 =========================  =======================  =====================
 Figure                     Value                    Source
 =========================  =======================  =====================
-Static drop, VDD_SW        0.47%                    run 37 sign-off
-Static drop, VDD_AON       0.09%                    run 37 sign-off
-Static drop, VSS           0.38%                    run 37 sign-off
-Power, total (estimate)    32.0 mW                  run 37 sign-off
-Power, VDD_SW (estimate)   30.3 mW                  run 37 sign-off
-Power, VDD_AON (estimate)  1.7 mW                   run 37 sign-off
-Decap on VDD_SW            1,803 pF (estimate)      run 37 decap cells
-Decap on VDD_AON           44 pF (estimate)         run 37 decap cells
+Static drop, VDD_SW        0.49%                    run 42 sign-off
+Static drop, VDD_AON       0.10%                    run 42 sign-off
+Static drop, VSS           0.48%                    run 42 sign-off
+Power, total (estimate)    43.9 mW                  run 42 sign-off
+Power, VDD_SW (estimate)   42.1 mW                  run 42 sign-off
+Power, VDD_AON (estimate)  1.8 mW                   run 42 sign-off
 =========================  =======================  =====================
 
-Power is at the slow corner with the activity of the bench's sustained
-workload. The VDD_AON figure sums the always-on units, the output buffer's
+Power is at the slow corner with clk_core at 8.0 ns and the activity of
+the testbench's full-load run from 630 to 3,206 us. Every channel is
+searched in every symbol, eight frames assemble 93% of that time and the
+engines run 86% and 84% of it. The decoder is busy 1.1% of the time, which
+is the most that traffic can give it, and a decoder busy in every cycle is
+not simulated. The testbench sends a symbol every 36.8 us against 40 us on
+the air, so every rate that follows the sample stream is 8.7% above the
+air rate. The VDD_AON figure sums the always-on units, the output buffer's
 SRAM and the always-on clock trees; the top-level cells (port buffers,
-repair buffers, fill) are counted on VDD_SW. Release 1.1 drew 60.1 mW. The SRAMs' share rests on
-the kit's Liberty models. The decap figures count the decap cells at the
-capacitance that the kit's SPICE models give at the slow corner.
+repair buffers, fill) are counted on VDD_SW. The SRAMs' share rests on the
+kit's Liberty models.
+
+Release 1.2 (run 37 sign-off, 115 MHz) was judged at the former workload
+run, not at full load: 32.0 mW (30.3 mW on VDD_SW, 1.7 mW on VDD_AON) with
+drops of 0.47% on VDD_SW, 0.09% on VDD_AON and 0.38% on VSS. Its decap
+cells hold 1,803 pF on VDD_SW and 44 pF on VDD_AON (estimate, at the
+capacitance that the kit's SPICE models give at the slow corner).
 
 5. Power sequence
 =================

@@ -53,7 +53,9 @@ fault of the configuration (the power workload's name), fixed at commit
 5b551b4. Run 41c, the
 release build of commit fad1613, which carries that fix, was lost during
 its first repair round with its build folder. Run 42 builds release 1.3
-from the RTL with the repairs of five faults (commit b484529). Areas from run 22 on exclude the
+from the RTL with the repairs of five faults (commit b484529); its row is
+the sign-off of the layout before the slew stage, which failed on one
+SRAM pin's slew by 1.0 ps. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -111,7 +113,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 41a  41_release13_build.rst      leaves     +0.133    0.000      -0.035    0         n/r   not read
 41b  41_release13_build.rst      sign-off   +0.223    n/a        +0.032    0         0     1,278,043
 41c  41_release13_build.rst      eco        n/r       n/r        n/r       n/r       n/r   not read
-42   42_release13_repairs.rst    running    n/r       n/r        n/r       n/r       n/r   not read
+42   42_release13_repairs.rst    sign-off   +0.158    n/a        +0.040    0         0     1,293,983
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -155,4 +157,6 @@ and the sign-off, with the kit's extra DRC rules, 114 minutes. Run 32's
 routing and 2,764 s in the two repair rounds. Run 37's ``make gds`` took
 2 hours 59 minutes (leaves stage 1,389 s, diodes stage 2,556 s) and its
 sign-off 59 minutes, with the project's checks and the antenna probe
-beside it.
+beside it. Run 42's ``make gds`` took 3 hours 31 minutes on a machine of 15
+cores (routing 2,837 s, repair rounds 3,662 s, diodes stage 3,497 s) and
+its sign-off 67 minutes, DRC with the extra rules 3,803 s of it.

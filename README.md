@@ -13,7 +13,7 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design of release 1.2 (run 37): sample rings
+The picture shows the routed design of release 1.3 (run 42): sample rings
 along the south, engine banks above them, soft-bit memories in the
 north-west, header and traceback memories in the east region, and the
 always-on fence under the north pins. The south-east corner is left to the
@@ -30,27 +30,43 @@ sign-off configuration is signoff/haugesund_demod-lp.toml at that commit.
 The figures below are those of run 37 unless a row names another run.
 
 The newest commit carries release 1.3, a 125 MHz speed grade of the same
-block (clk_core at 8.0 ns), which is not signed off. Its sign-off
-configuration is signoff/haugesund_demod-125.toml, which includes the same
-locked limits and adds the goals of the grade: clk_core at 8.0 ns, power
-at the workload at most 38.0 mW, setup slack at least +0.100 ns, hold
-slack at least +0.030 ns, DRC with the kit's main and extra rules, and a
-fourth timing mode for scan capture. `make gds` and `make signoff` at the
-newest commit build and judge release 1.3 only. The worst paths at 8.0 ns
-and the RTL and clock-stage changes made for them are recorded in runs/39.
+block (clk_core at 8.0 ns), with the repairs of five faults of the RTL
+(below). Release 1.3 is not signed off. Its sign-off configuration is
+signoff/haugesund_demod-125.toml, which includes the same locked limits
+and adds the goals of the grade: clk_core at 8.0 ns, power at most 38.0 mW,
+setup slack at least +0.100 ns, hold slack at least +0.030 ns, DRC with the
+kit's main and extra rules, and a fourth timing mode for scan capture.
+Power and static IR drop are judged at full load, on the testbench's
+full-load run (doc/specification.rst, section 14.5). `make gds` and `make
+signoff` at the newest commit build and judge release 1.3 only. The worst
+paths at 8.0 ns and the RTL and clock-stage changes made for them are
+recorded in runs/39.
 
-Run 41 (runs/41_release13_build.rst) built the grade from clean clones.
-Build 41b (commit c53d8ea) reached its GDS with setup +0.223 ns and hold
-+0.042 ns on the extracted layout, and its sign-off passed lock, bench,
-equivalence, slack (81 items), electrical, clocks, LVS, DRC with the
-kit's main and extra rules and every other check, but stopped with ERROR
-in power and IR drop: the configuration named the power workload by a run
-name that the bench does not have. Commit 5b551b4 fixes the name and changes no flow input. On
-41b's build the fixed configuration passes power (36.5 mW) and IR drop.
-The release build of the fixed commit, 41c (commit fad1613, empty build
-folder, locked copies beside the clone), is running; its netlists equal
-41b's through routing. Release 1.3 is marked here only when 41c's
-sign-off passes.
+The repairs, each with a test or a crossing waiver that fails on the RTL
+before it (doc/verification.rst, section 10.7), are these: a payload slot
+after an idle one makes its own choice, slots start at least 100 cycles
+apart so that the engines' outputs never overlap after an early trigger,
+a lock lasts to age 8, rst_core_n reaches the clk_host side of the output
+buffer only through a clk_host synchronizer, and the datapath reads
+clk_core copies of DETECT_THR and SOFT_SHIFT taken as the run starts.
+
+Run 42 (runs/42_release13_repairs.rst) built release 1.3 with the repairs
+from a clean clone of commit b484529, with an empty build folder and the
+locked copies beside it. Its
+finished layout reads setup +0.158 ns (func and sw_off) and +0.120 ns
+(shift and capture) and hold +0.040 ns at the fast corner. Its sign-off
+with the configuration of commit 1b202c2 ended in `SIGNOFF FAIL
+haugesund_demod-125 (not signed off): 27 passed; failed: electrical; open:
+goals`. One SRAM data pin read 1.0 ps over its slew limit at the slow
+corner, and the power goal, set at the former workload, is open at 43.9 mW
+at full load. The slew stage added at commit 9a272a8 makes that pin's
+driver larger; the layout with it is not yet signed off (runs/42,
+section 5).
+
+Run 41 built the grade before the repairs. Its build 41b (commit c53d8ea)
+passed every check of its sign-off but power and IR drop, which stopped on
+the workload's name in the configuration (fixed at 5b551b4). The release
+build 41c was lost with its build folder during its first repair round.
 
 Release 1.2 stays buildable at its own commit:
 
@@ -179,8 +195,10 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | Clock-pin slew and port-register skew | 150 ps at typical; sign-off's port skew limit | 124 ps; 191 ps | runs/37 |
 | Port buffers | a buffer at each switching port | no port meets logic without a buffer | runs/37 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (28 of 28 items) | runs/37 |
-| IR drop, static, at the workload | 1.6% | VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38% | runs/37 |
-| Power at the workload | at most 51.0 mW (release 1.2's goal) | 32.0 mW (release 1.1: 60.1 mW) | runs/37 |
+| IR drop, static, release 1.2 | 1.6% at full-load power | VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38%, at the former workload run, not at full load | runs/37 |
+| Power, release 1.2 | at most 51.0 mW at the former workload run (release 1.2's goal) | 32.0 mW (release 1.1: 60.1 mW) | runs/37 |
+| Power and IR drop at full load, release 1.3 | power goal 38.0 mW; drop 1.6% | 43.9 mW (VDD_SW 42.1 mW, VDD_AON 1.8 mW), goal open; drop VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% | runs/42 |
+| Load for power and IR | every channel searched, eight frames assembling, decoder busy | in the power window of the full-load run: 28 of 28 channels in every symbol, eight frames assembling 93.0% of the time, engine gates open 86.2% and 83.9%, decoder gate 1.09%; the decoder cannot be kept busy (open) | bench run test=workload,cases=full_load |
 | Share of registers behind register gates | none set | 3,153 of 8,080 (39.0%), 134 gates | runs/37 |
 | Decoupling capacitance | in the fill where it fits | 1,803 pF on VDD_SW, 44 pF on VDD_AON (estimate) | runs/37 |
 | DRC | no marker of the kit's rules | 0, main and extra rules (862 rules) | runs/37 |
@@ -204,7 +222,7 @@ on the final layout of release 1.2 (run 37). Releases 1.0 and 1.1 (runs
 |---|---|---|---|
 | Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/37 |
 | A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/37 |
-| Static IR drop met on all three nets | sign-off `ir` | VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38%, against 1.6% | runs/37 |
+| Static IR drop met on all three nets | sign-off `ir` | Release 1.2: VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38% against 1.6%, at the former workload run and not at full load. Release 1.3 at full load: VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% against 1.6%, at 43.9 mW on the full-load run (decoder busy 1.09%, its most with traffic) | runs/37, runs/42 |
 
 ## RTL freeze
 
@@ -233,16 +251,29 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Release 1.3 (125 MHz) is not signed off. Run 41's build 41b (commit
-  c53d8ea) met the grade's setup and hold goals on its finished layout
-  (+0.223 and +0.042 ns) and 36.5 mW at the workload, but its sign-off
-  stopped on the power workload's name in the configuration (fixed at
-  5b551b4); the release build 41c of commit fad1613 had finished routing,
-  with netlists equal to 41b's, when this was written (runs/41).
-- Sign-off's hold figure on build 41b is +0.032 ns against the +0.030 ns
-  goal: the removal of rst_core_n through the reset bypass in capture at
-  the fast corner, which the diodes stage does not pad (data-path hold is
-  +0.042 ns; runs/41, section 6).
+- Release 1.3 (125 MHz) is not signed off. Run 42's layout of the repaired RTL
+  passed every check of its sign-off but electrical, where one SRAM data
+  pin read 0.5962 ns against its 0.5952 ns limit, and the power goal. The
+  layout with the slew stage's fix waits for its sign-off (runs/42).
+- Full load cannot be driven for the decoder. Each assembling frame brings
+  two trellis steps a symbol at about 3.2 cycles a step, so eight frames
+  keep the decoder busy about 1.1% of the time (1.09% in the full-load
+  run's power window). Power and IR drop are judged at that load, and a
+  decoder busy in every cycle is not simulated (signoff/pending).
+- The grade's power goal of 38.0 mW was set at the former workload run.
+  At full load the block draws 43.9 mW (run 42), and the goal stands open
+  in signoff/pending.
+- The start spacing keeps the engines' outputs apart only while ring
+  refusals delay one window at most 57 cycles more than the next. A stream
+  that sends about 40 extra samples to one ring during a single load can
+  exceed that (doc/specification.rst, section 4.5). The lock age of 8 is a
+  margin: three earlier windows at a preamble's phase still lose the frame.
+- For 2 or 3 clk_host cycles after rst_core_n falls, a buffer read can
+  still complete with a word committed before the reset. When CTRL.RUN
+  rises while a window of the previous run is still in flight, the
+  datapath starts up to that window's rest plus 16 cycles later. The
+  15-cycle quiet count that covers the peak unit's 11-cycle tail is not
+  asserted.
 - The repair loop is held to two rounds: a third round, which read every
   mode met, stopped in the resizer (RSZ-0074) on a net whose kept global
   route reached one of its two loads (runs/24).
@@ -256,7 +287,11 @@ is given below. The die adds a 10 um margin to the core on every side.
   cell_794). The leaves stage's far-gate repeaters add 0.15 to 0.19 ns to
   13 groups, 11 of them on gates that the balance had fed through a
   buffer of their own (runs/41, section 8; design review rows F3 and F4).
-  The spread aim is not met.
+  On run 42's finished layout they spread over 740 ps with a mean of 2.797
+  ns (89.8% within 150 ps of it). The latest group is u_combiner's
+  cell_1747 (66 registers, 3.28 ns), the earliest one register of
+  u_window_sched's pending table on a far-gate leaf (2.553 ns). The spread
+  aim is not met.
 - Register clock gates' clock pins are not judged by sign-off's clock-pin
   slew. On run 37's repaired database one engine gate read 255.9 ps at the
   typical corner, which the leaves stage now repeats (runs/38).
@@ -266,7 +301,9 @@ is given below. The die adds a 10 um margin to the core on every side.
   leaves stages, and sign-off's clock-pin slew judges register clock pins
   only (8,206 pins, not the 18 SRAM clock pins). On build 41b's repaired
   database g_engine[0]'s u_bank_b (B_CLK, 155.9 ps) and u_viterbi.u_ram
-  (A_CLK, 151.7 ps) read over 150 ps at the typical corner (runs/41).
+  (A_CLK, 151.7 ps) read over 150 ps at the typical corner (runs/41). On
+  run 42's leaves stage two clock gates of g_engine[1]'s load unit
+  (cell_390 and cell_394) read 151.5 and 158.7 ps (runs/42).
 - In test mode the output buffer's shared reset carries each reset input
   into the other clock domain, so in capture the reset inputs keep the
   7.0 ns crossing bound and not the 20 ns test budget (design review, row
@@ -286,7 +323,9 @@ is given below. The die adds a 10 um margin to the core on every side.
   after a power-up and the simulation is bounded at 40,000. Soft bits are
   compared only through frame 0's decoded words, before the first loss.
   Soft-bit results after a power-up are therefore not shown by the check.
-- The bench's nine runs take between 28 and 59 s with the same RTL,
+- The bench's runs (ten since the full-load run was added, 27 to 89 s of
+  sign-off bench time on this RTL) took, as nine runs, between 28 and 59 s
+  with the same RTL,
   depending on what runs beside them: 28.8 s inside run 37, 35.6 s inside run 29, 43 s in its
   release-bar run with CI beside it, 58 s inside run 28 with the views
   built beside it. The 40 s bound holds on a lightly
