@@ -189,7 +189,13 @@ makes each driver of a pin over its limit larger (flow/slew.tcl, commit
 routed two nets again with no router violation, and its own extraction
 found no pin over its limit. The stage ran in the build's clone after it
 was moved to commit 9a272a8, whose earlier flow inputs equal those of
-b484529; the stages before it were not run again. SLEW_SIGNOFF
+b484529; the stages before it were not run again. Finish, GDS and picture
+followed. A partial sign-off of that layout with the configuration of
+commit 9a272a8 (``--only electrical,slack,routing,antenna,equiv``) passed
+all five: electrical 37 of 37, slack 81 of 81 with setup +0.1576 ns and
+hold +0.0399 ns, routing 6 of 6, antenna and equivalence 6 of 6, and
+ended in SIGNOFF PARTIAL. Its complete sign-off, the project's checks and
+the hand-off views were not run on it.
 
 6. Clock aims
 -------------
@@ -211,6 +217,7 @@ build/flow/macro_leads (``make macro-leads``).
 --------------
 
 Release 1.3 was not marked, and its hand-off views were not built. The
+complete sign-off of the layout with the slew stage was not run. The
 full-load run's load figures come from a monitor outside the project, read
 once. The exact case of the first fault (the 125 MHz stream with noise) was
 not replayed at the top level; its unit-level case was.

@@ -60,8 +60,9 @@ haugesund_demod-125 (not signed off): 27 passed; failed: electrical; open:
 goals`. One SRAM data pin read 1.0 ps over its slew limit at the slow
 corner, and the power goal, set at the former workload, is open at 43.9 mW
 at full load. The slew stage added at commit 9a272a8 makes that pin's
-driver larger; the layout with it is not yet signed off (runs/42,
-section 5).
+driver larger. On the layout with it a partial sign-off passed
+electrical (37 of 37), slack, routing, antenna and equivalence; its
+complete sign-off has not run (runs/42, section 5).
 
 Run 41 built the grade before the repairs. Its build 41b (commit c53d8ea)
 passed every check of its sign-off but power and IR drop, which stopped on
