@@ -81,9 +81,11 @@ make handoff RUN="..."                  # its hand-off views
 Commit 7f0ffa8 adds release 1.2's records and documents to b5acb0f and
 builds the same layout.
 
-Release 1.1 stays buildable at its own commit. Its flow, ECO scripts and
-sign-off configurations were removed from the newest commit, since they
-would now start from release 1.2's database. To rebuild release 1.1:
+Release 1.1 stays buildable at its own commit. Its ECO scripts and the
+sign-off configurations of releases 1.0 and 1.1 stay in the tree under
+eco/ (eco/README.rst), outside the build and the test command, since they
+would start from a database that the newest flow no longer builds. They
+run at commit 6e1cb2a. To rebuild release 1.1:
 
 ```
 git checkout 6e1cb2a
@@ -394,7 +396,8 @@ gate's registers and enable duty. It takes about 18 minutes and came
 within 2.1% of sign-off power on both releases (runs/35).
 `make power-estimate-fault` shows it stopping on a cut toggle file. ECO 1's targets (`make eco1`,
 `make signoff-eco1`, `make handoff-eco1` and the rest) belong to release
-1.1 and are run from its commit, as given under Status.
+1.1 and are run from its commit 6e1cb2a, as given under Status; their
+scripts are kept under eco/.
 
 ## Documents
 
