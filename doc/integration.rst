@@ -172,7 +172,8 @@ The block holds its own static drop, from the taps to every cell, under
 (design specification, section 14.5). The drop of the chip's grid up to
 the taps adds to it, so the chip's budget must leave that share to the
 block. The table gives the block's figures for the 125 MHz grade (release
-1.3, run 42 sign-off, not yet signed off) at full load.
+1.3, run 42 sign-off, whose verdict is SIGNOFF OPEN on the power goal)
+at full load.
 
 =========================  =======================  =====================
 Figure                     Value                    Source

@@ -99,8 +99,8 @@ leakage 0.093 mW. The same estimate of run 41's clock stage at the former
 workload read 34.8 mW. The grade's goal of 38.0 mW was set at that
 workload, so it is listed as open in signoff/pending (section 4).
 
-4. Sign-off
------------
+4. First sign-off
+-----------------
 
 The layout was signed off from a clone of commit 1b202c2, the newest
 commit at the time, with the build folder of the run linked into it and
@@ -121,7 +121,8 @@ failed on one pin in every mode at the slow corner: u_combiner.u_ram_1's
 A_DIN[35] read 0.5962 ns against its limit of 0.5952 ns (section 5). The
 power goal of 38.0 mW, listed in signoff/pending since it was set at the
 former workload, is open at 43.925 mW. The run took about 67 minutes and
-wrote its figures into runs/signoff.csv.
+wrote its figures into runs/signoff.csv, where the final sign-off (section
+5) has replaced them.
 
 Sign-off's timing figures are listed below (slow corner for setup, fast
 for hold).
@@ -175,8 +176,8 @@ writes at 184,003. With the snapshot at 183,700 (commit 6ac0324) frame 0's
 words follow it by 303 to 446 cycles as before, and the check passed. The
 stricter antenna probe found no marker on the GDS.
 
-5. Slew stage
--------------
+5. Slew stage and final sign-off
+--------------------------------
 
 The one pin over its limit lies on a net that the repair rounds had held
 to the limit. The leaves and diodes stages placed repeaters, diodes and 28
@@ -190,12 +191,61 @@ routed two nets again with no router violation, and its own extraction
 found no pin over its limit. The stage ran in the build's clone after it
 was moved to commit 9a272a8, whose earlier flow inputs equal those of
 b484529; the stages before it were not run again. Finish, GDS and picture
-followed. A partial sign-off of that layout with the configuration of
-commit 9a272a8 (``--only electrical,slack,routing,antenna,equiv``) passed
-all five: electrical 37 of 37, slack 81 of 81 with setup +0.1576 ns and
-hold +0.0399 ns, routing 6 of 6, antenna and equivalence 6 of 6, and
-ended in SIGNOFF PARTIAL. Its complete sign-off, the project's checks and
-the hand-off views were not run on it.
+followed. The finished layout of run 42 is this one.
+
+A partial sign-off of that layout with the configuration of commit
+9a272a8 (``--only electrical,slack,routing,antenna,equiv``) passed all
+five and ended in SIGNOFF PARTIAL. The complete sign-off then ran from a
+clone of commit c515bf0 (whose configuration equals that of 9a272a8 and
+of the newest commit), with the run's build folder linked into it and the
+locked copies beside it (``signoff run signoff/haugesund_demod-125.toml
+--record``, 20:35 to 21:40). The verdict line reads:
+
+::
+
+   SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, structure, bench (14 of 14
+items), placement, equivalence (6 of 6), coverage, antenna, grid,
+parasitics, electrical (37 of 37), slack (81 of 81), corners (18 of 18),
+crossings (16 of 16, with the narrowed waivers), clocks (32 of 32),
+constrained, exceptions, sdc, gatesim (20 of 20), power (4 of 4), macros
+(23 of 23), routing (6 of 6), mutants, IR drop (3 of 3), LVS (14 of 14),
+rtl (7 of 7), and DRC with the kit's main and extra rules (862 rules, no
+marker, 3,915 s). Goals passed 6 of 7 items: the power goal of 38.0 mW is
+open at 43.925 mW, as listed in signoff/pending. The run wrote its figures
+into runs/signoff.csv. Against the first sign-off (section 4) they moved
+by at most 0.1 ps of hold and 5 um2 of cell area (1,293,988 um2,
+the larger buffer):
+
+=======  ===============  ===============  ===============
+Mode     Setup (ns)       Hold fast (ns)   Hold slow (ns)
+=======  ===============  ===============  ===============
+func     +0.1576          +0.0399          +0.0860
+sw_off   +0.1576          +0.0399          +0.0860
+shift    +0.4172          +0.0399          +0.0859
+capture  +0.4172          +0.0399          +0.0860
+=======  ===============  ===============  ===============
+
+The worst setup path of the functional modes ends at
+u_combiner.u_ram_1's A_DIN[1]; the worst fast-corner hold path ends at
+u_frag_matcher.plan_slot_update. Power at full load reads 43.925 mW
+(clock network 11.699, registers 14.512, combinational 5.469, macros
+12.244, leakage 0.106 mW), and static drop VDD_SW 0.486%, VDD_AON 0.098%
+and VSS 0.476% against 1.6%.
+
+The project's checks ran on the same database and netlist in the build's
+clone at commit 9a272a8, whose check scripts equal those of the newest
+commit: check-floorplan 10 of 10, supply pins as configured, scan shift
+through 10 chains (2,172 shifts), no unknown control output 548 clk_host
+cycles after reset, check-domains 16 of 16, and the power-cycle check
+(18,692 clk_core cycles, three losses of VDD_SW; snapshot of 12,960 state
+lines). The stricter antenna probe found no marker on the GDS. ``make
+handoff RUN="run 42"`` built the hand-off views in the same clone
+(MANIFEST.txt naming run 42 and commit 9a272a8; the four timing models
+passed their own checks), and ``make pin-table`` on the finished database
+wrote the same pin and supply tap table as the committed one, which was
+written from run 26: pins and taps are those of releases 1.0 to 1.2.
 
 6. Clock aims
 -------------
@@ -216,8 +266,8 @@ build/flow/macro_leads (``make macro-leads``).
 7. Not checked
 --------------
 
-Release 1.3 was not marked, and its hand-off views were not built. The
-complete sign-off of the layout with the slew stage was not run. The
-full-load run's load figures come from a monitor outside the project, read
-once. The exact case of the first fault (the 125 MHz stream with noise) was
-not replayed at the top level; its unit-level case was.
+Release 1.3 was not marked, since its power goal is open. The full-load
+run's load figures come from a monitor outside the project, read once.
+The exact case of the first fault (the 125 MHz stream with noise) was not
+replayed at the top level; its unit-level case was. The hand-off views
+were built, but no integrating design read them.

@@ -54,8 +54,9 @@ fault of the configuration (the power workload's name), fixed at commit
 release build of commit fad1613, which carries that fix, was lost during
 its first repair round with its build folder. Run 42 builds release 1.3
 from the RTL with the repairs of five faults (commit b484529); its row is
-the sign-off of the layout before the slew stage, which failed on one
-SRAM pin's slew by 1.0 ps. Areas from run 22 on exclude the
+the sign-off of its final layout with the slew stage, SIGNOFF OPEN with
+every check passed and only the power goal open. The sign-off of its
+layout before the slew stage failed on one SRAM pin's slew by 1.0 ps. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -113,7 +114,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 41a  41_release13_build.rst      leaves     +0.133    0.000      -0.035    0         n/r   not read
 41b  41_release13_build.rst      sign-off   +0.223    n/a        +0.032    0         0     1,278,043
 41c  41_release13_build.rst      eco        n/r       n/r        n/r       n/r       n/r   not read
-42   42_release13_repairs.rst    sign-off   +0.158    n/a        +0.040    0         0     1,293,983
+42   42_release13_repairs.rst    sign-off   +0.158    n/a        +0.040    0         0     1,293,988
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run

@@ -51,18 +51,12 @@ buffer only through a clk_host synchronizer, and the datapath reads
 clk_core copies of DETECT_THR and SOFT_SHIFT taken as the run starts.
 
 Run 42 (runs/42_release13_repairs.rst) built release 1.3 with the repairs
-from a clean clone of commit b484529, with an empty build folder and the
-locked copies beside it. Its
-finished layout reads setup +0.158 ns (func and sw_off) and +0.120 ns
-(shift and capture) and hold +0.040 ns at the fast corner. Its sign-off
-with the configuration of commit 1b202c2 ended in `SIGNOFF FAIL
-haugesund_demod-125 (not signed off): 27 passed; failed: electrical; open:
-goals`. One SRAM data pin read 1.0 ps over its slew limit at the slow
-corner, and the power goal, set at the former workload, is open at 43.9 mW
-at full load. The slew stage added at commit 9a272a8 makes that pin's
-driver larger. On the layout with it a partial sign-off passed
-electrical (37 of 37), slack, routing, antenna and equivalence; its
-complete sign-off has not run (runs/42, section 5).
+and signed it off with the configuration of the newest commit. The
+verdict is `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed;
+open: goals`: every check passes, and of the grade's goals only power is
+open, at 43.9 mW at full load against 38.0 mW (signoff/pending). Release
+1.3 is therefore not signed off. The figures are under "Release 1.3"
+below.
 
 Run 41 built the grade before the repairs. Its build 41b (commit c53d8ea)
 passed every check of its sign-off but power and IR drop, which stopped on
@@ -179,6 +173,44 @@ Later commits change documents and analysis scripts only.
   and outline equal release 1.1's (`make pin-table`).
 - Still open: the items under "Open items" below.
 
+## Release 1.3
+
+Release 1.3 is the 125 MHz grade with the repaired RTL, built by run 42
+from a clean clone of commit b484529 with an empty build folder and the
+locked copies beside it, and finished with the slew stage of commit
+9a272a8 (runs/42, sections 1 and 5). It is not signed off. Commits
+after 9a272a8 change documents, records and the eco/ folder only, so
+`make gds` at the newest commit builds the same layout.
+
+- Verdict with the configuration of the newest commit:
+  `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open:
+  goals; not applicable: frozen, rebuilt, levels, faults, record`. The
+  record check wrote the run's figures to runs/signoff.csv.
+- Goals: setup +0.158 ns against +0.100 ns, hold +0.040 ns (fast corner)
+  against +0.030 ns, DRC with the kit's main and extra rules (862 rules,
+  no marker), clk_core at 8.0 ns: met. Power 43.9 mW at full load against
+  at most 38.0 mW: open, since the goal was set at the former workload
+  (signoff/pending).
+- Timing: setup +0.1576 ns (func and sw_off), +0.4172 ns (shift and
+  capture); hold +0.0399 ns fast, +0.0859 ns slow; slack 81 of 81 items,
+  electrical 37 of 37.
+- Power at full load: clock network 11.70 mW, registers 14.51 mW,
+  combinational 5.47 mW, macros 12.24 mW, leakage 0.11 mW; static drop
+  VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% against 1.6%.
+- Clock aims for the switched clk_core registers (extracted, slow
+  corner): mean 2.797 ns (aim under 3.0 ns: met), spread 740 ps (aim 300
+  ps: open). Fast corner 1.165 ns and 324 ps.
+- Size: 73,049 synthesized cells, 90,932 placed, cell area 1,293,988
+  um2, signal wires 4,275,807 um.
+- The project's checks passed on the final netlist and database:
+  check-floorplan 10 of 10, supply pins, scan shift (10 chains, 2,172
+  shifts), four-state reset (548 clk_host cycles), check-domains 16 of
+  16, power cycle (18,692 cycles); the stricter antenna probe found no
+  marker.
+- `make handoff RUN="run 42"` built the hand-off views (MANIFEST.txt
+  naming run 42 and commit 9a272a8). Pins and supply taps equal those of
+  releases 1.0 to 1.2 (`make pin-table`).
+
 ## Targets
 
 The table gives the targets against the measured results and the run that
@@ -219,7 +251,8 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 
 The specification's three exit criteria are judged by the checks below,
 on the final layout of release 1.2 (run 37). Releases 1.0 and 1.1 (runs
-28 and 29) passed the same checks.
+28 and 29) passed the same checks, and so did release 1.3 (run 42: power
+cycle 18,692 cycles, check-domains 16 of 16, drop below).
 
 | Exit criterion | Check | Result | Run |
 |---|---|---|---|
@@ -254,10 +287,8 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Release 1.3 (125 MHz) is not signed off. Run 42's layout of the repaired RTL
-  passed every check of its sign-off but electrical, where one SRAM data
-  pin read 0.5962 ns against its 0.5952 ns limit, and the power goal. The
-  layout with the slew stage's fix waits for its sign-off (runs/42).
+- Release 1.3 (125 MHz) is not signed off: its sign-off (run 42) passes
+  every check and leaves the power goal open (below).
 - Full load cannot be driven for the decoder. Each assembling frame brings
   two trellis steps a symbol at about 3.2 cycles a step, so eight frames
   keep the decoder busy about 1.1% of the time (1.09% in the full-load
