@@ -179,8 +179,8 @@ Release 1.3 is the 125 MHz grade with the repaired RTL, built by run 42
 from a clean clone of commit b484529 with an empty build folder and the
 locked copies beside it, and finished with the slew stage of commit
 9a272a8 (runs/42, sections 1 and 5). It is not signed off. Commits
-after 9a272a8 change documents, records and the eco/ folder only, so
-`make gds` at the newest commit builds the same layout.
+after 9a272a8 change documents, records and the eco/ folder only, and
+no input of `make gds`; the layout was not built again at them.
 
 - Verdict with the configuration of the newest commit:
   `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open:
