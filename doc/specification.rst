@@ -119,11 +119,16 @@ to P - 1, and the fragment count runs on, so the copy hops on.
 ------------------------------
 
 The channelizer corrects each channel to within half a bin (12.5 kHz). The
-chips of a frame may also lag the sample grid, and a lag of a fraction of a
-chip moves every dechirped tone that fraction of a bin lower. A frame is
-received when its preamble tone, counting both, lies within 0.44 bin (11 kHz)
-of a bin at a signal-to-noise ratio of 10 dB or more per sample, or within
-0.46 bin without noise. The preamble's dechirped peak then gives the timing
+chips of a frame may also lag the sample grid. A lag of a fraction of a chip
+moves the dechirped tone of the part of a window that lies in one chirp that
+fraction of a bin lower, and turns the part that lies in the next chirp by
+2 pi times the lag. In a search window that spans two preamble chirps the
+offset and the lag therefore do not cancel. A frame is received when the
+magnitude of its frequency offset in bins plus the distance of its chips
+from the nearest sample instant in chips is at most 0.44 at a
+signal-to-noise ratio of 10 dB or more per sample (signal power over the
+complex noise power), or at most 0.46 without noise, as the reference model
+measures. The preamble's dechirped peak then gives the timing
 offset directly. Nearer half a bin the integer peak and the plain binary
 header symbols fall on either bin, and the frame can be lost at any signal
 level. The residual offset is reported, not corrected (section 5.3).
