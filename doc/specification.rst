@@ -194,10 +194,10 @@ start and one cycle later for each refused ring request (section 14.2). With
 the channels in order each engine therefore starts a window every 230 cycles
 and the two engines stay 115 cycles apart. With the trigger in cycle T, slot
 i starts in cycle T + 2 + 115i. A slot starts only while its engine is idle
-and at least 100 cycles after the previous start on either engine (section
-4.5). A slot that falls due before then waits, and later slots that fall due
-before it starts wait too. The spacing counts from the last start, also
-across a trigger or a time with CTRL.RUN at 0. A trigger restarts the
+and no engine is loading a window (section 4.5). A slot that falls due
+before then waits, and later slots that fall due before it starts wait too.
+A load that runs across a trigger or a time with CTRL.RUN at 0 holds the
+next start in the same way. A trigger restarts the
 schedule at slot 0 and abandons slots of the previous symbol that have not
 started.
 
@@ -300,16 +300,28 @@ with its bin index, together with the window descriptor. Beat n carries
 positions 2n and 2n + 1, that is bins bitrev6(2n) and bitrev6(2n) + 32.
 
 The beats of a window come 172 to 203 cycles after its start, one cycle
-later for each refused ring request. The peak unit needs the first beat of a
-window at least 12 cycles after the last beat of the one before. Starts at
-least 100 cycles apart (section 4.1) put 69 cycles between the two when no
-request is refused, which leaves 57 cycles for refused requests that delay
-the earlier window more than the later one. With the channels in order a
-load meets at most 16 (section 14.2), and only a stream that sends about 40
-extra samples to one ring during a single load can use up the rest. The
-spacing is below half of the shortest time between two starts of one engine
-(205 cycles), so slots that wait after an early trigger catch up as fast as
-the engines allow.
+later for each refused ring request. The load ends when the engine takes
+the sample of window position 63, 67 cycles after the start and one cycle
+later for each refused request, and the beats follow it by a fixed 105 to
+136 cycles. The peak unit needs the first beat of a window at least 12
+cycles after the last beat of the one before.
+
+A window therefore starts only while no other engine is loading (section
+4.1). An engine is loading from the cycle after its start to the cycle in
+which it takes position 63, and the next start comes two cycles after that
+at the earliest. Its load ends at least 69 cycles after the other load, so
+its first beat comes at least 38 cycles after the last beat of the other
+window, however long refused requests hold either load. Each window then
+reaches the peak unit whole, and the peak unit takes the OR of the two
+engines' beats as its input.
+
+With the channels in order a load meets at most 16 refused requests
+(section 14.2) and ends at most 83 cycles after its start, before the next
+slot falls due 115 cycles after it, so no slot waits for a load. Slots that
+wait after an early trigger start as soon as their engine is idle and the
+other load has ended, at least 69 cycles after the other start. That is
+below half of the shortest time between two starts of one engine (205
+cycles), so they catch up as fast as the engines allow.
 
 5. Peak unit
 ============
@@ -886,9 +898,10 @@ of load and pass 1, three passes of 32 cycles, and the last pass of 32 cycles
 with its pipeline. A refused ring request delays the window by one cycle.
 With the channels in order, a load of 32 or 33 words meets at most one ring
 write every 4 cycles, so the window takes at most about 219 cycles, 11 under
-the period. A burst of extra channel 0 samples (section 3.1) writes ring 0
-in every cycle and delays a load for as long as it lasts. The start spacing
-of section 4.1 then keeps the outputs apart (section 4.5).
+the period. A burst of extra samples of the channels of one ring (section
+3.1) writes that ring in every cycle and delays a load from it for as long
+as the burst lasts. No window starts while another is loading (section
+4.1), so the outputs stay apart for any such delay (section 4.5).
 
 14.3 SRAM read margins
 ----------------------
@@ -1040,7 +1053,6 @@ Unit           Counter                                 Counts                At 
 ring_bank      sample index, symbol trigger            channel 0 samples     trigger every 5,000 cycles
 window_sched   slot timer (115) and slot count (40)    cycles from trigger   slots end at 4,600 cycles, 400 idle cycles follow
 window_sched   payload choice, 2 cycles before a slot  cycles                unchanged
-window_sched   start spacing (100)                     cycles                unchanged
 sched_table    entry age, ready at 64, erased at 127   rounds                deadline about 4,920 cycles
 sched_perf     spectrum interval, chain limit 287      cycles                230 within a symbol, and the 630 cycles from
                                                                              slot 38 to the next slot 0 are not counted
@@ -1111,7 +1123,9 @@ The timing of each handshake is given below. A cycle is a clk_core cycle.
   in the following cycle.
 * Engine start. ``eng_start[e]`` is a one-cycle pulse with ``eng_desc``.
   ``busy`` rises in the next cycle and falls after the last spectrum beat,
-  which also carries ``spec_last`` and a one-cycle ``done``.
+  which also carries ``spec_last`` and a one-cycle ``done``. ``loading``
+  rises with ``busy`` and falls in the cycle after the load takes the sample
+  of window position 63.
 * Spectrum. Two bins a beat for 32 beats, ``spec_valid`` set on every beat,
   ``spec_desc`` stable from the first beat to the last.
 * Window request. ``req_valid`` is a one-cycle pulse with ``req_desc``.

@@ -15,6 +15,7 @@ module fft_engine
   input  logic             start,
   input  win_desc_t        desc_in,
   output logic             busy,
+  output logic             loading,
   output logic             done,
 
   output logic             rd_req,
@@ -126,6 +127,17 @@ module fft_engine
       if (pass_count == 7'd127) begin
         pass_run <= 1'b0;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- load state
+  always_ff @(posedge clk_engine or negedge rst_n) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+    end else if (start) begin
+      loading <= 1'b1;
+    end else if (take && take_position == 6'd63) begin
+      loading <= 1'b0;
     end
   end
 

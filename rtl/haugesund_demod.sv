@@ -260,6 +260,7 @@ module haugesund_demod
   logic [NUM_ENGINES-1:0] eng_start;
   win_desc_t              eng_desc;
   logic [NUM_ENGINES-1:0] eng_busy;
+  logic [NUM_ENGINES-1:0] eng_loading;
   logic [NUM_ENGINES-1:0] eng_done;
   logic                   req_valid;
   win_desc_t              req_desc;
@@ -281,6 +282,7 @@ module haugesund_demod
     .eng_start     (eng_start),
     .eng_desc      (eng_desc),
     .eng_busy      (eng_busy),
+    .eng_loading   (eng_loading),
     .eng_done      (eng_done),
     .req_valid     (req_valid),
     .req_desc      (req_desc),
@@ -311,6 +313,7 @@ module haugesund_demod
       .start      (eng_start[e]),
       .desc_in    (eng_desc),
       .busy       (eng_busy[e]),
+      .loading    (eng_loading[e]),
       .done       (eng_done[e]),
       .rd_req     (ring_rd_req[e]),
       .rd_ring    (ring_rd_ring[e]),

@@ -6,7 +6,10 @@ module peak_unit
   import demod_pkg::*;
 (
   input  logic                         clk,
+  // The assertions' disable iff is read by lint as a synchronous use of rst_n.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [16:0]                  detect_thr,
   input  logic [3:0]                   soft_shift,
 
@@ -50,9 +53,8 @@ module peak_unit
   logic [31:0] in_val1;
   win_desc_t   in_desc;
 
-  // Starts at least 100 cycles apart keep engine outputs apart (ring refusals
-  // would have to delay one window 69 cycles more than the next), so the OR
-  // of the valid engines is a select
+  // No window starts while another engine loads, which keeps the engines'
+  // beats at least 38 cycles apart, so the OR of the valid engines is a select
   always_comb begin
     in_valid = 1'b0;
     in_last  = 1'b0;
@@ -617,5 +619,29 @@ module peak_unit
       cnt_sync <= cnt_sync + 16'd1;
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- engine beats
+  logic [NUM_ENGINES-1:0] beat_source;
+  logic [3:0]             beat_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_source <= '0;
+      beat_idle   <= 4'hf;
+    end else if (|spec_valid) begin
+      beat_source <= spec_valid;
+      beat_idle   <= 4'd0;
+    end else if (beat_idle != 4'hf) begin
+      beat_idle   <= beat_idle + 4'd1;
+    end
+  end
+
+  engine_beats_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(spec_valid)
+    && (spec_valid == '0 || spec_valid == beat_source || beat_idle >= 4'd11));
 
 endmodule

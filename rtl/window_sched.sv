@@ -15,6 +15,7 @@ module window_sched
   output logic [NUM_ENGINES-1:0] eng_start,
   output win_desc_t              eng_desc,
   input  logic [NUM_ENGINES-1:0] eng_busy,
+  input  logic [NUM_ENGINES-1:0] eng_loading,
   input  logic [NUM_ENGINES-1:0] eng_done,
 
   input  logic                   req_valid,
@@ -39,20 +40,16 @@ module window_sched
   // slot falls due and the payload window starts on time.
   localparam int CHOICE_LEAD = 2;
 
-  // A window's 32 beats come 172 to 203 cycles after its start, and the peak
-  // unit needs 12 cycles after the last beat before the next window's first.
-  // Starts 100 apart leave 57 cycles for ring refusals that delay one window
-  // more than the next, and two starts still fit in the 205 cycles between
-  // starts of one engine, so a late schedule catches up at the engines' pace.
-  localparam int START_SPACING = 100;
-  localparam int WAIT_BITS     = $clog2(START_SPACING);
+  // A window's beats come a fixed 105 to 136 cycles after its load ends, and
+  // a load lasts at least 67 cycles. A slot starts only once no other load
+  // runs, so its first beat comes at least 38 cycles after the last beat of
+  // the window before, however long ring refusals hold either load.
 
   localparam logic [SLOT_BITS-1:0]   SLOT_END     = SLOT_BITS'(SLOTS_PER_SYMBOL);
   localparam logic [SLOT_BITS-1:0]   SLOT_SEARCH  = SLOT_BITS'(SEARCH_SLOTS);
   localparam logic [TIMER_BITS-1:0]  TIMER_LAST   = TIMER_BITS'(SLOT_CYCLES - 1);
   localparam logic [TIMER_BITS-1:0]  TIMER_CHOOSE = TIMER_BITS'(SLOT_CYCLES - CHOICE_LEAD);
   localparam logic [ENGINE_BITS-1:0] ENGINE_LAST  = ENGINE_BITS'(NUM_ENGINES - 1);
-  localparam logic [WAIT_BITS-1:0]   WAIT_LOAD    = WAIT_BITS'(START_SPACING - 1);
 
   // ==========================================================================
   // Slot timing
@@ -105,8 +102,7 @@ module window_sched
   logic                   slot_search;
   logic                   slot_payload;
   logic                   engine_free;
-  logic [WAIT_BITS-1:0]   start_wait;
-  logic                   spacing_met;
+  logic                   loads_done;
   logic                   slot_fire;
   logic                   slot_skip;
   logic                   choose;
@@ -120,9 +116,9 @@ module window_sched
   assign slot_search  = slot_next < SLOT_SEARCH;
   assign slot_payload = ~slot_search & (slot_next != SLOT_END);
   assign engine_free  = ~eng_busy[slot_engine] & ~eng_start[slot_engine];
-  assign spacing_met  = start_wait == '0;
+  assign loads_done   = ~|(eng_loading | eng_start);
 
-  assign slot_fire = run & ~trigger & slot_open & engine_free & spacing_met & (slot_search | held);
+  assign slot_fire = run & ~trigger & slot_open & engine_free & loads_done & (slot_search | held);
   assign slot_skip = run & ~trigger & slot_open & slot_payload & choice_done & ~held;
 
   assign choose = run & ~trigger & slot_payload & ~choice_busy & ~choice_done
@@ -141,18 +137,6 @@ module window_sched
     end else if (slot_fire || slot_skip) begin
       slot_next   <= slot_next + 1'b1;
       slot_engine <= (slot_engine == ENGINE_LAST) ? '0 : slot_engine + 1'b1;
-    end
-  end
-
-  // ---------------------------------------------------------------- start spacing
-  // Held across triggers and CTRL.RUN, since a running window still reaches the bus
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_wait <= '0;
-    end else if (slot_fire) begin
-      start_wait <= WAIT_LOAD;
-    end else if (!spacing_met) begin
-      start_wait <= start_wait - 1'b1;
     end
   end
 

@@ -44,11 +44,12 @@ recorded in runs/39.
 
 The repairs, each with a test or a crossing waiver that fails on the RTL
 before it (doc/verification.rst, section 10.7), are these: a payload slot
-after an idle one makes its own choice, slots start at least 100 cycles
-apart so that the engines' outputs never overlap after an early trigger,
-a lock lasts to age 8, rst_core_n reaches the clk_host side of the output
-buffer only through a clk_host synchronizer, and the datapath reads
-clk_core copies of DETECT_THR and SOFT_SHIFT taken as the run starts.
+after an idle one makes its own choice, a slot starts only while no
+engine is loading so that the engines' outputs never meet, whether after
+an early trigger or while ring refusals hold a load, a lock lasts to age
+8, rst_core_n reaches the clk_host side of the output buffer only through
+a clk_host synchronizer, and the datapath reads clk_core copies of
+DETECT_THR and SOFT_SHIFT taken as the run starts.
 
 Run 42 (runs/42_release13_repairs.rst) built release 1.3 with the repairs
 and signed it off with the configuration of the newest commit. The
@@ -297,11 +298,8 @@ is given below. The die adds a 10 um margin to the core on every side.
 - The grade's power goal of 38.0 mW was set at the former workload run.
   At full load the block draws 43.9 mW (run 42), and the goal stands open
   in signoff/pending.
-- The start spacing keeps the engines' outputs apart only while ring
-  refusals delay one window at most 57 cycles more than the next. A stream
-  that sends about 40 extra samples to one ring during a single load can
-  exceed that (doc/specification.rst, section 4.5). The lock age of 8 is a
-  margin: three earlier windows at a preamble's phase still lose the frame.
+- The lock age of 8 is a margin: three earlier windows at a preamble's
+  phase still lose the frame.
 - For 2 or 3 clk_host cycles after rst_core_n falls, a buffer read can
   still complete with a word committed before the reset. When CTRL.RUN
   rises while a window of the previous run is still in flight, the
