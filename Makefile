@@ -222,10 +222,11 @@ ci-verify:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_BENCH_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# Both cases of the 125 MHz stream, one after the other in one build folder
+# The three cases of the 125 MHz stream, one after the other in one build folder
 ci-bench-125:
 	$(MAKE) bench-125
 	$(MAKE) bench-125 STREAM_125_ARGS=+cases=tests/cases/clk125_early_lock
+	$(MAKE) bench-125 STREAM_125_ARGS="+test=burst +cases=tests/cases/clk125_burst"
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_MUTANT_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants

@@ -449,8 +449,19 @@ PERFSPEC in 1 to 240 and PERFVISIT in 1 to 5,000 cycles, and powers down
 through the idle flag. Acknowledges must come within 4 clk_host cycles,
 16 for status reads. It is built with Verilator like the unit testbenches,
 with the RTL assertions on, and is not part of the sign-off bench check.
-CI runs it on this case and on the case of section 10.7 (``make
-ci-bench-125``). The result is listed below.
+
+In every run the testbench also watches each engine's spectrum beats ahead
+of the peak unit. It fails when two engines send a beat in the same cycle,
+when a window's first beat comes less than 12 cycles after the last beat
+of the window before (design specification, section 4.5), or when a
+window has other than 32 beats. At the end it requires SEQERR to equal the
+number of samples that it sent out of order and SPECSIG to equal the sum
+of section 5.5 over the engines' own beats. The burst run (``+test=burst``,
+tests/cases/clk125_burst) sends noise on every channel and three bursts of
+one channel's samples, each aimed at the ring load of a search window, and
+also requires BADCHAN and SYNC to stay at 0. CI runs the clean case, the
+case of section 10.7 and the burst case (``make ci-bench-125``). The result
+of the clean case is listed below.
 
 ================  ======  ========  ======  =================================================
 Run               Result  Cycles    CPU     Figures
@@ -520,12 +531,39 @@ configuration copies          on a scan database of each RTL
 The stream case runs with ``make bench-125
 STREAM_125_ARGS=+cases=tests/cases/clk125_early_lock``. The case in the
 noise-free model needs header 0x0B5020 (LEN 22, PAT 10) for frame 0, whose
-header symbol 0 peaks at frame 1's phase in the windows at 832 and 896. The
-scheduler's bench models each engine's output as a fixed delay from its
-start, so it sees an overlap only where two starts are fewer than 32 cycles
-apart, and a window delayed by ring refusals is judged by the engine's own
-assertion. A lock that three earlier windows move forward is still lost,
-since the age limit is a margin.
+header symbol 0 peaks at frame 1's phase in the windows at 832 and 896. A
+lock that three earlier windows move forward is still lost, since the age
+limit is a margin.
+
+10.8 Repair of release 1.4
+--------------------------
+
+Refused ring requests delay a window's beats without limit, since a ring
+written in every cycle refuses every request, so the 100-cycle start
+spacing of release 1.3 could not keep the two engines' beats apart. In
+release 1.4 a slot starts only while no engine is loading (design
+specification, sections 4.1 and 4.5). The tests below fail on the RTL of
+release 1.3 and pass on that of release 1.4.
+
+============================  ==============================================  ==============================  ==========================
+Fault                         Test                                            Before the mend                 After the mend
+============================  ==============================================  ==============================  ==========================
+Engine outputs under ring     stream case tests/cases/clk125_burst            6 errors: both engines' beats   pass, SPECSIG b10938b4 as
+refusals                      (``+test=burst``): three bursts of one          in the same cycle for 36        summed, closest beats 39
+                              channel's samples during a search load          cycles, beats 3 cycles apart,   cycles apart
+                                                                              SPECSIG 2f25e887 against
+                                                                              b10938b4
+Engine outputs under ring     window_sched_tb, refused loads: slot 16 held    4 errors, slot 17 started       pass, closest beats 38
+refusals                      120 cycles, slot 9 held 200                     while slot 16 loaded            cycles apart
+============================  ==============================================  ==============================  ==========================
+
+The scheduler's bench models each engine's output as a fixed delay from
+its start, lengthened by the refused ring requests of its load. In the
+section on refused loads it requires 12 cycles between the beats of two
+windows, no start while a load runs, and the schedule of section 4.1 in
+the symbol after. The bench of release 1.3 has no port for the engines'
+loading flags, so its run before the mend used that scheduler with the
+port added and left unused.
 
 11. Power checks on the final layout
 ====================================

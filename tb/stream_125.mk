@@ -16,7 +16,7 @@ $(STREAM_125_BIN): $(RTL_FILES) tb/models/kit_cells.sv tb/stream_125_tb.sv
 	  > $(STREAM_125_BUILD)/build.log 2>&1 || { tail -20 $(STREAM_125_BUILD)/build.log; exit 1; }
 
 # Passes on a last line of BENCH PASS with no failure or assertion before it.
-# STREAM_125_ARGS adds run options, for example +cases=DIR.
+# STREAM_125_ARGS adds run options, for example +cases=DIR or +test=burst.
 bench-125: $(STREAM_125_BIN)
 	@start=$$(date +%s); \
 	$(STREAM_125_BIN) +period_ns=8.0 $(STREAM_125_ARGS) > $(STREAM_125_LOG) 2>&1; status=$$?; \

@@ -1,10 +1,13 @@
 // ===========================================================================
-// stream_125_tb.sv : clean scenario on the 125 MHz sample stream
+// stream_125_tb.sv : top-level bench on the 125 MHz sample stream
 // ===========================================================================
 
 `timescale 1ns/1ps
 
 module stream_125_tb;
+
+  import demod_pkg::NUM_ENGINES;
+  import demod_pkg::KIND_SEARCH;
 
   // ==========================================================================
   // Registers and limits
@@ -26,10 +29,14 @@ module stream_125_tb;
   localparam logic [9:0] ADDR_STATUS_END = 10'h01C;
 
   localparam int STATUS_WORDS    = 13;
+  localparam int INDEX_BADCHAN   = 0;
+  localparam int INDEX_SYNC      = 1;
   localparam int INDEX_CRCFAIL   = 6;
   localparam int INDEX_FRAMEOK   = 7;
+  localparam int INDEX_SPECSIG   = 8;
   localparam int INDEX_PERFSPEC  = 10;
   localparam int INDEX_PERFVISIT = 11;
+  localparam int INDEX_SEQERR    = 12;
   localparam int IRQ_PWR_DONE    = 4;
   localparam int STATE_OFF       = 0;
   localparam int STATE_ON        = 4;
@@ -46,6 +53,12 @@ module stream_125_tb;
   localparam int READ_INTERVAL    = 100;
   localparam int MAX_SYMBOLS      = 16384;
   localparam int MAX_EXPECT       = 1024;
+  localparam int MAX_BURSTS       = 16;
+  localparam int SLOT_CYCLES      = 115;
+  localparam int WINDOW_BEATS     = 32;
+  localparam int BEAT_GAP         = 12;
+  localparam int ORDERED_REFUSALS = 16;
+  localparam int DRAIN_CYCLES     = 5000;
 
   localparam real HOST_PERIOD_NS = 20.0;
   localparam real HOST_PHASE_NS  = 3.217;
@@ -293,18 +306,74 @@ module stream_125_tb;
     watchdog_cycles = 64'(4 * 79 * rounds) + 64'd400_000;
   endtask
 
+  // ---------------------------------------------------------------- burst case
+  // A burst line holds {trigger index[15:0], slot[7:0], channel[7:0], length[7:0], lead[7:0]}
+  string       test_name   = "clean";
+  logic [47:0] burst_words [MAX_BURSTS + 1];
+  int          burst_count = 0;
+  int          burst_trigger [MAX_BURSTS];
+  int          burst_slot    [MAX_BURSTS];
+  int          burst_channel [MAX_BURSTS];
+  int          burst_length  [MAX_BURSTS];
+  int          burst_lead    [MAX_BURSTS];
+  bit          burst_sent    [MAX_BURSTS];
+  int          burst_refused [MAX_BURSTS];
+  int          noise_sigma   = 0;
+  logic [31:0] noise_state   = 32'd1;
+
+  task automatic load_bursts();
+    check_file({case_dir, "/burst_plan.hex"}, 8);
+    check_file({case_dir, "/burst_list.hex"}, 0);
+    if (error_count != 0) begin
+      return;
+    end
+
+    foreach (burst_words[k]) begin
+      burst_words[k] = '1;
+    end
+    $readmemh({case_dir, "/burst_plan.hex"}, plan_words);
+    $readmemh({case_dir, "/burst_list.hex"}, burst_words);
+
+    rounds      = int'(plan_words[0]);
+    noise_sigma = int'(plan_words[3]);
+    noise_state = plan_words[4];
+    while (burst_count < MAX_BURSTS && burst_words[burst_count] !== '1) begin
+      burst_trigger[burst_count] = int'(burst_words[burst_count][47:32]);
+      burst_slot[burst_count]    = int'(burst_words[burst_count][31:24]);
+      burst_channel[burst_count] = int'(burst_words[burst_count][23:16]);
+      burst_length[burst_count]  = int'(burst_words[burst_count][15:8]);
+      burst_lead[burst_count]    = int'(burst_words[burst_count][7:0]);
+      burst_refused[burst_count] = 0;
+      burst_count++;
+    end
+    if (rounds < 128 || burst_count == 0 || noise_sigma == 0 || noise_state == 0) begin
+      fail($sformatf("burst plan of %0d rounds, %0d bursts, noise sigma %0d, seed %08h", rounds, burst_count,
+                     noise_sigma, noise_state));
+    end
+    for (int b = 0; b < burst_count; b++) begin
+      if (burst_trigger[b] % 64 != 0 || burst_trigger[b] < 64 || burst_trigger[b] >= rounds
+          || burst_slot[b] >= 28 || burst_channel[b] >= NUM_CHANNELS) begin
+        fail($sformatf("burst %0d at trigger %0d, slot %0d, channel %0d", b, burst_trigger[b], burst_slot[b],
+                       burst_channel[b]));
+      end
+    end
+    watchdog_cycles = 64'(4 * 79 * rounds) + 64'd400_000;
+  endtask
+
   // ==========================================================================
   // Sample stream
   // ==========================================================================
 
-  // Each symbol adds its chirp to 64 samples of one channel, then every sample is clamped
   int sample_i [];
   int sample_q [];
+  int burst_i  [MAX_BURSTS][256];
+  int burst_q  [MAX_BURSTS][256];
 
   function automatic int clamp(input int value);
     return (value > 2047) ? 2047 : (value < -2047) ? -2047 : value;
   endfunction
 
+  // Each symbol adds its chirp to 64 samples of one channel, then every sample is clamped
   function automatic void build_samples();
     int          index;
     int          k;
@@ -343,31 +412,117 @@ module stream_125_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------- noise
+  // xorshift32 and Box-Muller, so the stream is the same on every simulator
+  function automatic real uniform();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return (real'(noise_state >> 8) + 1.0) / 16777216.0;
+  endfunction
+
+  function automatic int gaussian();
+    real radius;
+    real angle;
+    radius = $sqrt(-2.0 * $ln(uniform()));
+    angle  = 6.283185307179586 * uniform();
+    return clamp(int'($floor(noise_sigma * radius * $cos(angle) + 0.5)));
+  endfunction
+
+  function automatic void build_noise();
+    sample_i = new[rounds * NUM_CHANNELS];
+    sample_q = new[rounds * NUM_CHANNELS];
+    foreach (sample_i[x]) begin
+      sample_i[x] = gaussian();
+      sample_q[x] = gaussian();
+    end
+    for (int b = 0; b < burst_count; b++) begin
+      for (int k = 0; k < 256; k++) begin
+        burst_i[b][k] = gaussian();
+        burst_q[b][k] = gaussian();
+      end
+    end
+  endfunction
+
   // Round r lasts 79 cycles when r mod 8 is 0 and 78 otherwise, channel c goes out in cycle 2c
   bit     stream_active = 1'b0;
   int     stream_round  = 0;
   int     stream_cycle  = 0;
   longint lap_cycle     = 0;
+  longint lap_stall     = 0;
 
   function automatic int round_length(input int round);
     return (round % 8 == 0) ? 79 : 78;
   endfunction
 
+  // ---------------------------------------------------------------- bursts
+  // A burst sends its samples one a cycle and holds the regular stream for
+  // as long as it lasts, so the rounds after it come that much later.
+  int     burst_left     = 0;
+  int     burst_index    = -1;
+  int     burst_sample   = 0;
+  longint trigger_cycle  = -1;
+  int     trigger_index  = -1;
+
+  // ---------------------------------------------------------------- channel sequence
+  int previous_channel = -1;
+  int sequence_errors  = 0;
+
+  task automatic send_sample(input int channel, input int value_i, input int value_q);
+    smp_valid = 1'b1;
+    smp_chan  = 5'(channel);
+    smp_i     = 12'(value_i);
+    smp_q     = 12'(value_q);
+    if (previous_channel >= 0 && channel != (previous_channel + 1) % NUM_CHANNELS) begin
+      sequence_errors++;
+    end
+    previous_channel = channel;
+  endtask
+
   always @(negedge clk_core) begin
     smp_valid = 1'b0;
-    if (stream_active) begin
+
+    if (dut.trigger === 1'b1 && dut.run_core === 1'b1) begin
+      trigger_cycle = core_cycles;
+      trigger_index = int'(dut.n_cur);
+      for (int b = 0; b < burst_count; b++) begin
+        if (burst_trigger[b] == trigger_index) begin
+          burst_index = b;
+        end
+      end
+    end
+
+    if (stream_active && burst_left == 0 && burst_index >= 0 && trigger_cycle >= 0
+        && core_cycles == trigger_cycle + 2 + SLOT_CYCLES * burst_slot[burst_index] - burst_lead[burst_index]) begin
+      burst_left   = burst_length[burst_index];
+      burst_sample = 0;
+      burst_sent[burst_index] = 1'b1;
+      $display("stream_125: burst %0d, %0d samples of channel %0d from cycle %0d, %0d before slot %0d of trigger %0d",
+               burst_index, burst_left, burst_channel[burst_index], core_cycles, burst_lead[burst_index],
+               burst_slot[burst_index], trigger_index);
+    end
+
+    if (stream_active && burst_left > 0) begin
+      send_sample(burst_channel[burst_index], burst_i[burst_index][burst_sample], burst_q[burst_index][burst_sample]);
+      burst_sample++;
+      burst_left--;
+      lap_stall++;
+      if (burst_left == 0) begin
+        burst_index = -1;
+      end
+    end else if (stream_active) begin
       if (stream_cycle == 0 && stream_round % 64 == 0) begin
-        if (stream_round > 0 && core_cycles - lap_cycle != 64'(SYMBOL_CYCLES)) begin
-          fail($sformatf("64 rounds took %0d cycles", core_cycles - lap_cycle));
+        if (stream_round > 0 && core_cycles - lap_cycle - lap_stall != 64'(SYMBOL_CYCLES)) begin
+          fail($sformatf("64 rounds took %0d cycles besides %0d of bursts", core_cycles - lap_cycle - lap_stall,
+                         lap_stall));
         end
         lap_cycle = core_cycles;
+        lap_stall = 0;
       end
 
       if (stream_cycle % 2 == 0 && stream_cycle < 2 * NUM_CHANNELS) begin
-        smp_valid = 1'b1;
-        smp_chan  = 5'(stream_cycle / 2);
-        smp_i     = 12'(sample_i[stream_round * NUM_CHANNELS + stream_cycle / 2]);
-        smp_q     = 12'(sample_q[stream_round * NUM_CHANNELS + stream_cycle / 2]);
+        send_sample(stream_cycle / 2, sample_i[stream_round * NUM_CHANNELS + stream_cycle / 2],
+                    sample_q[stream_round * NUM_CHANNELS + stream_cycle / 2]);
       end
 
       stream_cycle++;
@@ -378,6 +533,120 @@ module stream_125_tb;
           stream_active = 1'b0;
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // Engine beats
+  // ==========================================================================
+
+  // The engines' own outputs are watched ahead of the peak unit, which merges
+  // them on the assumption that they never meet.
+  logic [31:0] bench_specsig = '0;
+  longint      last_beat_cycle  = -1000;
+  int          last_beat_engine = -1;
+  int          windows_seen     = 0;
+  int          shared_cycles    = 0;
+  longint      beat_gap_min     = 1 << 30;
+  bit          sharing          = 1'b0;
+  bit          window_open   [NUM_ENGINES];
+  int          window_beats  [NUM_ENGINES];
+  int          window_refused[NUM_ENGINES];
+  longint      window_start  [NUM_ENGINES];
+  longint      window_first  [NUM_ENGINES];
+
+  function automatic logic [31:0] rotate_left(input logic [31:0] value, input logic [4:0] amount);
+    return 32'(({value, value} << amount) >> 32);
+  endfunction
+
+  // Names the window of a burst's slot and keeps its refusals
+  function automatic void note_window(input int engine);
+    logic [1:0]  kind;
+    logic [4:0]  channel;
+    logic [15:0] start;
+
+    kind    = dut.spec_desc[engine].kind;
+    channel = dut.spec_desc[engine].chan;
+    start   = dut.spec_desc[engine].start;
+    if (window_refused[engine] > ORDERED_REFUSALS) begin
+      $display("stream_125: engine %0d, channel %0d window at %0d: %0d refused ring requests, beats %0d to %0d cycles after its start",
+               engine, channel, start, window_refused[engine], window_first[engine] - window_start[engine],
+               core_cycles - window_start[engine]);
+    end
+    for (int b = 0; b < burst_count; b++) begin
+      if (kind == KIND_SEARCH && int'(channel) == burst_slot[b] && int'(start) == burst_trigger[b] - 64) begin
+        burst_refused[b] = window_refused[engine];
+      end
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    int valid_count;
+
+    if (dut.sw_rst_n !== 1'b1) begin
+      bench_specsig = '0;
+      foreach (window_open[e]) begin
+        window_open[e] = 1'b0;
+      end
+    end else begin
+      valid_count = 0;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (dut.eng_start[e] === 1'b1) begin
+          window_start[e]   = core_cycles;
+          window_refused[e] = 0;
+        end
+        if (dut.ring_rd_req[e] === 1'b1 && dut.ring_rd_gnt[e] !== 1'b1) begin
+          window_refused[e]++;
+        end
+      end
+
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (dut.spec_valid[e] === 1'b1) begin
+          valid_count++;
+          if (!window_open[e]) begin
+            for (int other = 0; other < NUM_ENGINES; other++) begin
+              if (other != e && window_open[other]) begin
+                fail($sformatf("engine %0d starts its beats while engine %0d is on beat %0d of its window",
+                               e, other, window_beats[other]));
+              end
+            end
+            if (last_beat_engine >= 0 && core_cycles - last_beat_cycle < beat_gap_min) begin
+              beat_gap_min = core_cycles - last_beat_cycle;
+            end
+            if (core_cycles - last_beat_cycle < BEAT_GAP) begin
+              fail($sformatf("engine %0d first beat %0d cycles after the last beat of engine %0d, limit %0d",
+                             e, core_cycles - last_beat_cycle, last_beat_engine, BEAT_GAP));
+            end
+            window_open[e]  = 1'b1;
+            window_beats[e] = 0;
+            window_first[e] = core_cycles;
+          end
+
+          bench_specsig += rotate_left(dut.spec_val0[e], dut.spec_bin0[e][4:0])
+                         + rotate_left(dut.spec_val1[e], dut.spec_bin1[e][4:0]);
+          window_beats[e]++;
+
+          if (dut.spec_last[e] === 1'b1) begin
+            if (window_beats[e] != WINDOW_BEATS) begin
+              fail($sformatf("engine %0d window of %0d beats", e, window_beats[e]));
+            end
+            note_window(e);
+            window_open[e]   = 1'b0;
+            last_beat_cycle  = core_cycles;
+            last_beat_engine = e;
+            windows_seen++;
+          end
+        end
+      end
+
+      // one failure for each run of shared cycles
+      if (valid_count > 1) begin
+        if (shared_cycles == 0 || !sharing) begin
+          fail($sformatf("engines %b send spectrum beats in the same cycle", dut.spec_valid));
+        end
+        shared_cycles++;
+      end
+      sharing = valid_count > 1;
     end
   end
 
@@ -472,11 +741,7 @@ module stream_125_tb;
   // Run
   // ==========================================================================
 
-  task automatic run_clean();
-    build_samples();
-    $display("stream_125: %0d rounds, %0d expected words, clk_core %0.3f ns", rounds, expect_count,
-             core_period_ns);
-
+  task automatic start_design();
     // resets, rst_core_n first, both between clock edges
     repeat (6) @(posedge clk_host);
     #3.1;
@@ -502,6 +767,50 @@ module stream_125_tb;
     repeat (8) @(negedge clk_host);
     @(posedge clk_core);
     stream_active = 1'b1;
+  endtask
+
+  task automatic stop_design();
+    // power-down through the idle flag
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_PWR_CTRL, 32'h0);
+    wait_power_state(STATE_OFF);
+    expect_reg(ADDR_PWR_STATUS, 32'h3C0, 32'h0, "no loss or time-out flag after power-down");
+  endtask
+
+  // SEQERR counts the samples sent out of order, and SPECSIG sums every beat
+  // that left an engine, once the last window has left the peak unit
+  task automatic check_bench_status();
+    logic [31:0] value;
+    int          polls;
+
+    polls = 0;
+    while (dut.eng_busy !== '0 && polls < DRAIN_CYCLES) begin
+      @(negedge clk_core);
+      polls++;
+    end
+    repeat (50) @(negedge clk_core);
+    if (dut.eng_busy !== '0) begin
+      fail("engines still busy when the signatures are read");
+    end
+
+    reg_read(ADDR_STATUS + 10'(INDEX_SEQERR), value);
+    $display("stream_125: SEQERR %0d, %0d samples sent out of order", value[15:0], sequence_errors);
+    if (int'(value[15:0]) != sequence_errors) begin
+      fail($sformatf("SEQERR reads %0d, %0d samples were sent out of order", value[15:0], sequence_errors));
+    end
+
+    reg_read(ADDR_STATUS + 10'(INDEX_SPECSIG), value);
+    $display("stream_125: SPECSIG %08h, %08h from the beats of %0d windows", value, bench_specsig, windows_seen);
+    if (value !== bench_specsig) begin
+      fail($sformatf("SPECSIG reads %08h, the engines' beats sum to %08h", value, bench_specsig));
+    end
+  endtask
+
+  task automatic run_clean();
+    build_samples();
+    $display("stream_125: %0d rounds, %0d expected words, clk_core %0.3f ns", rounds, expect_count,
+             core_period_ns);
+    start_design();
 
     // the host reads the buffer while the stream runs
     while (stream_active) begin
@@ -520,24 +829,65 @@ module stream_125_tb;
       fail("reg_irq never rose while words waited in the buffer");
     end
     compare_status();
+    check_bench_status();
+    stop_design();
+  endtask
 
-    // power-down through the idle flag
-    reg_write(ADDR_CTRL, 32'h0);
-    reg_write(ADDR_PWR_CTRL, 32'h0);
-    wait_power_state(STATE_OFF);
-    expect_reg(ADDR_PWR_STATUS, 32'h3C0, 32'h0, "no loss or time-out flag after power-down");
+  // Noise alone on every channel, so nothing is detected and no word is stored
+  task automatic run_burst();
+    build_noise();
+    $display("stream_125: burst test, %0d rounds, %0d bursts, noise sigma %0d, clk_core %0.3f ns", rounds,
+             burst_count, noise_sigma, core_period_ns);
+    start_design();
+
+    while (stream_active) begin
+      #(HOST_PERIOD_NS * READ_INTERVAL);
+      drain_buffer();
+    end
+    repeat (DRAIN_CYCLES) @(negedge clk_core);
+    drain_buffer();
+    check_bench_status();
+
+    // the bursts must have held the loads they were aimed at
+    for (int b = 0; b < burst_count; b++) begin
+      if (!burst_sent[b]) begin
+        fail($sformatf("burst %0d was never sent", b));
+      end else if (burst_refused[b] < burst_length[b] / 2) begin
+        fail($sformatf("burst %0d of %0d samples met the load of slot %0d with %0d refused requests", b,
+                       burst_length[b], burst_slot[b], burst_refused[b]));
+      end
+    end
+
+    expect_reg(ADDR_STATUS + 10'(INDEX_BADCHAN), 32'hFFFF, 32'd0, "BADCHAN");
+    expect_reg(ADDR_STATUS + 10'(INDEX_SYNC), 32'hFFFF, 32'd0, "SYNC on noise");
+    expect_reg(ADDR_OUT_LEVEL, 32'h1FF, 32'd0, "OUT_LEVEL on noise");
+    $display("FIGURE windows %0d", windows_seen);
+    $display("FIGURE shared_beat_cycles %0d", shared_cycles);
+    $display("FIGURE beat_gap_min %0d", beat_gap_min);
+    stop_design();
   endtask
 
   initial begin
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("chirp=%s", chirp_path));
-    load_vectors();
-    if (error_count == 0) begin
-      run_clean();
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "burst") begin
+      load_bursts();
+      if (error_count == 0) begin
+        run_burst();
+      end
+    end else if (test_name == "clean") begin
+      load_vectors();
+      if (error_count == 0) begin
+        run_clean();
+      end
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
     end
 
     $display("FIGURE cycles %0d", core_cycles);
-    $display("stream_125: %0d of %0d words read, %0d errors", words_read, expect_count, error_count);
+    $display("stream_125: %0d of %0d words read, %0d windows, %0d errors", words_read, expect_count, windows_seen,
+             error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -33,6 +33,7 @@ module fft_engine_tb;
   logic             start      = 1'b0;
   win_desc_t        desc_in    = '0;
   logic             busy;
+  logic             loading;
   logic             done;
   logic             rd_req;
   logic [1:0]       rd_ring;
@@ -55,6 +56,7 @@ module fft_engine_tb;
     .start      (start),
     .desc_in    (desc_in),
     .busy       (busy),
+    .loading    (loading),
     .done       (done),
     .rd_req     (rd_req),
     .rd_ring    (rd_ring),
@@ -410,6 +412,33 @@ module fft_engine_tb;
     end
   end
 
+  // ---------------------------------------------------------------- load flag
+  // Set by a start and cleared by the take of window position 63, so the
+  // scheduler sees the load from the cycle after the start to the cycle after
+  // that take
+  logic loading_expect = 1'b0;
+  int   loading_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      loading_expect <= 1'b0;
+    end else if (start) begin
+      loading_expect <= 1'b1;
+    end else if (dut.take && dut.take_position == 6'd63) begin
+      loading_expect <= 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (loading !== loading_expect) fail($sformatf("loading %b, expected %b", loading, loading_expect));
+      if (loading && !busy) fail("loading while idle");
+      if (loading) loading_cycles++;
+    end else if (loading !== 1'b0) begin
+      fail("loading in reset");
+    end
+  end
+
   task automatic wait_idle();
     while (window_open || busy) @(negedge clk);
   endtask
@@ -492,8 +521,8 @@ module fft_engine_tb;
     wait_idle();
 
     repeat (4) @(negedge clk);
-    $display("fft_engine_tb: %0d windows, %0d to %0d cycles start to done, %0d ring refusals, %0d errors",
-             windows_done, window_min, window_max, refusals, errors);
+    $display("fft_engine_tb: %0d windows, %0d to %0d cycles start to done, %0d ring refusals, %0d cycles loading, %0d errors",
+             windows_done, window_min, window_max, refusals, loading_cycles, errors);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;

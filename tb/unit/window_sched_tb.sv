@@ -17,6 +17,11 @@ module window_sched_tb;
   localparam int  BUSY_CYCLES  = 204;
   localparam int  DONE_CYCLES  = 236;
   localparam int  SLOW_CYCLES  = 250;
+  localparam int  WINDOW_CYCLES = 203;
+  localparam int  LOAD_CYCLES  = 67;
+  localparam int  BEAT_GAP     = 12;
+  localparam int  REFUSED_LONG = 120;
+  localparam int  REFUSED_BURST = 200;
   localparam int  BEATS        = 32;
   localparam int  EARLY_TRIALS = 70;
   localparam int  EARLY_FIRST  = 1600;
@@ -39,6 +44,7 @@ module window_sched_tb;
   logic [NUM_ENGINES-1:0] eng_start;
   win_desc_t              eng_desc;
   logic [NUM_ENGINES-1:0] eng_busy   = '0;
+  logic [NUM_ENGINES-1:0] eng_loading = '0;
   logic [NUM_ENGINES-1:0] eng_done   = '0;
   logic                   req_valid  = 1'b0;
   win_desc_t              req_desc   = '0;
@@ -60,6 +66,7 @@ module window_sched_tb;
     .eng_start     (eng_start),
     .eng_desc      (eng_desc),
     .eng_busy      (eng_busy),
+    .eng_loading   (eng_loading),
     .eng_done      (eng_done),
     .req_valid     (req_valid),
     .req_desc      (req_desc),
@@ -125,39 +132,70 @@ module window_sched_tb;
   // the next window during its unload would. Slow mode holds busy through
   // done and is slower than the slot period. Every window sends its 32
   // spectrum beats on the shared bus in the cycles up to its done.
-  bit slow_engines = 0;
+  //
+  // A load reads the ring for LOAD_CYCLES after the start. A search window
+  // of channel refuse_channel has its ring requests refused for
+  // refuse_length cycles, which holds its load and every later step that long.
+  bit slow_engines   = 0;
+  int busy_cycles    = BUSY_CYCLES;
+  int done_cycles    = DONE_CYCLES;
+  int refuse_channel = -1;
+  int refuse_length  = 0;
+  int refused_start  = -1;
+  int refused_engine = -1;
+  int refused_loaded = -1;
   int done_queue [NUM_ENGINES][$];
   int busy_until [NUM_ENGINES];
+  int load_until [NUM_ENGINES];
   int started_count = 0;
   int last_done [NUM_ENGINES];
   int overlaps = 0;
+  int beat_gap_min = 1 << 30;
 
   always @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (!rst_n) begin
         done_queue[e].delete();
         busy_until[e] = -1;
+        load_until[e] = -1;
         last_done[e]  = -1;
       end else if (eng_start[e]) begin
         int done_at;
+        int hold;
         if (eng_busy[e]) fail($sformatf("engine %0d started while busy", e));
         started_count++;
-        done_at       = cycle + (slow_engines ? SLOW_CYCLES : DONE_CYCLES);
-        busy_until[e] = cycle + (slow_engines ? SLOW_CYCLES : BUSY_CYCLES);
+        hold = 0;
+        if (eng_desc.kind == KIND_SEARCH && int'(eng_desc.chan) == refuse_channel) begin
+          hold           = refuse_length;
+          refused_start  = cycle;
+          refused_engine = e;
+          refused_loaded = cycle + LOAD_CYCLES + hold;
+          refuse_channel = -1;
+        end
+        done_at       = cycle + (slow_engines ? SLOW_CYCLES : done_cycles) + hold;
+        busy_until[e] = cycle + (slow_engines ? SLOW_CYCLES : busy_cycles) + hold;
+        load_until[e] = cycle + LOAD_CYCLES + hold;
         done_queue[e].push_back(done_at);
 
-        // beats on the shared bus
+        // beats on the shared bus, which need BEAT_GAP cycles between windows
         for (int other = 0; other < NUM_ENGINES; other++) begin
-          if (other != e && last_done[other] > done_at - BEATS && last_done[other] < done_at + BEATS) begin
-            overlaps++;
-            fail($sformatf("engine %0d beats %0d to %0d overlap engine %0d beats up to %0d",
-                           e, done_at - BEATS + 1, done_at, other, last_done[other]));
+          if (other != e && last_done[other] >= 0) begin
+            int gap;
+            gap = (done_at > last_done[other]) ? done_at - BEATS + 1 - last_done[other]
+                                               : last_done[other] - BEATS + 1 - done_at;
+            if (gap < beat_gap_min) beat_gap_min = gap;
+            if (gap < BEAT_GAP) begin
+              overlaps++;
+              fail($sformatf("engine %0d beats %0d to %0d come %0d cycles from engine %0d beats ending %0d",
+                             e, done_at - BEATS + 1, done_at, gap, other, last_done[other]));
+            end
           end
         end
         last_done[e] = done_at;
       end
-      eng_busy[e] <= (busy_until[e] > cycle);
-      eng_done[e] <= (done_queue[e].size() != 0 && done_queue[e][0] == cycle + 1);
+      eng_busy[e]    <= (busy_until[e] > cycle);
+      eng_loading[e] <= (load_until[e] > cycle);
+      eng_done[e]    <= (done_queue[e].size() != 0 && done_queue[e][0] == cycle + 1);
       if (done_queue[e].size() != 0 && done_queue[e][0] == cycle + 1) begin
         void'(done_queue[e].pop_front());
       end
@@ -437,6 +475,41 @@ module window_sched_tb;
     drop_ready <= 1'b1;
   endtask
 
+  // ---------------------------------------------------------------- refused load
+  // Holds the load of search slot 'slot' for 'length' cycles. The slots
+  // before it keep the 115-cycle grid, every search slot still starts in
+  // the symbol, no slot starts while that load runs, and the following
+  // symbol is checked against the grid from its trigger on.
+  task automatic refused_loads(int slot, int length, int engine);
+    int next_start;
+
+    wait_trigger();
+    check_slots    = 1;
+    count_searches = 1;
+    refuse_channel = slot;
+    refuse_length  = length;
+    refused_start  = -1;
+    while (refused_start < 0) @(posedge clk);
+    check_slots = 0;
+    if (refused_engine != engine) fail($sformatf("slot %0d ran on engine %0d", slot, refused_engine));
+
+    next_start = -1;
+    while (next_start < 0) begin
+      @(posedge clk);
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (eng_start[e]) next_start = cycle;
+      end
+    end
+    $display("refused load: slot %0d on engine %0d held %0d cycles, load until %0d cycles after its start, next start after %0d",
+             slot, engine, length, refused_loaded - refused_start, next_start - refused_start);
+    if (next_start <= refused_loaded) fail($sformatf("slot %0d started while slot %0d loaded", slot + 1, slot));
+
+    wait_trigger();
+    check_slots = 1;
+    wait_round(int'(n_cur) + ROUNDS - 2);
+    count_searches = 0;
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -607,6 +680,19 @@ module window_sched_tb;
     check_slots = 1;
     wait_round(int'(n_cur) + ROUNDS - 2);
     count_searches = 0;
+
+    // ---------------------------------------------------------- refused loads
+    // The engines now keep the figures of the engine unit: beats end 203
+    // cycles after the start and busy falls after the last beat. A long
+    // refusal holds one load, the next slot waits for it, and the symbol
+    // after keeps the regular schedule.
+    busy_cycles    = WINDOW_CYCLES;
+    done_cycles    = WINDOW_CYCLES;
+    beat_gap_min   = 1 << 30;
+    refused_loads(16, REFUSED_LONG, 0);
+    refused_loads(9, REFUSED_BURST, 1);
+    $display("refused loads: closest beats of two windows %0d cycles apart, %0d output overlaps", beat_gap_min, overlaps);
+    if (beat_gap_min < BEAT_GAP) fail($sformatf("beats %0d cycles apart", beat_gap_min));
 
     $display("window_sched_tb: %0d cycles, %0d errors", cycle, errors);
     if (errors == 0) $display("PASS");
