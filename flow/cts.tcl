@@ -388,6 +388,9 @@ estimate_parasitics -placement
 clock_macro_leads $cts_macro_clock_pins $cts_macro_read_pins $cts_macro_lead $cts_macro_read_margin \
   $cts_macro_reach $cts_macro_lead_buffer $cts_macro_buffer_delay $cts_macro_wire_delay \
   $flow_reports/macro_leads.rpt
+
+# A leaf whose only sink was a moved SRAM clock pin drives nothing
+clock_remove_unloaded
 backend_legalize
 estimate_parasitics -placement
 
