@@ -346,11 +346,17 @@ proc diodes_add_cells {risky pass} {
     set net [$iterm getNet]
     set inst [$iterm getInst]
     set domain [diodes_net_domain $net]
+    set location [$inst getLocation]
     if {$domain eq "PD_AON" && [domain_get $inst] eq "PD_SW"} {
       lappend nets $net
       lassign [diodes_redrive $net [diodes_held_by $net] [diodes_switched_loads $net]] buffer net
       lappend added $buffer
       set domain PD_SW
+    } elseif {$domain eq "PD_SW" && [domain_get $inst] eq "PD_AON"} {
+      # A clamp input on a switched net has no VDD_SW row beside it, so its
+      # diode goes on the first row under the fence, in line with the clamp
+      set fence [lindex [[$::block findRegion PD_AON] getBoundaries] 0]
+      set location [list [lindex $location 0] [expr {[$fence yMin] - [$master getHeight]}]]
     } elseif {[domain_get $inst] ne $domain} {
       utl::warn FLW 56 "[diodes_pin_name $iterm] ($worst) is a [domain_get $inst] cell on a $domain net and gets no diode"
       continue
@@ -372,13 +378,13 @@ proc diodes_add_cells {risky pass} {
     }
     set diode [odb::dbInst_create $::block $master [diodes_new_name gate_diode]]
     [$diode findITerm A] connect $net
-    diodes_place $diode [$inst getLocation] $domain
+    diodes_place $diode $location $domain
     dict lappend placed $net [list [$diode getName] $x $y]
     lappend added $diode
     lappend nets $net
     utl::report [format "Pass %d: %-58s %6.1f at %-9s -> %s on a %s row at (%s %s)" \
       $pass [diodes_pin_name $iterm] $worst $layer [$diode getName] $domain \
-      [diodes_um [lindex [$inst getLocation] 0]] [diodes_um [lindex [$inst getLocation] 1]]]
+      [diodes_um [lindex $location 0]] [diodes_um [lindex $location 1]]]
   }
   return [list $added $nets]
 }
