@@ -115,6 +115,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 41b  41_release13_build.rst      sign-off   +0.223    n/a        +0.032    0         0     1,278,043
 41c  41_release13_build.rst      eco        n/r       n/r        n/r       n/r       n/r   not read
 42   42_release13_repairs.rst    sign-off   +0.158    n/a        +0.040    0         0     1,293,988
+43   43_release14_mend.rst       diodes     -0.158    n/a        n/r       0         n/r   not read
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -160,4 +161,6 @@ routing and 2,764 s in the two repair rounds. Run 37's ``make gds`` took
 sign-off 59 minutes, with the project's checks and the antenna probe
 beside it. Run 42's ``make gds`` took 3 hours 31 minutes on a machine of 15
 cores (routing 2,837 s, repair rounds 3,662 s, diodes stage 3,497 s) and
-its sign-off 67 minutes, DRC with the extra rules 3,803 s of it.
+its sign-off 67 minutes, DRC with the extra rules 3,803 s of it. Run 43
+(release 1.4) stopped in the diodes stage on the shift mode's setup target,
+with no finished layout; its WNS is that check's shift reading.

@@ -29,16 +29,16 @@ switched units and builds the clock tree from smaller buffers
 sign-off configuration is signoff/haugesund_demod-lp.toml at that commit.
 The figures below are those of run 37 unless a row names another run.
 
-The newest commit carries release 1.3, a 125 MHz speed grade of the same
-block (clk_core at 8.0 ns), with the repairs of five faults of the RTL
-(below). Release 1.3 is not signed off. Its sign-off configuration is
-signoff/haugesund_demod-125.toml, which includes the same locked limits
+The newest commit carries release 1.4, a 125 MHz speed grade of the same
+block (clk_core at 8.0 ns), with the repairs of release 1.3 and the mend
+of the window start (below). Release 1.4 is not signed off. Its sign-off
+configuration is signoff/haugesund_demod-125.toml, which includes the same locked limits
 and adds the goals of the grade: clk_core at 8.0 ns, power at most 38.0 mW,
 setup slack at least +0.100 ns, hold slack at least +0.030 ns, DRC with the
 kit's main and extra rules, and a fourth timing mode for scan capture.
 Power and static IR drop are judged at full load, on the testbench's
 full-load run (doc/specification.rst, section 14.5). `make gds` and `make
-signoff` at the newest commit build and judge release 1.3 only. The worst
+signoff` at the newest commit build and judge release 1.4 only. The worst
 paths at 8.0 ns and the RTL and clock-stage changes made for them are
 recorded in runs/39.
 
@@ -52,12 +52,19 @@ a clk_host synchronizer, and the datapath reads clk_core copies of
 DETECT_THR and SOFT_SHIFT taken as the run starts.
 
 Run 42 (runs/42_release13_repairs.rst) built release 1.3 with the repairs
-and signed it off with the configuration of the newest commit. The
-verdict is `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed;
-open: goals`: every check passes, and of the grade's goals only power is
-open, at 43.9 mW at full load against 38.0 mW (signoff/pending). Release
-1.3 is therefore not signed off. The figures are under "Release 1.3"
-below.
+and signed it off. The verdict is `SIGNOFF OPEN haugesund_demod-125 (not
+signed off): 28 passed; open: goals`: every check passes, and of the
+grade's goals only power is open, at 43.9 mW at full load against 38.0 mW
+(signoff/pending). Release 1.3 is therefore not signed off. The figures
+are under "Release 1.3" below.
+
+Release 1.4 mends the window start. A slot now starts only while no engine
+is loading, so refused ring requests, which a burst of one ring's samples
+can repeat without limit, no longer bring the two engines' spectrum beats
+together (doc/specification.rst, sections 4.1 and 4.5). Its test, a burst
+case on the 125 MHz stream, fails on release 1.3's RTL
+(doc/verification.rst, section 10.8). Run 43 lays release 1.4 out
+(runs/43_release14_mend.rst). Its state is under "Release 1.4" below.
 
 Run 41 built the grade before the repairs. Its build 41b (commit c53d8ea)
 passed every check of its sign-off but power and IR drop, which stopped on
@@ -179,9 +186,9 @@ Later commits change documents and analysis scripts only.
 Release 1.3 is the 125 MHz grade with the repaired RTL, built by run 42
 from a clean clone of commit b484529 with an empty build folder and the
 locked copies beside it, and finished with the slew stage of commit
-9a272a8 (runs/42, sections 1 and 5). It is not signed off. Commits
-after 9a272a8 change documents, records and the eco/ folder only, and
-no input of `make gds`; the layout was not built again at them.
+9a272a8 (runs/42, sections 1 and 5). It is not signed off. Commit
+6c4e9b6 holds release 1.3 with its records, and `make gds` and `make
+signoff` there build and judge release 1.3.
 
 - Verdict with the configuration of the newest commit:
   `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open:
@@ -211,6 +218,34 @@ no input of `make gds`; the layout was not built again at them.
 - `make handoff RUN="run 42"` built the hand-off views (MANIFEST.txt
   naming run 42 and commit 9a272a8). Pins and supply taps equal those of
   releases 1.0 to 1.2 (`make pin-table`).
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with the window start mended (commit fbdd0e4)
+and two mends of the flow that its layout needed: the clock stage removes
+clock cells that the early SRAM clocks leave without load (221db13), and
+the diodes stage gives a clamp input on a switched net a diode under the
+fence (0c39544). Run 43 lays it out from a clean clone of fbdd0e4 with an
+empty build folder and the locked copies beside it, moved to each of the
+two flow mends as it needed them (runs/43).
+
+- State: run 43 has no finished layout. Its clock stage, routing, repair
+  rounds and leaves stage passed (setup +0.120 ns, fast hold -0.004 ns
+  before the hold pads), and its diodes stage stopped on its own target
+  check: `Targets missed in shift: slow setup -0.1582 ns, under 0.100
+  ns`, with the functional modes at +0.236 ns before the pads. The shift
+  reading fell from +0.25 ns after the repair rounds to -0.131 ns before
+  any pad. The failing path is the 7.0 ns crossing bound from rst_core_n
+  to u_viterbi's unit gate, through a re-drive buffer (sg13g2_buf_4) that
+  the diodes stage put on the always-on reset net and that drives 0.33 pF
+  (runs/43, section 4).
+- Not run on release 1.4: slew stage, finish, GDS, sign-off, the
+  project's checks on the layout, the antenna probe and the hand-off
+  views. Release 1.4 is therefore not signed off.
+- The RTL checks of the sign-off ran on the newest RTL: lock, design and
+  bench (14 of 14 items), coverage and mutants (27 of 30 and 14 of 20,
+  the survivors of doc/verification.rst, section 10.4) passed, and `make
+  unit` and `make ci-bench-125` passed.
 
 ## Targets
 
@@ -272,7 +307,10 @@ units for the 8.0 ns clock, each with the path report that gave its reason
 (runs/39): the engines' complex multiplier registers its pre-adds with its
 operands, the ring bank takes a sample's write index from its channel
 alone, and the pending table inserts without the run flag. No latency that
-the specification fixes changed.
+the specification fixes changed. Release 1.4 changes window_sched and
+fft_engine for the fault of the engines' outputs under ring refusals, with
+the test that shows it (doc/verification.rst, section 10.8), and adds an
+assertion to peak_unit.
 
 The outline measured on the placed design (run 04d, unchanged in run 15)
 is given below. The die adds a 10 um margin to the core on every side.
@@ -288,8 +326,19 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Release 1.3 (125 MHz) is not signed off: its sign-off (run 42) passes
-  every check and leaves the power goal open (below).
+- Release 1.4 (125 MHz) is not signed off: its layout (run 43) has not
+  been through the sign-off. Release 1.3's sign-off (run 42) passes every
+  check and leaves the power goal open (below).
+- Run 43's clock tree is late: at the clock stage its switched registers
+  spread over 1.689 ns with a mean of 3.376 ns (run 42: 0.649 ns and
+  2.950 ns), since the tree builder left a chain of 16 delay buffers on
+  the switched trunk that the balance could not remove (runs/43, section
+  2). The cause of the chain is not traced.
+- A payload window chosen at age 126 whose slot waits behind a load that a
+  sample burst held may start after round s + 128 has overwritten its
+  first sample. After the burst ends, that load can take up to about 83
+  cycles more, near the 75-cycle margin of specification section 4.2.
+  This follows from the schedule's rules and has not been simulated.
 - Full load cannot be driven for the decoder. Each assembling frame brings
   two trellis steps a symbol at about 3.2 cycles a step, so eight frames
   keep the decoder busy about 1.1% of the time (1.09% in the full-load
