@@ -7,8 +7,13 @@
 set diodes_passes        3
 
 # ---------------------------------------------------------------- always-on nets
-# Re-drive buffer: a long net with a few loads, at a flop's former drive
-set diodes_redrive_cell  sg13g2_buf_4
+# Re-drive buffer: the net from the fence's edge to the switched loads is
+# long (0.33 pF on the switched reset's branch in run 43), and the reset's
+# 7.0 ns crossing bound runs through it. An sg13g2_buf_4 gave it a 0.52 ns
+# slew at the slow corner and missed the shift mode's setup target by
+# 0.26 ns. Swapped for the largest buffer on the same wires, the slew was
+# 0.11 ns and the bound met with +0.19 ns.
+set diodes_redrive_cell  sg13g2_buf_16
 
 # ---------------------------------------------------------------- antenna
 # The deck's cumulative ratio limit. An SRAM or cell input gets the
