@@ -394,8 +394,20 @@ proc diodes_add_cells {risky pass} {
 # ============================================================================
 
 # Endpoints under the target and margin in any mode, from the per-mode
-# lists of the extracted layout, as name {modes hold setup}, with the
-# least hold and least setup slack over the modes that list it
+# lists of the extracted layout, as name {modes hold setup fast slow},
+# with the least hold and least setup slack over the modes that list it
+# and the least hold slack at each corner ('-' where no mode lists the
+# endpoint at that corner)
+proc diodes_corner_min {a b} {
+  if {$a eq "-"} {
+    return $b
+  }
+  if {$b eq "-"} {
+    return $a
+  }
+  return [expr {min($a, $b)}]
+}
+
 proc diodes_hold_ends {} {
   set limit [expr {$::diodes_hold_target + $::diodes_hold_margin}]
   set modes $::env(FLOW_HOLD_MODES)
@@ -411,30 +423,50 @@ proc diodes_hold_ends {} {
       if {$line eq ""} {
         continue
       }
-      if {[llength $line] != 4 || ![string is double -strict [lindex $line 1]]
-          || ![string is double -strict [lindex $line 2]]} {
+      if {[llength $line] != 6 || ![string is double -strict [lindex $line 1]]
+          || ![string is double -strict [lindex $line 2]]
+          || [llength [lmap v [lrange $line 4 5] {expr {$v eq "-" || [string is double -strict $v] ? [continue] : $v}}]]
+          || [lrange $line 4 5] eq {- -}} {
         utl::error FLW 46 "Hold endpoint line of $mode not understood: $line"
       }
-      lassign $line name hold setup start
+      lassign $line name hold setup start fast slow
       if {$hold >= $limit} {
         continue
       }
       if {[dict exists $ends $name]} {
-        lassign [dict get $ends $name] listed least_hold least_setup
+        lassign [dict get $ends $name] listed least_hold least_setup least_fast least_slow
         dict set ends $name [list [concat $listed $mode] [expr {min($hold, $least_hold)}] \
-          [expr {min($setup, $least_setup)}]]
+          [expr {min($setup, $least_setup)}] [diodes_corner_min $fast $least_fast] \
+          [diodes_corner_min $slow $least_slow]]
       } else {
-        dict set ends $name [list $mode $hold $setup]
+        dict set ends $name [list $mode $hold $setup $fast $slow]
       }
     }
   }
   return $ends
 }
 
-# A delay cell in front of each endpoint that keeps the setup slack for
-# it. A macro pin gets its pad on the nearest row of the macro's supply, a
-# cell pin at the cell. Endpoints left unpadded are reported and left to
-# the hold reading after the stage.
+# Delay cells needed at an endpoint: at each corner where it is listed,
+# enough for the corner's estimated gain a pad to bring it to the target
+# and margin
+proc diodes_pad_count {fast slow} {
+  set limit [expr {$::diodes_hold_target + $::diodes_hold_margin}]
+  set count 1
+  foreach corner {fast slow} slack [list $fast $slow] {
+    if {$slack ne "-"} {
+      set gain [dict get $::diodes_hold_gain $corner]
+      set count [expr {max($count, int(ceil(($limit - $slack) / $gain - 1e-9)))}]
+    }
+  }
+  return $count
+}
+
+# A chain of delay cells in front of each endpoint that keeps the setup
+# slack for it: as many as diodes_pad_count asks, while each pad after the
+# first leaves the setup slack over the keep by its estimated cost. A macro
+# pin gets its pads on the nearest row of the macro's supply, a cell pin
+# at the cell. Endpoints left unpadded, or with fewer pads than asked, are
+# reported and left to the hold reading after the stage.
 proc diodes_pad {ends} {
   set master [[ord::get_db] findMaster $::diodes_hold_cell]
   set pads {}
@@ -442,8 +474,14 @@ proc diodes_pad {ends} {
   set report [open $::flow_reports/hold_pads.rpt w]
   puts $report [format "%-58s %-18s %9s %10s  %s" Endpoint Modes "Hold (ns)" "Setup (ns)" Pad]
   dict for {name entry} $ends {
-    lassign $entry modes hold setup
+    lassign $entry modes hold setup fast slow
     set modes [join $modes ,]
+    set count [diodes_pad_count $fast $slow]
+    set room [expr {1 + int(floor(($setup - $::diodes_setup_keep) / $::diodes_pad_setup_cost))}]
+    if {$room < $count && $room >= 1} {
+      utl::warn FLW 57 "$name gets $room of $count pads: hold $hold ns in $modes, setup slack $setup ns"
+      set count $room
+    }
     if {$setup < $::diodes_setup_keep} {
       utl::warn FLW 47 "$name is not padded: hold $hold ns in $modes, setup slack $setup ns"
       puts $report [format "%-58s %-18s %9.4f %10.4f  none, setup" $name $modes $hold $setup]
@@ -464,27 +502,33 @@ proc diodes_pad {ends} {
     set load [$load_inst findITerm $pin_name]
     set net [$load getNet]
     set domain [domain_get $load_inst]
-    set pad_name [diodes_new_name hold_pad]
-    set pad [odb::dbInst_create $::block $master $pad_name]
-    set pad_net [odb::dbNet_create $::block ${pad_name}_net]
-    $pad_net setSigType SIGNAL
     $load disconnect
-    [$pad findITerm A] connect $net
-    [$pad findITerm X] connect $pad_net
-    $load connect $pad_net
-    if {[[$load_inst getMaster] isBlock]} {
-      set location [diodes_site_beside $load [$master getWidth] $domain]
-    } else {
-      set location [$load_inst getLocation]
+    lappend nets $net
+    set names {}
+    for {set i 0} {$i < $count} {incr i} {
+      set pad_name [diodes_new_name hold_pad]
+      set pad [odb::dbInst_create $::block $master $pad_name]
+      set pad_net [odb::dbNet_create $::block ${pad_name}_net]
+      $pad_net setSigType SIGNAL
+      [$pad findITerm A] connect $net
+      [$pad findITerm X] connect $pad_net
+      if {[[$load_inst getMaster] isBlock]} {
+        set location [diodes_site_beside $load [$master getWidth] $domain]
+      } else {
+        set location [$load_inst getLocation]
+      }
+      diodes_place $pad $location $domain
+      lappend pads $pad
+      lappend nets $pad_net
+      lappend names $pad_name
+      set net $pad_net
     }
-    diodes_place $pad $location $domain
-    lappend pads $pad
-    lappend nets $net $pad_net
+    $load connect $net
     puts $report [format "%-58s %-18s %9.4f %10.4f  %s (%s) at (%s %s)" $name $modes $hold $setup \
-      $pad_name $::diodes_hold_cell [diodes_um [lindex $location 0]] [diodes_um [lindex $location 1]]]
+      [join $names ,] $::diodes_hold_cell [diodes_um [lindex $location 0]] [diodes_um [lindex $location 1]]]
   }
   close $report
-  utl::report "Hold pads: [llength $pads] of [dict size $ends] endpoints under [expr {$::diodes_hold_target + $::diodes_hold_margin}] ns"
+  utl::report "Hold pads: [llength $pads] for [dict size $ends] endpoints under [expr {$::diodes_hold_target + $::diodes_hold_margin}] ns"
   utl::report [exec cat $::flow_reports/hold_pads.rpt]
   return [list $pads $nets]
 }

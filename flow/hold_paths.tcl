@@ -42,8 +42,8 @@ utl::report [exec cat $flow_reports/slack_$mode.rpt]
 # ============================================================================
 
 # Each endpoint under the target and margin at either corner, with its
-# least hold slack over the two and its worst setup slack at the slow
-# corner. The slow corner is read too since a late leaf (the leaves
+# least hold slack over the two, its worst setup slack at the slow corner
+# and its hold slack at each corner. The slow corner is read too since a late leaf (the leaves
 # stage's repeaters) can leave its least hold there. A new path search
 # frees the path ends of the one before, so the endpoints are read out
 # first.
@@ -51,6 +51,7 @@ set limit [expr {$diodes_hold_target + $diodes_hold_margin}]
 set hold_slack [dict create]
 set hold_start [dict create]
 set hold_pin [dict create]
+set corner_slack [dict create fast [dict create] slow [dict create]]
 foreach corner {fast slow} {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $limit \
                   -group_path_count 100000 -endpoint_path_count 1] {
@@ -58,6 +59,7 @@ foreach corner {fast slow} {
     set pin [get_property [lindex $points end] pin]
     set name [get_full_name $pin]
     set slack [get_property $path slack]
+    dict set corner_slack $corner $name $slack
     if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
       dict set hold_slack $name $slack
       dict set hold_start $name [get_full_name [get_property [lindex $points 0] pin]]
@@ -78,7 +80,17 @@ foreach end $ends {
   foreach path [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1 -endpoint_path_count 1] {
     set setup_slack [expr {min($setup_slack, [get_property $path slack])}]
   }
-  puts $list [format "%s %.4f %.4f %s" $name $slack $setup_slack $start]
+  # Each corner's hold slack, or '-' where the endpoint is not under the
+  # limit at that corner; the pads are counted from them
+  set by_corner {}
+  foreach corner {fast slow} {
+    if {[dict exists $corner_slack $corner $name]} {
+      lappend by_corner [format %.4f [dict get $corner_slack $corner $name]]
+    } else {
+      lappend by_corner -
+    }
+  }
+  puts $list [format "%s %.4f %.4f %s %s %s" $name $slack $setup_slack $start {*}$by_corner]
   if {$slack < $diodes_hold_target} {
     lappend missed [format "%s (%.4f ns)" $name $slack]
   }
