@@ -39,9 +39,8 @@ set diodes_setup_keep    0.500
 # one pad gains there (estimates from run 43, whose single pads moved the
 # worst reset-removal endpoints of the capture mode by 0.32 to 0.40 ns at
 # the slow corner, and the capture mode's worst fast-corner reading from
-# -0.118 to -0.001 ns). Each pad after
-# the first needs its setup cost at the slow corner (0.37 ns read there)
-# over the keep.
+# -0.118 to -0.001 ns). Each pad after the first needs its setup cost at
+# the slow corner (0.37 ns read there) over the keep.
 set diodes_hold_gain       {fast 0.10 slow 0.30}
 set diodes_pad_setup_cost  0.40
 # Slow-corner setup that every mode keeps after the pads
