@@ -169,7 +169,7 @@ $(SLEW_DB): $(DIODES_DB) $(STAMPS)/slew.sha
 	@rm -rf $(SLEW_DIR)
 	$(call backend_run,$(SLEW_DIR),extract,FLOW_ODB=$< $(OPENROAD) flow/extract.tcl)
 	$(call backend_run,$(SLEW_DIR),slew,FLOW_ODB=$< FLOW_SPEF_DIR=$(SLEW_DIR) $(OPENROAD_ROUTE) flow/slew.tcl)
-	@grep -E "^Slew pass|^Driver made larger|^Nets routed|^Detailed route|^Nets without|^Pins over" $(SLEW_DIR)/slew.log
+	@grep -E "^Slew pass|^Driver made larger|^Slew buffer|^Nets routed|^Detailed route|^Nets without|^Pins over" $(SLEW_DIR)/slew.log
 
 $(eval $(call stamp_rule,finish,flow/finish.tcl flow/finish_settings.tcl flow/eco_settings.tcl flow/parasitics.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(FINAL_DB): $(SLEW_DB) $(STAMPS)/finish.sha
