@@ -777,11 +777,18 @@ structure is set as follows.
   routed in one stage. Since they make their sinks' clock later after
   timing was repaired, the antenna stage that follows extracts the layout
   again, reads hold at the fast and slow corners in func, sw_off, shift
-  and capture, puts a delay cell in front of every endpoint under 0.040 ns that
+  and capture, puts delay cells in front of every endpoint under 0.040 ns that
   has at least 0.5 ns of setup slack at the slow corner in each mode
   whose hold it pads (the least of them counts), and stops the
   flow where hold stays under 0.030 ns at either corner or setup under
-  0.100 ns at the slow corner in any mode. The mean and spread are
+  0.100 ns at the slow corner in any mode. An endpoint gets as many
+  sg13g2_dlygate4sd1_1 cells in a chain as its hold at each corner asks
+  for at an estimated 0.30 ns a cell at the slow corner and 0.10 ns at
+  the fast corner, each cell after the first only where 0.40 ns more of
+  setup slack remains. A driver still over its slew limit after the pads
+  is made larger, or, where the kit has no larger cell, gets an
+  sg13g2_buf_4 beside it where the fast-corner hold through it keeps
+  0.25 ns. The mean and spread are
   measured on the finished layout, after the last change to the tree.
 * The always-on branch is held within 0.15 ns of the mean arrival of the
   clk_core registers, because the port budgets count from that mean and

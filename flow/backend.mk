@@ -11,6 +11,7 @@ ECO_DIR        := $(FLOW_DIR)/8_eco
 LEAVES_DIR     := $(FLOW_DIR)/8_leaves
 DIODES_DIR     := $(FLOW_DIR)/8_diodes
 SLEW_DIR       := $(FLOW_DIR)/8_slew
+SETUP_DIR      := $(FLOW_DIR)/8_setup
 FINISH_DIR     := $(FLOW_DIR)/9_finish
 
 STITCH_DB      := $(STITCH_DIR)/6_stitch.odb
@@ -20,6 +21,7 @@ ECO_DB         := $(ECO_DIR)/8_eco.odb
 LEAVES_DB      := $(LEAVES_DIR)/8_leaves.odb
 DIODES_DB      := $(DIODES_DIR)/8_diodes.odb
 SLEW_DB        := $(SLEW_DIR)/8_slew.odb
+SETUP_DB       := $(SETUP_DIR)/8_setup.odb
 FINAL_DB       := $(FINISH_DIR)/6_final.odb
 FINAL_GDS      := $(FINISH_DIR)/6_final.gds
 FINAL_PNG      := $(FINISH_DIR)/layout.png
@@ -37,7 +39,7 @@ define backend_run
 	echo "flow: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(1)/$(2).log
 endef
 
-.PHONY: stitch cts route eco leaves diodes slew finish gds backend-clean
+.PHONY: stitch cts route eco leaves diodes slew setup finish gds backend-clean
 
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
@@ -46,6 +48,7 @@ eco: $(ECO_DB)
 leaves: $(LEAVES_DB)
 diodes: $(DIODES_DB)
 slew: $(SLEW_DB)
+setup: $(SETUP_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
@@ -171,8 +174,35 @@ $(SLEW_DB): $(DIODES_DB) $(STAMPS)/slew.sha
 	$(call backend_run,$(SLEW_DIR),slew,FLOW_ODB=$< FLOW_SPEF_DIR=$(SLEW_DIR) $(OPENROAD_ROUTE) flow/slew.tcl)
 	@grep -E "^Slew pass|^Driver made larger|^Slew buffer|^Nets routed|^Detailed route|^Nets without|^Pins over" $(SLEW_DIR)/slew.log
 
+# Setup paths under the target, each mode read with the extraction loaded
+# before its SDC as sign-off reads it: drivers listed by mode, edited and
+# routed in one session, and the result extracted and checked by mode
+SETUP_MODES    := func sw_off shift capture
+
+define setup_modes
+	@for mode in $(SETUP_MODES); do \
+	  echo "flow: setup $(2) of $$mode -> $(1)/$(2)_$$mode.log"; \
+	  $(FLOW_ENV) FLOW_OUT=$(1) FLOW_REPORTS=$(1) FLOW_ODB=$(3) FLOW_SPEF_DIR=$(1) FLOW_MODE_SDC=constraints/$$mode.sdc \
+	    FLOW_SETUP_STEP=$(2) $(OPENROAD) flow/setup_eco.tcl > $(1)/$(2)_$$mode.log 2>&1 || { tail -30 $(1)/$(2)_$$mode.log; exit 1; }; \
+	  grep -hE "^Setup paths|^Setup stage check" $(1)/$(2)_$$mode.log; \
+	done
+endef
+
+$(eval $(call stamp_rule,setup,flow/setup_eco.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl flow/diodes_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(SETUP_DB): $(SLEW_DB) $(STAMPS)/setup.sha
+	@rm -rf $(SETUP_DIR)
+	$(call backend_run,$(SETUP_DIR)/1_list,extract,FLOW_ODB=$< $(OPENROAD) flow/extract.tcl)
+	$(call setup_modes,$(SETUP_DIR)/1_list,list,$<)
+	$(call backend_run,$(SETUP_DIR)/2_edit,setup,FLOW_SETUP_STEP=edit FLOW_ODB=$< FLOW_SPEF_DIR=$(SETUP_DIR)/1_list \
+	  FLOW_SETUP_LIST=$(SETUP_DIR)/1_list $(OPENROAD_ROUTE) flow/setup_eco.tcl)
+	@grep -E "^Setup driver|^Setup buffer|^Setup drivers|^Detailed route" $(SETUP_DIR)/2_edit/setup.log
+	$(call backend_run,$(SETUP_DIR)/3_check,extract,FLOW_ODB=$(SETUP_DIR)/2_edit/8_setup.odb $(OPENROAD) flow/extract.tcl)
+	$(call setup_modes,$(SETUP_DIR)/3_check,check,$(SETUP_DIR)/2_edit/8_setup.odb)
+	cp $(SETUP_DIR)/2_edit/8_setup.odb $(SETUP_DB)
+	cp $(SETUP_DIR)/2_edit/8_setup.v $(SETUP_DIR)/8_setup.v
+
 $(eval $(call stamp_rule,finish,flow/finish.tcl flow/finish_settings.tcl flow/eco_settings.tcl flow/parasitics.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
-$(FINAL_DB): $(SLEW_DB) $(STAMPS)/finish.sha
+$(FINAL_DB): $(SETUP_DB) $(STAMPS)/finish.sha
 	$(call backend_run,$(FINISH_DIR),finish,FLOW_ODB=$< $(OPENROAD) flow/finish.tcl)
 	@cat $(FINISH_DIR)/clock_skew.rpt $(FINISH_DIR)/timing_final.rpt
 

@@ -19,6 +19,15 @@ flow/cts.tcl alone, so ``make gds`` went on from the clock stage and did
 not run synthesis, floorplan, placement or scan stitching again. Routing
 and repair ran on 8 threads, the other stages on 4, as in run 42.
 
+The diodes stage then needed four attempts and the slew stage two, each
+after a mend of the flow (sections 4 and 5): 0c39544 (a diode for a clamp
+input on a switched net), 0a01e92 (a larger re-drive buffer), 261e1c1 with
+9c08ef1 (chains of hold pads) and 193fe56 (slew buffers). At each mend the
+clone moved to the new commit, whose flow inputs differ from the one
+before only in the scripts of the stage that stopped, and ``make gds``
+went on from that stage. The finished layout is therefore the build of
+fbdd0e4's RTL with the flow of 193fe56.
+
 The stages took the times below.
 
 ==================  ========  ====================================================
@@ -35,10 +44,14 @@ repair rounds       3,491     two rounds, 272 and 43 cells changed
 leaves stage        1,793     4 far-gate leaf buffers, worst register clock pin
                               116.6 ps typical; setup +0.120 ns, fast hold
                               -0.004 ns
-diodes stage        2,245     59 hold pads; stopped on shift setup -0.1582 ns
-                              (second attempt, section 4)
-slew and finish     not run
-GDS and picture     not run
+diodes stage        6,530     fourth attempt: 125 hold pads for 107
+                              endpoints; setup +0.194 ns, fast hold +0.041 ns
+                              (section 4); the time counts from the start of
+                              the third attempt
+slew stage          802       second attempt: 6 slew buffers, no pin over its
+                              limit (section 5)
+finish              77        setup +0.193 ns, fast hold +0.041 ns
+GDS and picture     22
 ==================  ========  ====================================================
 
 2. Clock stage
@@ -138,13 +151,11 @@ extraction of the padded layout stopped the stage:
 Before the pads, the hold lists of the stage already read shift setup
 -0.1306 ns at the slow corner, against +0.25 ns after the second repair
 round, while the functional modes read +0.2358 ns. The loss in shift
-therefore came with the leaves stage or with the antenna session's diodes
-and re-drive buffers, before any pad.
-
-A timing report of the padded database in the shift mode (extracted,
-slow corner) gives the path. It is the 7.0 ns crossing bound from
-rst_core_n through the switched reset to u_viterbi's unit gate, which
-arrives at 6.98 ns against 6.82 ns required:
+came with the antenna session's re-drive buffers. A timing report of the
+padded database in the shift mode (extracted, slow corner) gives the
+path. It is the 7.0 ns crossing bound from rst_core_n through the
+switched reset to u_viterbi's unit gate, which arrives at 6.98 ns against
+6.82 ns required:
 
 ::
 
@@ -155,20 +166,75 @@ arrives at 6.98 ns against 6.82 ns required:
    1    0.08    0.12    0.50    6.96 v wire29051/X (sg13g2_buf_8)
                 0.12    0.02    6.98 v u_viterbi.u_clk_gate.u_icg/GATE (sg13g2_slgcp_1)
 
-The antenna session put the re-drive buffer sw_redrive_5 (sg13g2_buf_4)
-on the always-on reset net to carry its switched loads, and it drives
-0.33 pF with a 0.52 ns slew, so that it and the next buffer take 0.89
-ns. The stage does not repair setup after a re-drive, and the size of the
-re-drive cell is fixed. Making that cell larger, or repairing the paths
-through new re-drive buffers in the same session, is the next step, with
-the stage then run again from the leaves database.
+The re-drive buffer sw_redrive_5 (sg13g2_buf_4) carries the always-on
+reset net's switched loads from the fence's edge, and it drives 0.33 pF
+with a 0.52 ns slew, so that it and the next buffer take 0.89 ns. In the
+same report, with the seven re-drive buffers swapped on the same wires,
+the path met the bound with +0.104 ns as sg13g2_buf_8 and +0.194 ns as
+sg13g2_buf_16 (0.11 ns slew), and the fast-corner hold stayed at +0.04
+ns. Commit 0a01e92 makes the re-drive cell sg13g2_buf_16.
 
-5. State and what was not run
------------------------------
+The third attempt ran the whole stage again from the leaves database. The
+antenna session (1,517 s) put the seven re-drive buffers in as
+sg13g2_buf_16, and the hold lists before the pads read shift and capture
+setup +0.2273 ns and the functional modes +0.2358 ns. They also read the
+capture mode's hold at -0.1184 ns (fast) and -0.3951 ns (slow): the
+removal checks from rst_core_n to the reset pins of 107 registers, most
+of them u_frag_matcher's, which the tree clocks late (section 6). The
+stage put one pad before each of the 107 endpoints (2,205 s), and its
+check stopped it:
 
-Run 43 ends in the diodes stage with no finished layout. The routed and
-repaired database (build/flow/8_leaves) and the padded database that
-missed the shift target (build/flow/8_diodes/3_pads) are kept in the
-build folder. Slew stage, finish, GDS, sign-off, the project's checks on
-the layout, the antenna probe and the hand-off views were not run on
-release 1.4.
+::
+
+   [ERROR FLW-0053] Targets missed in capture: hold under 0.030 ns at 11 endpoints: u_frag_matcher.dq_len[8]$_DFFE_PN0P_/RESET_B (-0.0788 ns), ...
+
+One sg13g2_dlygate4sd1_1 moved the worst reset pins by 0.32 to 0.40 ns at
+the slow corner and by about 0.12 ns at the fast one, which was not
+enough for those at -0.34 to -0.40 ns. Commit 261e1c1 gives an endpoint a
+chain of pads, enough at each corner for an estimated gain of 0.30 ns
+(slow) and 0.10 ns (fast) a pad, while each pad after the first leaves
+its setup cost of 0.40 ns over the 0.5 ns keep, and the hold lists now
+record each corner's slack. Commit 9c08ef1 only reflows a comment of the
+settings.
+
+The fourth attempt kept the third attempt's antenna session, since its
+inputs differ from those of 261e1c1 only in the padding procedures, which
+that session does not call. The hold lists, read again on that session's
+result with the new script, equal the third attempt's to the fourth
+decimal in every mode. The hold lists, the pads session and the check then ran with the
+stage's own commands (as ``make -n`` prints them), and the stage's stamp
+was written from the new inputs, so that ``make gds`` went on from the
+slew stage. The pads session (1,973 s) put in 125 pads for the 107
+endpoints, two for each of 18, with no router violation, and the check
+passed in every mode:
+
+=======  ===============  ===============  ===============
+Mode     Setup (ns)       Hold fast (ns)   Hold slow (ns)
+=======  ===============  ===============  ===============
+func     +0.1982          +0.0408          +0.1056
+sw_off   +0.1982          +0.0408          +0.1056
+shift    +0.1937          +0.0408          +0.1057
+capture  +0.1937          +0.0408          +0.0801
+=======  ===============  ===============  ===============
+
+5. Slew stage
+-------------
+
+The first attempt of the slew stage found 11 pins over their limit at the
+slow corner and made no driver larger, so its check stopped it
+(FLW-0137). Five of the drivers are u_peak_unit's sg13g2_o21ai_1 cells
+that feed the beat_val0 registers 250 to 270 um away (0.18 pF, 2.53 to
+2.68 ns against 2.51 ns), and the sixth is the hold delay cell hold29603
+(sg13g2_dlygate4sd3_1) before u_viterbi's memory pin A_DIN[9] (0.70 ns
+against 0.60 ns). The kit has neither cell in a larger size. Why the
+placement left those registers so far from their gates was not traced.
+
+Commit 193fe56 gives such a driver an sg13g2_buf_4 beside it that takes
+over its loads, where the worst fast-corner hold path through the driver
+keeps 0.25 ns; the buffer speeds the path up. The second attempt put in
+six buffers (slew_buf_0 to slew_buf_5) at fast hold slacks of 0.46 to
+0.57 ns, routed 12 nets again with no router violation, and its own
+extraction found no pin over its limit. Finish read setup +0.193 ns and
+fast hold +0.041 ns; GDS and picture followed.
+
+@@REST@@
