@@ -22,11 +22,13 @@ and repair ran on 8 threads, the other stages on 4, as in run 42.
 The diodes stage then needed four attempts and the slew stage two, each
 after a mend of the flow (sections 4 and 5): 0c39544 (a diode for a clamp
 input on a switched net), 0a01e92 (a larger re-drive buffer), 261e1c1 with
-9c08ef1 (chains of hold pads) and 193fe56 (slew buffers). At each mend the
+9c08ef1 (chains of hold pads) and 193fe56 (slew buffers). The first
+sign-off of that layout missed the setup goal (section 6), and 8ab0010
+adds a setup stage after the slew stage (section 7). At each mend the
 clone moved to the new commit, whose flow inputs differ from the one
-before only in the scripts of the stage that stopped, and ``make gds``
-went on from that stage. The finished layout is therefore the build of
-fbdd0e4's RTL with the flow of 193fe56.
+before only in the scripts of the stage that stopped or was added, and
+``make gds`` went on from that stage. The finished layout is therefore
+the build of fbdd0e4's RTL with the flow of 8ab0010.
 
 The stages took the times below.
 
@@ -50,8 +52,10 @@ diodes stage        6,530     fourth attempt: 125 hold pads for 107
                               the third attempt
 slew stage          802       second attempt: 6 slew buffers, no pin over its
                               limit (section 5)
-finish              77        setup +0.193 ns, fast hold +0.041 ns
-GDS and picture     22
+setup stage         about     one buffer; setup +0.198 ns (func), +0.264 ns
+                    935       (shift), fast hold +0.041 ns (section 7)
+finish              74        setup +0.198 ns, fast hold +0.041 ns
+GDS and picture     19
 ==================  ========  ====================================================
 
 2. Clock stage
@@ -237,4 +241,133 @@ six buffers (slew_buf_0 to slew_buf_5) at fast hold slacks of 0.46 to
 extraction found no pin over its limit. Finish read setup +0.193 ns and
 fast hold +0.041 ns; GDS and picture followed.
 
-@@REST@@
+6. First sign-off
+----------------
+
+The sign-off of that layout ran from a clone of commit 193fe56 with the
+run's build folder linked into it and the locked copies beside it
+(``signoff run signoff/haugesund_demod-125.toml --record``, 07:06 to
+07:59). The verdict line reads:
+
+::
+
+   SIGNOFF FAIL haugesund_demod-125 (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed, DRC with the kit's main and extra rules included
+(3,112 s), and the goals failed on two items: setup slack +0.0742 ns
+against +0.100 ns, and power 46.514 mW against 38.0 mW, which
+signoff/pending lists as open. The setup item is the shift and capture
+modes' 7.0 ns reset crossing of section 4: sign-off reads it from an
+input reference of 3.360 ns, where the diodes stage's check read 3.239
+ns. The port budgets count from the mean clock arrival at the port
+registers (at_mean_arrival in the SDC), which the SDC takes when it is
+read. The flow's stages read the SDC before the extracted parasitics, so
+their mean is the estimate's; sign-off reads the extraction first, and on
+this late tree the two differ by 0.121 ns. Power rose against run 42's
+43.925 mW mostly in the clock network (14.360 mW against 11.699 mW); the
+registers (14.487 mW), combinational logic (5.424 mW), macros (12.243
+mW) and leakage (0.109 mW) stayed within 0.05 mW.
+
+7. Setup stage
+--------------
+
+Commit 8ab0010 adds a setup stage after the slew stage (flow/setup_eco.tcl,
+build/flow/8_setup). It reads each mode in a session of its own with the
+extraction loaded before the SDC, as sign-off does, lists the drivers over
+0.40 ns of slew on slow-corner setup paths under +0.130 ns, makes each
+larger or, where the kit has no larger cell, puts an sg13g2_buf_4 beside
+it (with the slew stage's hold floor of 0.25 ns), routes the changed nets
+and checks every mode on the extraction of the result. On run 43 it read
+no path under the margin in func and sw_off and one in shift and capture,
+whose driver u_viterbi.cell_401 (sg13g2_nand4_1, 1.49 ns of slew into
+0.08 pF) got setup_buf_0 at a fast hold of 1.115 ns through it. Two nets
+were routed again with no router violation (657 s). Its check read:
+
+=======  ===============  ===============  ===============
+Mode     Setup (ns)       Hold fast (ns)   Hold slow (ns)
+=======  ===============  ===============  ===============
+func     +0.1982          +0.0408          +0.1056
+sw_off   +0.1982          +0.0408          +0.1056
+shift    +0.2637          +0.0408          +0.1057
+capture  +0.2637          +0.0408          +0.1056
+=======  ===============  ===============  ===============
+
+Finish (74 s), GDS and picture followed. This is run 43's finished layout.
+The diodes stage's own check still reads the SDC before the extraction;
+it was not changed, since that would have run the stage again.
+
+8. Final sign-off
+----------------
+
+The complete sign-off of the finished layout ran from the sign-off clone
+moved to commit 655738a, whose configuration equals that of the newest
+commit (``signoff run signoff/haugesund_demod-125.toml --record``,
+08:26 to 09:24). The verdict line reads:
+
+::
+
+   SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, structure, bench (14 of 14
+items), placement, equivalence (6 of 6), coverage, antenna, grid,
+parasitics, electrical (37 of 37), slack (81 of 81), corners (18 of 18),
+crossings (16 of 16), clocks (32 of 32), constrained, exceptions, sdc,
+gatesim (20 of 20), power (4 of 4), macros (23 of 23), routing (6 of 6),
+mutants, IR drop (3 of 3), LVS (14 of 14), rtl (7 of 7), and DRC with
+the kit's main and extra rules (no marker, 3,441 s). Goals passed 6 of
+7 items: the power goal of 38.0 mW is open at 46.515 mW, as listed in
+signoff/pending. The run wrote its figures into runs/signoff.csv.
+
+=======  ===============  ===============  ===============
+Mode     Setup (ns)       Hold fast (ns)   Hold slow (ns)
+=======  ===============  ===============  ===============
+func     +0.1982          +0.0408          +0.1056
+sw_off   +0.1982          +0.0408          +0.1056
+shift    +0.2621          +0.0408          +0.1057
+capture  +0.2621          +0.0408          +0.1056
+=======  ===============  ===============  ===============
+
+Power at full load reads 46.515 mW (clock network 14.360, registers 14.487,
+combinational 5.424, macros 12.243, leakage 0.109 mW; VDD_SW 44.6 mW and
+VDD_AON 1.87 mW in the drop analysis, estimates), and static drop
+VDD_SW 0.48%, VDD_AON 0.11%, VSS 0.51% against 1.6%. Size: 72,983 synthesized cells, 92,733 placed, cell
+area 1,321,268 um2, signal wires 4,302,249 um.
+
+9. Project checks and hand-off
+------------------------------
+
+The project's checks ran on the finished database and netlist in the
+build's clone at commit 8ab0010: check-floorplan 10 of 10, supply pins as
+configured, scan shift through 10 chains (2,170 shifts), no unknown
+control output 548 clk_host cycles after reset, check-domains 16 of 16,
+and the power-cycle check (18,692 clk_core cycles, three losses of
+VDD_SW; snapshot of 12,955 state lines). The stricter antenna probe
+found no marker on the GDS. ``make handoff RUN="run 43"`` built the
+hand-off views in the same clone (MANIFEST.txt naming run 43 and commit
+8ab0010), and ``make pin-table`` on the finished database wrote the
+committed table but for its header: pins and taps are those of releases
+1.0 to 1.3.
+
+10. Clock aims
+--------------
+
+On the finished layout's extraction (``make clock-report``, ``make
+clock-arrivals``) the switched clk_core registers reach a mean of 3.199 ns
+at the slow corner (aim under 3.0 ns: missed) and spread over 1.897 ns
+(aim 300 ps: missed), with 60.7% within 150 ps of the mean. At the fast
+corner the figures are 1.340 ns and 791 ps. Run 42 read 2.797 ns and 740
+ps. The latest groups are u_frag_matcher's cell_1759 (86 registers, 4.79
+to 4.82 ns) and cell_1758 (64 registers, 4.75 to 4.78 ns), then
+u_window_sched's pending table (4.2 to 4.4 ns); the earliest registers
+are g_engine[0]'s on far-gate leaves (2.926 ns). The late groups follow
+from the clock stage's tree (section 2).
+
+11. Not checked
+---------------
+
+Release 1.4 was not marked, since its power goal is open. The cause of
+the delay-buffer chain on the switched trunk (section 2) and the
+placement of u_peak_unit's beat_val0 registers far from their gates
+(section 5) were not traced. The diodes stage's check still reads the SDC
+before the extraction (section 7). The hand-off views were built, but no
+integrating design read them.

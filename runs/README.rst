@@ -56,7 +56,11 @@ its first repair round with its build folder. Run 42 builds release 1.3
 from the RTL with the repairs of five faults (commit b484529); its row is
 the sign-off of its final layout with the slew stage, SIGNOFF OPEN with
 every check passed and only the power goal open. The sign-off of its
-layout before the slew stage failed on one SRAM pin's slew by 1.0 ps. Areas from run 22 on exclude the
+layout before the slew stage failed on one SRAM pin's slew by 1.0 ps. Run 43 builds
+release 1.4 with the mended window start; its row is the sign-off of its
+final layout with the setup stage, SIGNOFF OPEN with every check passed
+and only the power goal open. Its first sign-off, before the setup stage,
+failed the setup goal by 0.026 ns. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
@@ -115,7 +119,7 @@ Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overf
 41b  41_release13_build.rst      sign-off   +0.223    n/a        +0.032    0         0     1,278,043
 41c  41_release13_build.rst      eco        n/r       n/r        n/r       n/r       n/r   not read
 42   42_release13_repairs.rst    sign-off   +0.158    n/a        +0.040    0         0     1,293,988
-43   43_release14_mend.rst       diodes     -0.158    n/a        n/r       0         n/r   not read
+43   43_release14_mend.rst       sign-off   +0.198    n/a        +0.041    0         0     1,321,268
 ===  ==========================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
@@ -130,9 +134,11 @@ build/flow/reports.
 
 ``make gds`` continues from the placed database: scan stitching
 (build/flow/6_stitch), clock trees and repair (7_cts), routing (8_route),
-extraction and repair on extracted parasitics (8_eco), antenna diodes kept
-off switched rows on always-on nets (8_diodes), and finish, GDS and layout
-picture (9_finish), each stage with its log and reports in its own
+extraction and repair on extracted parasitics (8_eco), clock leaf
+repeaters (8_leaves), antenna diodes kept off switched rows on always-on
+nets and hold pads (8_diodes), drivers over their slew limit (8_slew),
+setup read with the extraction ahead of the SDC as sign-off reads it
+(8_setup), and finish, GDS and layout picture (9_finish), each stage with its log and reports in its own
 folder. ``make signoff`` runs the sign-off command on the finished layout
 into build/signoff/full and then the project's own checks. A stage runs
 again only when the content of its scripts, settings or constraints
@@ -162,5 +168,7 @@ sign-off 59 minutes, with the project's checks and the antenna probe
 beside it. Run 42's ``make gds`` took 3 hours 31 minutes on a machine of 15
 cores (routing 2,837 s, repair rounds 3,662 s, diodes stage 3,497 s) and
 its sign-off 67 minutes, DRC with the extra rules 3,803 s of it. Run 43
-(release 1.4) stopped in the diodes stage on the shift mode's setup target,
-with no finished layout; its WNS is that check's shift reading.
+(release 1.4) went from the clock stage to the GDS in several attempts,
+each after a mend of the flow (runs/43); its diodes stage took 6,530 s
+over its last two attempts, the slew stage 802 s and the new setup stage
+about 13 minutes, and its final sign-off 58 minutes.

@@ -13,7 +13,7 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design of release 1.3 (run 42): sample rings
+The picture shows the routed design of release 1.4 (run 43): sample rings
 along the south, engine banks above them, soft-bit memories in the
 north-west, header and traceback memories in the east region, and the
 always-on fence under the north pins. The south-east corner is left to the
@@ -64,7 +64,10 @@ can repeat without limit, no longer bring the two engines' spectrum beats
 together (doc/specification.rst, sections 4.1 and 4.5). Its test, a burst
 case on the 125 MHz stream, fails on release 1.3's RTL
 (doc/verification.rst, section 10.8). Run 43 lays release 1.4 out
-(runs/43_release14_mend.rst). Its state is under "Release 1.4" below.
+(runs/43_release14_mend.rst), and its sign-off ends in `SIGNOFF OPEN`
+like release 1.3's: every check passes, and of the grade's goals only
+power is open, at 46.5 mW at full load against 38.0 mW. Release 1.4
+is therefore not signed off. The figures are under "Release 1.4" below.
 
 Run 41 built the grade before the repairs. Its build 41b (commit c53d8ea)
 passed every check of its sign-off but power and IR drop, which stopped on
@@ -221,31 +224,56 @@ signoff` there build and judge release 1.3.
 
 ## Release 1.4
 
-Release 1.4 is release 1.3 with the window start mended (commit fbdd0e4)
-and two mends of the flow that its layout needed: the clock stage removes
-clock cells that the early SRAM clocks leave without load (221db13), and
-the diodes stage gives a clamp input on a switched net a diode under the
-fence (0c39544). Run 43 lays it out from a clean clone of fbdd0e4 with an
-empty build folder and the locked copies beside it, moved to each of the
-two flow mends as it needed them (runs/43).
+Release 1.4 is release 1.3 with the window start mended (commit fbdd0e4),
+laid out by run 43 from a clean clone of fbdd0e4 with an empty build
+folder and the locked copies beside it (runs/43). The layout needed six
+mends of the flow, each made as the run reached it, after which the clone
+moved to the mend and `make gds` went on from the stage that had stopped:
+the clock stage removes clock cells that the early SRAM clocks leave
+without load (221db13); the diodes stage gives a clamp input on a
+switched net a diode under the fence (0c39544), re-drives the switched
+branch of an always-on net with an sg13g2_buf_16 (0a01e92) and pads an
+endpoint with a chain of delay cells counted at each corner (261e1c1);
+the slew stage buffers a driver that the kit has in one size only
+(193fe56); and a new setup stage reads each mode with the extraction
+loaded before the SDC, as sign-off does, and mends slow drivers on paths
+under the target (8ab0010). The finished layout is the build of fbdd0e4's
+RTL with the flow of 8ab0010.
 
-- State: run 43 has no finished layout. Its clock stage, routing, repair
-  rounds and leaves stage passed (setup +0.120 ns, fast hold -0.004 ns
-  before the hold pads), and its diodes stage stopped on its own target
-  check: `Targets missed in shift: slow setup -0.1582 ns, under 0.100
-  ns`, with the functional modes at +0.236 ns before the pads. The shift
-  reading fell from +0.25 ns after the repair rounds to -0.131 ns before
-  any pad. The failing path is the 7.0 ns crossing bound from rst_core_n
-  to u_viterbi's unit gate, through a re-drive buffer (sg13g2_buf_4) that
-  the diodes stage put on the always-on reset net and that drives 0.33 pF
-  (runs/43, section 4).
-- Not run on release 1.4: slew stage, finish, GDS, sign-off, the
-  project's checks on the layout, the antenna probe and the hand-off
-  views. Release 1.4 is therefore not signed off.
-- The RTL checks of the sign-off ran on the newest RTL: lock, design and
-  bench (14 of 14 items), coverage and mutants (27 of 30 and 14 of 20,
-  the survivors of doc/verification.rst, section 10.4) passed, and `make
-  unit` and `make ci-bench-125` passed.
+- Verdict with the configuration of the newest commit:
+  `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open:
+  goals; not applicable: frozen, rebuilt, levels, faults, record`. The
+  record check wrote the run's figures to runs/signoff.csv. A first
+  sign-off of the layout before the setup stage failed the setup goal at
+  +0.074 ns (runs/43, section 6).
+- Goals: setup +0.198 ns against +0.100 ns, hold +0.041 ns (fast corner)
+  against +0.030 ns, DRC with the kit's main and extra rules (no marker),
+  clk_core at 8.0 ns: met. Power 46.515 mW at full load against at most
+  38.0 mW: open (signoff/pending). It is 2.6 mW over release 1.3's
+  reading, almost all of it in the clock network, since run 43's tree is
+  later and has more delay buffers (Open items).
+- Timing: setup +0.198 ns (func and sw_off), +0.262 ns (shift and
+  capture); hold +0.041 ns fast, +0.106 ns slow; slack 81 of 81 items,
+  electrical 37 of 37.
+- Power at full load: clock network 14.360 mW, registers 14.487 mW,
+  combinational 5.424 mW, macros 12.243 mW, leakage 0.109 mW; static drop
+  VDD_SW 0.48%, VDD_AON 0.11%, VSS 0.51% against 1.6%.
+- Clock aims for the switched clk_core registers (extracted, slow corner,
+  `make clock-report`): mean 3.199 ns (aim under 3.0 ns: missed), spread
+  1.897 ns (aim 300 ps: missed). Fast corner 1.340 ns and 791 ps.
+- Size: 72,983 synthesized cells, 92,733 placed, cell area 1,321,268 um2,
+  signal wires 4,302,249 um.
+- The project's checks passed on the final netlist and database:
+  check-floorplan 10 of 10, supply pins, scan shift (10 chains, 2,170
+  shifts), four-state reset (548 clk_host cycles), check-domains 16 of
+  16, power cycle (18,692 cycles); the stricter antenna probe found no
+  marker.
+- `make handoff RUN="run 43"` built the hand-off views (MANIFEST.txt
+  naming run 43 and commit 8ab0010). Pins and supply taps equal those of
+  releases 1.0 to 1.3 (`make pin-table`).
+- The RTL checks of the sign-off passed on the newest RTL: bench (14 of
+  14 items), coverage, and mutants with the survivors of
+  doc/verification.rst, section 10.4.
 
 ## Targets
 
@@ -269,6 +297,7 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | IR drop, static, release 1.2 | 1.6% at full-load power | VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38%, at the former workload run, not at full load | runs/37 |
 | Power, release 1.2 | at most 51.0 mW at the former workload run (release 1.2's goal) | 32.0 mW (release 1.1: 60.1 mW) | runs/37 |
 | Power and IR drop at full load, release 1.3 | power goal 38.0 mW; drop 1.6% | 43.9 mW (VDD_SW 42.1 mW, VDD_AON 1.8 mW), goal open; drop VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% | runs/42 |
+| Power and IR drop at full load, release 1.4 | power goal 38.0 mW; drop 1.6% | 46.5 mW, goal open; drop VDD_SW 0.48%, VDD_AON 0.11%, VSS 0.51% | runs/43 |
 | Load for power and IR | every channel searched, eight frames assembling, decoder busy | in the power window of the full-load run: 28 of 28 channels in every symbol, eight frames assembling 93.0% of the time, engine gates open 86.2% and 83.9%, decoder gate 1.09%; the decoder cannot be kept busy (open) | bench run test=workload,cases=full_load |
 | Share of registers behind register gates | none set | 3,153 of 8,080 (39.0%), 134 gates | runs/37 |
 | Decoupling capacitance | in the fill where it fits | 1,803 pF on VDD_SW, 44 pF on VDD_AON (estimate) | runs/37 |
@@ -287,14 +316,15 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 
 The specification's three exit criteria are judged by the checks below,
 on the final layout of release 1.2 (run 37). Releases 1.0 and 1.1 (runs
-28 and 29) passed the same checks, and so did release 1.3 (run 42: power
-cycle 18,692 cycles, check-domains 16 of 16, drop below).
+28 and 29) passed the same checks, and so did releases 1.3 and 1.4 (runs
+42 and 43: power cycle 18,692 cycles, check-domains 16 of 16, drop
+below).
 
 | Exit criterion | Check | Result | Run |
 |---|---|---|---|
 | Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/37 |
 | A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/37 |
-| Static IR drop met on all three nets | sign-off `ir` | Release 1.2: VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38% against 1.6%, at the former workload run and not at full load. Release 1.3 at full load: VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% against 1.6%, at 43.9 mW on the full-load run (decoder busy 1.09%, its most with traffic) | runs/37, runs/42 |
+| Static IR drop met on all three nets | sign-off `ir` | Release 1.2: VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38% against 1.6%, at the former workload run and not at full load. Release 1.3 at full load: VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% against 1.6%, at 43.9 mW on the full-load run (decoder busy 1.09%, its most with traffic). Release 1.4 at full load: VDD_SW 0.48%, VDD_AON 0.11%, VSS 0.51% against 1.6%, at 46.5 mW | runs/37, runs/42, runs/43 |
 
 ## RTL freeze
 
@@ -326,14 +356,24 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Release 1.4 (125 MHz) is not signed off: its layout (run 43) has not
-  been through the sign-off. Release 1.3's sign-off (run 42) passes every
-  check and leaves the power goal open (below).
+- Releases 1.3 and 1.4 (125 MHz) are not signed off: their sign-offs
+  (runs 42 and 43) pass every check and leave the power goal open (below).
 - Run 43's clock tree is late: at the clock stage its switched registers
   spread over 1.689 ns with a mean of 3.376 ns (run 42: 0.649 ns and
   2.950 ns), since the tree builder left a chain of 16 delay buffers on
   the switched trunk that the balance could not remove (runs/43, section
-  2). The cause of the chain is not traced.
+  2). The cause of the chain is not traced. On the finished layout the
+  mean is 3.199 ns, over the 3.0 ns aim, and the spread 1.897 ns; the
+  latest groups are u_frag_matcher's cell_1758 and cell_1759 (150
+  registers, 4.75 to 4.82 ns). Their reset removal in the capture mode
+  needed 125 hold pads where run 42 needed 28, and the clock network draws
+  2.7 mW more than run 42's at full load.
+- The leaves, diodes and slew stages read each mode's SDC before the
+  extracted parasitics, so their port paths count from an estimated mean
+  clock arrival; sign-off reads the extraction first. On run 43's tree
+  the two means differ by 0.121 ns. The setup stage after the slew stage
+  reads them as sign-off does and mends setup there, but the diodes
+  stage's hold check at the ports is not read that way.
 - A payload window chosen at age 126 whose slot waits behind a load that a
   sample burst held may start after round s + 128 has overwritten its
   first sample. After the burst ends, that load can take up to about 83
@@ -345,8 +385,8 @@ is given below. The die adds a 10 um margin to the core on every side.
   run's power window). Power and IR drop are judged at that load, and a
   decoder busy in every cycle is not simulated (signoff/pending).
 - The grade's power goal of 38.0 mW was set at the former workload run.
-  At full load the block draws 43.9 mW (run 42), and the goal stands open
-  in signoff/pending.
+  At full load the block draws 43.9 mW in run 42 and 46.5 mW in run 43,
+  and the goal stands open in signoff/pending.
 - The lock age of 8 is a margin: three earlier windows at a preamble's
   phase still lose the frame.
 - For 2 or 3 clk_host cycles after rst_core_n falls, a buffer read can
