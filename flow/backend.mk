@@ -167,7 +167,7 @@ $(DIODES_DB): $(LEAVES_DB) $(STAMPS)/diodes.sha
 	@echo "flow: diodes stage took $$(( $$(date +%s) - $$(cat $(DIODES_DIR)/start.txt) )) s"
 
 # Drivers of pins over their slew limit on the padded layout's extraction
-$(eval $(call stamp_rule,slew,flow/slew.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(eval $(call stamp_rule,slew,flow/slew.tcl flow/driver_buffer.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(SLEW_DB): $(DIODES_DB) $(STAMPS)/slew.sha
 	@rm -rf $(SLEW_DIR)
 	$(call backend_run,$(SLEW_DIR),extract,FLOW_ODB=$< $(OPENROAD) flow/extract.tcl)
@@ -188,7 +188,7 @@ define setup_modes
 	done
 endef
 
-$(eval $(call stamp_rule,setup,flow/setup_eco.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl flow/diodes_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
+$(eval $(call stamp_rule,setup,flow/setup_eco.tcl flow/driver_buffer.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_fixes.tcl flow/eco_settings.tcl flow/route_settings.tcl flow/diodes_settings.tcl $(BACKEND_COMMON) $(wildcard constraints/*.sdc)))
 $(SETUP_DB): $(SLEW_DB) $(STAMPS)/setup.sha
 	@rm -rf $(SETUP_DIR)
 	$(call backend_run,$(SETUP_DIR)/1_list,extract,FLOW_ODB=$< $(OPENROAD) flow/extract.tcl)

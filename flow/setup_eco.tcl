@@ -24,6 +24,7 @@ source flow/backend.tcl
 source flow/route_settings.tcl
 source flow/eco_settings.tcl
 source flow/eco_fixes.tcl
+source flow/driver_buffer.tcl
 source flow/parasitics.tcl
 source flow/diodes_settings.tcl
 set_thread_count $eco_threads
@@ -111,7 +112,6 @@ if {$step eq "edit"} {
     close $handle
   }
   set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
-  set master [[ord::get_db] findMaster $setup_eco_buffer]
   set changed {}
   global_route -start_incremental
   foreach name $names {
@@ -127,44 +127,10 @@ if {$step eq "edit"} {
       utl::report "Setup driver made larger: [$inst getName] ($larger)"
       continue
     }
-    set dbnet [[sta::sta_to_db_pin $driver] getNet]
-    if {[llength [$dbnet getBTerms]]} {
-      utl::warn FLW 143 "$name drives a port and gets no buffer"
-      continue
+    set buffer [driver_buffer $driver $setup_eco_buffer $setup_eco_hold_floor setup_buf Setup]
+    if {$buffer ne ""} {
+      lappend changed $buffer
     }
-    set hold 1e30
-    foreach path [find_timing_paths -path_delay min -scenes fast -through $driver \
-                    -group_path_count 1 -endpoint_path_count 1] {
-      set hold [expr {min($hold, [get_property $path slack])}]
-    }
-    if {$hold < $setup_eco_hold_floor} {
-      utl::warn FLW 144 "$name gets no buffer: fast hold [format %.4f $hold] ns through it"
-      continue
-    }
-    set index 0
-    while {[$block findInst setup_buf_$index] ne "NULL"} {
-      incr index
-    }
-    set buffer [odb::dbInst_create $block $master setup_buf_$index]
-    set output [odb::dbNet_create $block setup_buf_${index}_net]
-    $output setSigType SIGNAL
-    set loads [lmap load [$dbnet getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    [$buffer findITerm A] connect $dbnet
-    [$buffer findITerm X] connect $output
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set domain [domain_get $inst]
-    domain_set $buffer $domain
-    if {$domain eq "PD_AON"} {
-      [$block findGroup PD_AON] addInst $buffer
-    }
-    lappend changed $buffer
-    utl::report "Setup buffer setup_buf_$index ($setup_eco_buffer) after $name ([[$inst getMaster] getName]): [llength $loads] loads, fast hold [format %.4f $hold] ns"
   }
 
   set nets {}

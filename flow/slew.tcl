@@ -13,6 +13,7 @@ source flow/backend.tcl
 source flow/route_settings.tcl
 source flow/eco_settings.tcl
 source flow/eco_fixes.tcl
+source flow/driver_buffer.tcl
 source flow/parasitics.tcl
 set_thread_count $eco_threads
 
@@ -41,18 +42,13 @@ foreach inst $sized {
   utl::report "Driver made larger: [$inst getName] ([[$inst getMaster] getName])"
 }
 
-# A driver that the kit has in one size only (sg13g2_o21ai_1, the delay
-# cells) gets a buffer beside it that takes over its loads, so that the
-# long wire hangs on the buffer. The buffer speeds the path up, so it goes
-# in only where the worst hold path through the driver keeps this slack at
-# the fast corner; a driver left unbuffered stays over its limit and the
-# stage fails on it below.
+# A driver that the kit has in one size only gets a buffer beside it
+# (flow/driver_buffer.tcl); a driver left unbuffered stays over its limit
+# and the stage fails on it below.
 set slew_buffer_cell sg13g2_buf_4
 set slew_buffer_hold 0.250
 
 proc slew_buffer_drivers {cell hold_floor} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
   set done [dict create]
   set buffers {}
   foreach name [eco_slew_violators] {
@@ -70,45 +66,10 @@ proc slew_buffer_drivers {cell hold_floor} {
         if {[eco_larger_cell [[$inst getMaster] getName] $::kit_dont_use] ne ""} {
           continue
         }
-        set iterm [sta::sta_to_db_pin $driver]
-        set dbnet [$iterm getNet]
-        if {[llength [$dbnet getBTerms]]} {
-          utl::warn FLW 138 "[get_full_name $driver] drives a port and gets no slew buffer"
-          continue
+        set buffer [driver_buffer $driver $cell $hold_floor slew_buf Slew]
+        if {$buffer ne ""} {
+          lappend buffers $buffer
         }
-        set hold 1e30
-        foreach path [find_timing_paths -path_delay min -scenes fast -through $driver \
-                        -group_path_count 1 -endpoint_path_count 1] {
-          set hold [expr {min($hold, [get_property $path slack])}]
-        }
-        if {$hold < $hold_floor} {
-          utl::warn FLW 139 "[get_full_name $driver] gets no slew buffer: fast hold [format %.4f $hold] ns through it"
-          continue
-        }
-        set index [llength $buffers]
-        while {[$block findInst slew_buf_$index] ne "NULL"} {
-          incr index
-        }
-        set buffer [odb::dbInst_create $block $master slew_buf_$index]
-        set output [odb::dbNet_create $block slew_buf_${index}_net]
-        $output setSigType SIGNAL
-        set loads [lmap load [$dbnet getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-        foreach load $loads {
-          $load disconnect
-          $load connect $output
-        }
-        [$buffer findITerm A] connect $dbnet
-        [$buffer findITerm X] connect $output
-        lassign [$inst getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set domain [domain_get $inst]
-        domain_set $buffer $domain
-        if {$domain eq "PD_AON"} {
-          [$block findGroup PD_AON] addInst $buffer
-        }
-        utl::report "Slew buffer slew_buf_$index ($cell) after [get_full_name $driver] ([[$inst getMaster] getName]): [llength $loads] loads, fast hold [format %.4f $hold] ns"
-        lappend buffers $buffer
       }
     }
   }
