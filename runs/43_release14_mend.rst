@@ -293,6 +293,11 @@ capture  +0.2637          +0.0408          +0.1056
 =======  ===============  ===============  ===============
 
 Finish (74 s), GDS and picture followed. This is run 43's finished layout.
+After the sign-off (section 8), commit 6933a0a moved the buffer procedure
+that the slew and setup stages share into flow/driver_buffer.tcl. The
+clone moved to it, and ``make gds`` ran the slew, setup and finish stages
+again: the finished netlist and DEF equal the signed-off ones but for
+their date lines, and the finish stage's timing report is the same.
 The diodes stage's own check still reads the SDC before the extraction;
 it was not changed, since that would have run the stage again.
 

@@ -238,7 +238,9 @@ the slew stage buffers a driver that the kit has in one size only
 (193fe56); and a new setup stage reads each mode with the extraction
 loaded before the SDC, as sign-off does, and mends slow drivers on paths
 under the target (8ab0010). The finished layout is the build of fbdd0e4's
-RTL with the flow of 8ab0010.
+RTL with the flow of 8ab0010; the flow of the newest commit (6933a0a on)
+writes the same netlist and DEF from the slew stage on (runs/43, section
+7).
 
 - Verdict with the configuration of the newest commit:
   `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open:
