@@ -199,7 +199,7 @@ before then waits, and later slots that fall due before it starts wait too.
 A load that runs across a trigger or a time with CTRL.RUN at 0 holds the
 next start in the same way. A trigger restarts the
 schedule at slot 0 and abandons slots of the previous symbol that have not
-started.
+started. A slot that starts in the cycle of the trigger runs.
 
 Slots 0 to 27 are search windows of channel i, starting at s = n_trig - 64
 (the last complete 64-sample grid window of every channel). Slots 28 to 39
