@@ -153,6 +153,9 @@ module sched_table
   logic [GROUPS-1:0][6:0]  group_age;
   logic [GROUPS-1:0][1:0]  group_member;
   logic [INDEX_BITS-1:0]   held_index;
+  logic                    held_entry;
+  logic                    chosen;
+  logic                    held_stale;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
@@ -219,18 +222,35 @@ module sched_table
   assign winner_group  = final_hi ? {1'b1, half_hi_hi} : {1'b0, half_hi_lo};
 
   // ---------------------------------------------------------------- held entry
+  // A held window whose round s + 128 has begun is released before its
+  // slot starts, since the ring may already hold newer samples in its
+  // place. It stays in the table as expired and is reported as erased, and
+  // the slot makes a new choice. Ages lag n_cur by one cycle, so age 127
+  // with a round step counts as 128.
+  logic [ENTRIES-1:0] entry_overrun;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_overrun[k] = entry[k].age[7] | (n_step & (entry[k].age == 8'd127));
+    end
+  end
+
+  assign held_stale  = held_entry & entry_overrun[held_index];
+  assign held        = held_entry & ~held_stale;
+  assign choice_done = chosen & ~held_stale;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      choice_done <= 1'b0;
-      held        <= 1'b0;
-      held_index  <= '0;
-    end else if (!run || cancel || take || skip) begin
-      choice_done <= 1'b0;
-      held        <= 1'b0;
+      chosen     <= 1'b0;
+      held_entry <= 1'b0;
+      held_index <= '0;
+    end else if (!run || cancel || take || skip || held_stale) begin
+      chosen     <= 1'b0;
+      held_entry <= 1'b0;
     end else if (choice_busy) begin
-      choice_done <= 1'b1;
-      held        <= winner_found;
-      held_index  <= {winner_group, group_member[winner_group]};
+      chosen     <= 1'b1;
+      held_entry <= winner_found;
+      held_index <= {winner_group, group_member[winner_group]};
     end
   end
 

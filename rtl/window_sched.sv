@@ -194,6 +194,10 @@ module window_sched
     .cnt_windrop (cnt_windrop)
   );
 
+  // A window starts before round s + 128 replaces its first sample
+  window_whole_at_start : assert property (@(posedge clk) disable iff (!rst_n)
+    slot_fire |-> (n_cur - (slot_search ? search_desc.start : held_desc.start)) <= 16'd127);
+
   // ==========================================================================
   // Performance monitors
   // ==========================================================================
