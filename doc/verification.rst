@@ -565,6 +565,30 @@ the symbol after. The bench of release 1.3 has no port for the engines'
 loading flags, so its run before the mend used that scheduler with the
 port added and left unused.
 
+10.9 Repair of the held window
+------------------------------
+
+A payload window held for its slot waited without bound, behind the other
+engine's load or behind its own engine, while the ring keeps a window only
+until round s + 128. The pending table now releases a held window whose age
+reaches 128, reports it as erased and lets the slot choose again (design
+specification, sections 3.3 and 4.2). The test below fails on the RTL
+before the mend (a1b2ceb) and passes on the mend (de25c8d).
+
+============================  ==============================================  ==============================  ==========================
+Fault                         Test                                            Before the mend                 After the mend
+============================  ==============================================  ==============================  ==========================
+Held window past round        window_sched_tb, held window past round         9 errors: A started at age      pass: A and D reported
+s + 128                       s + 128: slot 27's load held 120 cycles while   130 and D at age 128, neither   erased at ages 129 and
+                              19 rounds come one a cycle (window A chosen     reported erased, B not          128, B and E started at
+                              at age 111), then 173 cycles so that slot 29    started                         ages 100 and 88 in slots
+                              waits for engine 1 (window D chosen at 126)                                     28 and 29
+============================  ==============================================  ==============================  ==========================
+
+In every section the scheduler's bench now also requires each engine
+start, search or payload, to come before round s + 128, that is at an age
+of 127 or less, counted from n_cur in the cycle of the start.
+
 11. Power checks on the final layout
 ====================================
 

@@ -22,6 +22,9 @@ module window_sched_tb;
   localparam int  BEAT_GAP     = 12;
   localparam int  REFUSED_LONG = 120;
   localparam int  REFUSED_BURST = 200;
+  localparam int  AGE_OVERRUN  = 128;
+  localparam int  HELD_BEHIND_LOAD = 120;
+  localparam int  HELD_BEHIND_ENGINE = 173;
   localparam int  BEATS        = 32;
   localparam int  EARLY_TRIALS = 70;
   localparam int  EARLY_FIRST  = 1600;
@@ -357,6 +360,15 @@ module window_sched_tb;
         end
       end
 
+      // ---------------------------------------------------------- start ages
+      // Round s + 128 overwrites the first sample of a window
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (eng_start[e] && age_at(cycle, eng_desc.start) >= AGE_OVERRUN) begin
+          fail($sformatf("engine %0d started window %0d of channel %0d at age %0d", e, desc_id(eng_desc),
+                         eng_desc.chan, age_at(cycle, eng_desc.start)));
+        end
+      end
+
       // ---------------------------------------------------------- slot times
       if (check_slots && slot_base >= 0) begin
         int offset;
@@ -427,6 +439,61 @@ module window_sched_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Window outcomes
+  // ==========================================================================
+
+  // Drops and payload starts of every window, by its id, with the age and
+  // engine of the last one
+  int  drops_of [int];
+  int  starts_of [int];
+  int  drop_cycle_of [int];
+  int  start_cycle_of [int];
+  int  drop_age_of [int];
+  int  start_age_of [int];
+  int  engine_of [int];
+  bit  drop_valid_seen = 0;
+  bit  drop_ready_seen = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && drop_valid && (!drop_valid_seen || drop_ready_seen)) begin
+      int id;
+      id = desc_id(drop_desc);
+      drops_of[id]      = drops_of.exists(id) ? drops_of[id] + 1 : 1;
+      drop_cycle_of[id] = cycle;
+      drop_age_of[id]   = int'(16'(n_cur - drop_desc.start));
+    end
+    drop_valid_seen = drop_valid;
+    drop_ready_seen = drop_ready;
+
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (rst_n && eng_start[e] && eng_desc.kind != KIND_SEARCH) begin
+        int id;
+        id = desc_id(eng_desc);
+        starts_of[id]      = starts_of.exists(id) ? starts_of[id] + 1 : 1;
+        start_cycle_of[id] = cycle;
+        start_age_of[id]   = int'(16'(n_cur - eng_desc.start));
+        engine_of[id]      = e;
+      end
+    end
+  end
+
+  function automatic int drops_seen(int id);
+    return drops_of.exists(id) ? drops_of[id] : 0;
+  endfunction
+
+  function automatic int starts_seen(int id);
+    return starts_of.exists(id) ? starts_of[id] : 0;
+  endfunction
+
+  function automatic string outcome(int id);
+    string text;
+    text = $sformatf("window %0d: %0d drops, %0d starts", id, drops_seen(id), starts_seen(id));
+    if (drops_seen(id) != 0) text = {text, $sformatf(", dropped at age %0d", drop_age_of[id])};
+    if (starts_seen(id) != 0) text = {text, $sformatf(", started at age %0d on engine %0d", start_age_of[id], engine_of[id])};
+    return text;
+  endfunction
 
   // ==========================================================================
   // Stimulus
@@ -510,6 +577,24 @@ module window_sched_tb;
     count_searches = 0;
   endtask
 
+  // ---------------------------------------------------------------- held window past round s + 128
+  // Holds the load of search slot 27 (engine 1) for 'length' cycles while
+  // the payload slots behind it hold a choice. The windows are placed from
+  // the trigger's round, so their ages at each choice do not depend on the
+  // cycle in which they are sent.
+  task automatic hold_slot_27(int length, output int symbol_round);
+    wait_trigger();
+    symbol_round   = int'(n_cur);
+    check_slots    = 1;
+    count_searches = 1;
+    refuse_channel = SEARCH_SLOTS - 1;
+    refuse_length  = length;
+    refused_start  = -1;
+    while (refused_start < 0) @(posedge clk);
+    check_slots = 0;
+    if (refused_engine != 1) fail($sformatf("slot 27 ran on engine %0d", refused_engine));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -521,6 +606,9 @@ module window_sched_tb;
   int early_last;
   int early_busy;
   int slot_start_at;
+  int held_round;
+  int held_first;
+  int held_rush_at;
 
   initial begin
     repeat (4) @(posedge clk);
@@ -693,6 +781,70 @@ module window_sched_tb;
     refused_loads(9, REFUSED_BURST, 1);
     $display("refused loads: closest beats of two windows %0d cycles apart, %0d output overlaps", beat_gap_min, overlaps);
     if (beat_gap_min < BEAT_GAP) fail($sformatf("beats %0d cycles apart", beat_gap_min));
+
+    // ---------------------------------------------------------- held window past round s + 128
+    // Behind the other engine's load: slot 28 holds window A (age 111 at
+    // its choice) while slot 27's load is refused, and extra channel 0
+    // samples bring 19 rounds at once, so A passes age 128 before the load
+    // ends. A must be reported as erased once and never start, and slot 28
+    // must choose again and start window B (age 81 at the first choice).
+    drops_before = dropped;
+    hold_slot_27(HELD_BEHIND_LOAD, held_round);
+    held_first  = next_id;
+    send_window(held_round + 44 - 111);
+    send_window(held_round + 44 - 81);
+    while (cycle < refused_start + SLOT_CYCLES + 8) @(posedge clk);
+    held_rush_at = int'(n_cur);
+    rush_to      = held_round + ROUNDS - 1;
+    wait_trigger();
+    $display("held window behind a load: rounds %0d to %0d one a cycle; %s; %s", held_rush_at + 1, held_round + ROUNDS - 1,
+             outcome(held_first), outcome(held_first + 1));
+    if (drops_seen(held_first) != 1 || starts_seen(held_first) != 0) begin
+      fail($sformatf("window A past round s + 128: %0d drops, %0d starts, expected 1 and 0",
+                     drops_seen(held_first), starts_seen(held_first)));
+    end
+    if (starts_seen(held_first + 1) != 1 || drops_seen(held_first + 1) != 0) begin
+      fail($sformatf("window B: %0d starts, %0d drops, expected a start in slot 28",
+                     starts_seen(held_first + 1), drops_seen(held_first + 1)));
+    end else begin
+      if (engine_of[held_first + 1] != 0) fail($sformatf("window B started on engine %0d", engine_of[held_first + 1]));
+      if (drops_seen(held_first) != 0 && drop_cycle_of[held_first] > start_cycle_of[held_first + 1]) begin
+        fail("window B started before window A was reported");
+      end
+    end
+
+    // Behind its own engine: slot 27's load ends with windows C and D at
+    // age 126, so slot 28 starts C, and slot 29 chooses D and waits for
+    // engine 1, which stays busy with slot 27 for 136 cycles more. Two
+    // rounds pass in that time, so D must be reported as erased once, and
+    // slot 29 must choose again and start window E on engine 1.
+    hold_slot_27(HELD_BEHIND_ENGINE, held_round);
+    held_first = next_id;
+    send_window(held_round + 46 - 126);
+    send_window(held_round + 46 - 126);
+    send_window(held_round + 46 - 86);
+    wait_trigger();
+    $display("held window behind its engine: %s; %s; %s", outcome(held_first), outcome(held_first + 1),
+             outcome(held_first + 2));
+    if (starts_seen(held_first) != 1 || engine_of[held_first] != 0) fail("window C not started in slot 28");
+    if (drops_seen(held_first + 1) != 1 || starts_seen(held_first + 1) != 0) begin
+      fail($sformatf("window D past round s + 128: %0d drops, %0d starts, expected 1 and 0",
+                     drops_seen(held_first + 1), starts_seen(held_first + 1)));
+    end
+    if (starts_seen(held_first + 2) != 1 || drops_seen(held_first + 2) != 0) begin
+      fail($sformatf("window E: %0d starts, %0d drops, expected a start in slot 29",
+                     starts_seen(held_first + 2), drops_seen(held_first + 2)));
+    end else begin
+      if (engine_of[held_first + 2] != 1) fail($sformatf("window E started on engine %0d", engine_of[held_first + 2]));
+      if (drops_seen(held_first + 1) != 0 && drop_cycle_of[held_first + 1] > start_cycle_of[held_first + 2]) begin
+        fail("window E started before window D was reported");
+      end
+    end
+    if (dropped != drops_before + 2 || cnt_windrop != 16'(dropped)) begin
+      fail($sformatf("%0d drops, WINDROP %0d", dropped - drops_before, cnt_windrop));
+    end
+    if (!table_empty) fail("table not empty after the held windows");
+    count_searches = 0;
 
     $display("window_sched_tb: %0d cycles, %0d errors", cycle, errors);
     if (errors == 0) $display("PASS");
