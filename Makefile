@@ -227,6 +227,7 @@ ci-bench-125:
 	$(MAKE) bench-125
 	$(MAKE) bench-125 STREAM_125_ARGS=+cases=tests/cases/clk125_early_lock
 	$(MAKE) bench-125 STREAM_125_ARGS="+test=burst +cases=tests/cases/clk125_burst"
+	$(MAKE) bench-125 STREAM_125_ARGS="+test=held +cases=tests/cases/clk125_held"
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_MUTANT_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants

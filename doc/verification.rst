@@ -460,8 +460,18 @@ of section 5.5 over the engines' own beats. The burst run (``+test=burst``,
 tests/cases/clk125_burst) sends noise on every channel and three bursts of
 one channel's samples, each aimed at the ring load of a search window, and
 also requires BADCHAN and SYNC to stay at 0. CI runs the clean case, the
-case of section 10.7 and the burst case (``make ci-bench-125``). The result
-of the clean case is listed below.
+case of section 10.7, the burst case and the held window case of section
+10.9 (``make ci-bench-125``). The result of the clean case is listed below.
+
+In every run the testbench also keeps, from the samples it sends, the
+sample index and value that each ring half word holds (design
+specification, sections 3.2 and 3.3). For every ring word that an engine
+is granted, it requires each half inside the window to hold the window's
+own sample and never one of a later round, and compares the returned data
+with the sample sent. A half whose index was skipped by extra channel 0
+samples holds an older sample and is only counted. Every engine start must
+also come at an age of 127 or less. In the clean case the 2,473 loads read
+158,272 half words as sent, with start ages up to 109.
 
 ================  ======  ========  ======  =================================================
 Run               Result  Cycles    CPU     Figures
@@ -572,8 +582,8 @@ A payload window held for its slot waited without bound, behind the other
 engine's load or behind its own engine, while the ring keeps a window only
 until round s + 128. The pending table now releases a held window whose age
 reaches 128, reports it as erased and lets the slot choose again (design
-specification, sections 3.3 and 4.2). The test below fails on the RTL
-before the mend (a1b2ceb) and passes on the mend (de25c8d).
+specification, sections 3.3 and 4.2). The tests below fail on the RTL
+before the mend (a1b2ceb) and pass on the mend (de25c8d).
 
 ============================  ==============================================  ==============================  ==========================
 Fault                         Test                                            Before the mend                 After the mend
@@ -583,6 +593,11 @@ s + 128                       s + 128: slot 27's load held 120 cycles while   13
                               19 rounds come one a cycle (window A chosen     reported erased, B not          128, B and E started at
                               at age 111), then 173 cycles so that slot 29    started                         ages 100 and 88 in slots
                               waits for engine 1 (window D chosen at 126)                                     28 and 29
+Held window past round        stream case tests/cases/clk125_held             3 errors: the window of         pass: the window reported
+s + 128                       (``+test=held``): header window of channel 9    channel 9 at 762 started at     erased once and never
+                              at 762 held by slot 28 from age 109 behind      age 131, loaded sample 893 in   started, WINDROP 1, start
+                              slot 27's load, 137 samples of channel 19,      place of 765, never reported    ages up to 111
+                              then 21 extra channel 0 samples                 erased
 ============================  ==============================================  ==============================  ==========================
 
 In every section the scheduler's bench now also requires each engine

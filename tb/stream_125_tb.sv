@@ -31,6 +31,7 @@ module stream_125_tb;
   localparam int STATUS_WORDS    = 13;
   localparam int INDEX_BADCHAN   = 0;
   localparam int INDEX_SYNC      = 1;
+  localparam int INDEX_WINDROP   = 4;
   localparam int INDEX_CRCFAIL   = 6;
   localparam int INDEX_FRAMEOK   = 7;
   localparam int INDEX_SPECSIG   = 8;
@@ -59,6 +60,8 @@ module stream_125_tb;
   localparam int BEAT_GAP         = 12;
   localparam int ORDERED_REFUSALS = 16;
   localparam int DRAIN_CYCLES     = 5000;
+  localparam int RING_HISTORY     = 128;
+  localparam int AGE_OVERRUN      = 128;
 
   localparam real HOST_PERIOD_NS = 20.0;
   localparam real HOST_PHASE_NS  = 3.217;
@@ -360,6 +363,28 @@ module stream_125_tb;
     watchdog_cycles = 64'(4 * 79 * rounds) + 64'd400_000;
   endtask
 
+  // ---------------------------------------------------------------- held window case
+  // The burst files with a frame's symbols, and the channel and start of
+  // the window that its bursts hold past round s + 128 in plan lines 5 and 6
+  task automatic load_held();
+    load_bursts();
+    check_file({case_dir, "/held_symbols.hex"}, 0);
+    if (error_count != 0) begin
+      return;
+    end
+
+    foreach (symbol_words[k]) begin
+      symbol_words[k] = 32'hFFFF_FFFF;
+    end
+    $readmemh(chirp_path, chirp_table);
+    $readmemh({case_dir, "/held_symbols.hex"}, symbol_words);
+    held_channel = int'(plan_words[5]);
+    held_start   = int'(plan_words[6]);
+    if (symbol_words[0] === 32'hFFFF_FFFF || held_channel >= NUM_CHANNELS || held_start >= rounds) begin
+      fail($sformatf("held window of channel %0d at %0d", held_channel, held_start));
+    end
+  endtask
+
   // ==========================================================================
   // Sample stream
   // ==========================================================================
@@ -444,6 +469,20 @@ module stream_125_tb;
     end
   endfunction
 
+  function automatic void build_held();
+    int chirp_i [];
+    int chirp_q [];
+
+    build_samples();
+    chirp_i = sample_i;
+    chirp_q = sample_q;
+    build_noise();
+    foreach (sample_i[x]) begin
+      sample_i[x] = clamp(sample_i[x] + chirp_i[x]);
+      sample_q[x] = clamp(sample_q[x] + chirp_q[x]);
+    end
+  endfunction
+
   // Round r lasts 79 cycles when r mod 8 is 0 and 78 otherwise, channel c goes out in cycle 2c
   bit     stream_active = 1'b0;
   int     stream_round  = 0;
@@ -457,7 +496,9 @@ module stream_125_tb;
 
   // ---------------------------------------------------------------- bursts
   // A burst sends its samples one a cycle and holds the regular stream for
-  // as long as it lasts, so the rounds after it come that much later.
+  // as long as it lasts, so the rounds after it come that much later. The
+  // bursts of one trigger follow each other in list order, and one that
+  // falls due while another is sent starts right after it.
   int     burst_left     = 0;
   int     burst_index    = -1;
   int     burst_sample   = 0;
@@ -468,7 +509,31 @@ module stream_125_tb;
   int previous_channel = -1;
   int sequence_errors  = 0;
 
+  // ---------------------------------------------------------------- stored samples
+  // What each ring half word holds, from the samples sent: the sample index
+  // and value of the last write. The write before it is kept as well,
+  // because a load granted in the cycle in which a sample is sent still
+  // reads the ring without it.
+  int          sent_index = -1;
+  int          stored_index  [NUM_CHANNELS][RING_HISTORY];
+  logic [23:0] stored_value  [NUM_CHANNELS][RING_HISTORY];
+  longint      stored_cycle  [NUM_CHANNELS][RING_HISTORY];
+  int          earlier_index [NUM_CHANNELS][RING_HISTORY];
+  logic [23:0] earlier_value [NUM_CHANNELS][RING_HISTORY];
+
+  initial begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int k = 0; k < RING_HISTORY; k++) begin
+        stored_index[c][k]  = -1;
+        stored_cycle[c][k]  = -1;
+        earlier_index[c][k] = -1;
+      end
+    end
+  end
+
   task automatic send_sample(input int channel, input int value_i, input int value_q);
+    int half;
+
     smp_valid = 1'b1;
     smp_chan  = 5'(channel);
     smp_i     = 12'(value_i);
@@ -477,6 +542,18 @@ module stream_125_tb;
       sequence_errors++;
     end
     previous_channel = channel;
+
+    if (channel == 0) begin
+      sent_index = (sent_index + 1) % 65536;
+    end
+    if (sent_index >= 0 && channel < NUM_CHANNELS) begin
+      half = sent_index % RING_HISTORY;
+      earlier_index[channel][half] = stored_index[channel][half];
+      earlier_value[channel][half] = stored_value[channel][half];
+      stored_index[channel][half]  = sent_index;
+      stored_value[channel][half]  = {12'(value_q), 12'(value_i)};
+      stored_cycle[channel][half]  = core_cycles;
+    end
   endtask
 
   always @(negedge clk_core) begin
@@ -485,7 +562,7 @@ module stream_125_tb;
     if (dut.trigger === 1'b1 && dut.run_core === 1'b1) begin
       trigger_cycle = core_cycles;
       trigger_index = int'(dut.n_cur);
-      for (int b = 0; b < burst_count; b++) begin
+      for (int b = burst_count - 1; b >= 0; b--) begin
         if (burst_trigger[b] == trigger_index) begin
           burst_index = b;
         end
@@ -493,7 +570,7 @@ module stream_125_tb;
     end
 
     if (stream_active && burst_left == 0 && burst_index >= 0 && trigger_cycle >= 0
-        && core_cycles == trigger_cycle + 2 + SLOT_CYCLES * burst_slot[burst_index] - burst_lead[burst_index]) begin
+        && core_cycles >= trigger_cycle + 2 + SLOT_CYCLES * burst_slot[burst_index] - burst_lead[burst_index]) begin
       burst_left   = burst_length[burst_index];
       burst_sample = 0;
       burst_sent[burst_index] = 1'b1;
@@ -508,7 +585,8 @@ module stream_125_tb;
       burst_left--;
       lap_stall++;
       if (burst_left == 0) begin
-        burst_index = -1;
+        burst_index = (burst_index + 1 < burst_count && burst_trigger[burst_index + 1] == trigger_index)
+                    ? burst_index + 1 : -1;
       end
     end else if (stream_active) begin
       if (stream_cycle == 0 && stream_round % 64 == 0) begin
@@ -647,6 +725,144 @@ module stream_125_tb;
         shared_cycles++;
       end
       sharing = valid_count > 1;
+    end
+  end
+
+  // ==========================================================================
+  // Ring loads
+  // ==========================================================================
+
+  // Every half word that a load reads must hold the window's own sample as
+  // it was sent, never one of a later round. Extra channel 0 samples skip
+  // indices, and a half whose index was skipped still holds an older sample,
+  // which is only counted.
+  typedef struct {
+    int          ring;
+    int          word;
+    bit          compare [2];
+    logic [23:0] value   [2];
+  } ring_read_t;
+
+  ring_read_t read_queue [NUM_ENGINES][$];
+  int         load_channel   [NUM_ENGINES];
+  int         load_start     [NUM_ENGINES];
+  int         halves_checked = 0;
+  int         halves_skipped = 0;
+  int         loads_checked  = 0;
+  int         start_age_max  = 0;
+  int         held_channel   = -1;
+  int         held_start     = -1;
+  int         held_starts    = 0;
+  int         held_reports   = 0;
+
+  function automatic int index_distance(input int later, input int earlier);
+    return (later - earlier + 65536) % 65536;
+  endfunction
+
+  function automatic ring_read_t expect_read(input int engine, input int ring, input int word);
+    ring_read_t read;
+    int         channel;
+    int         start;
+    int         pair;
+    int         wanted;
+    int         half;
+    int         index;
+    logic [23:0] value;
+
+    channel   = load_channel[engine];
+    start     = load_start[engine];
+    read.ring = ring;
+    read.word = word;
+    if (ring != channel % 4 || word / 64 != channel / 4) begin
+      fail($sformatf("engine %0d reads ring %0d word %0d for a window of channel %0d", engine, ring, word, channel));
+    end
+
+    pair = (start / 2 + (word % 64 - (start / 2) % 64 + 64) % 64) * 2;
+    for (int h = 0; h < 2; h++) begin
+      read.compare[h] = 1'b0;
+      wanted = (pair + h) % 65536;
+      if (index_distance(wanted, start) >= 64) begin
+        continue;
+      end
+      half = wanted % RING_HISTORY;
+      if (stored_cycle[channel][half] == core_cycles) begin
+        index = earlier_index[channel][half];
+        value = earlier_value[channel][half];
+      end else begin
+        index = stored_index[channel][half];
+        value = stored_value[channel][half];
+      end
+
+      if (index == wanted) begin
+        read.compare[h] = 1'b1;
+        read.value[h]   = value;
+      end else if (index >= 0 && index_distance(index, wanted) < 32768) begin
+        fail($sformatf("engine %0d loads sample %0d of channel %0d in place of %0d (window at %0d)", engine,
+                       index, channel, wanted, start));
+      end else begin
+        halves_skipped++;
+      end
+    end
+    return read;
+  endfunction
+
+  always @(negedge clk_core) begin
+    ring_read_t read;
+    logic [47:0] data;
+    logic [23:0] half_data;
+    int          age;
+
+    if (dut.sw_rst_n !== 1'b1) begin
+      foreach (read_queue[e]) begin
+        read_queue[e].delete();
+      end
+    end else begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (dut.eng_start[e] === 1'b1) begin
+          load_channel[e] = int'(dut.eng_desc.chan);
+          load_start[e]   = int'(dut.eng_desc.start);
+          loads_checked++;
+          age = index_distance(int'(dut.n_cur), load_start[e]);
+          if (age > start_age_max) begin
+            start_age_max = age;
+          end
+          if (age >= AGE_OVERRUN) begin
+            fail($sformatf("engine %0d starts the window of channel %0d at %0d at age %0d", e, load_channel[e],
+                           load_start[e], age));
+          end
+          if (dut.eng_desc.kind != KIND_SEARCH && load_channel[e] == held_channel && load_start[e] == held_start) begin
+            held_starts++;
+          end
+        end
+
+        if (dut.ring_rd_valid[e] === 1'b1) begin
+          if (read_queue[e].size() == 0) begin
+            fail($sformatf("engine %0d receives a ring word it did not request", e));
+          end else begin
+            read = read_queue[e].pop_front();
+            data = dut.ring_rdata[read.ring];
+            for (int h = 0; h < 2; h++) begin
+              half_data = h ? data[47:24] : data[23:0];
+              if (read.compare[h]) begin
+                halves_checked++;
+                if (half_data !== read.value[h]) begin
+                  fail($sformatf("engine %0d reads %06h from ring %0d word %0d half %0d, the sample sent is %06h", e,
+                                 half_data, read.ring, read.word, h, read.value[h]));
+                end
+              end
+            end
+          end
+        end
+
+        if (dut.ring_rd_req[e] === 1'b1 && dut.ring_rd_gnt[e] === 1'b1) begin
+          read_queue[e].push_back(expect_read(e, int'(dut.ring_rd_ring[e]), int'(dut.ring_rd_addr[e])));
+        end
+      end
+
+      if (dut.drop_valid === 1'b1 && dut.drop_ready === 1'b1 && int'(dut.drop_desc.chan) == held_channel
+          && int'(dut.drop_desc.start) == held_start) begin
+        held_reports++;
+      end
     end
   end
 
@@ -867,6 +1083,47 @@ module stream_125_tb;
     stop_design();
   endtask
 
+  // A frame on noise, whose first header window the bursts hold past round
+  // s + 128: it must never start and must be reported as erased once
+  task automatic run_held();
+    logic [31:0] windrop;
+
+    build_held();
+    $display("stream_125: held window test, %0d rounds, %0d bursts, window of channel %0d at %0d, clk_core %0.3f ns",
+             rounds, burst_count, held_channel, held_start, core_period_ns);
+    start_design();
+
+    while (stream_active) begin
+      #(HOST_PERIOD_NS * READ_INTERVAL);
+      drain_buffer();
+    end
+    repeat (DRAIN_CYCLES) @(negedge clk_core);
+    drain_buffer();
+    check_bench_status();
+
+    for (int b = 0; b < burst_count; b++) begin
+      if (!burst_sent[b]) begin
+        fail($sformatf("burst %0d was never sent", b));
+      end else if (burst_refused[b] < burst_length[b] / 2) begin
+        fail($sformatf("burst %0d of %0d samples met the load of slot %0d with %0d refused requests", b,
+                       burst_length[b], burst_slot[b], burst_refused[b]));
+      end
+    end
+
+    expect_reg(ADDR_STATUS + 10'(INDEX_BADCHAN), 32'hFFFF, 32'd0, "BADCHAN");
+    expect_reg(ADDR_STATUS + 10'(INDEX_SYNC), 32'hFFFF, 32'd1, "SYNC of the frame");
+    reg_read(ADDR_STATUS + 10'(INDEX_WINDROP), windrop);
+    $display("stream_125: held window started %0d times, reported erased %0d times, WINDROP %0d", held_starts,
+             held_reports, windrop[15:0]);
+    if (held_starts != 0 || held_reports != 1) begin
+      fail($sformatf("window of channel %0d at %0d started %0d times and reported erased %0d times, expected 0 and 1",
+                     held_channel, held_start, held_starts, held_reports));
+    end
+    $display("FIGURE windows %0d", windows_seen);
+    $display("FIGURE start_age_max %0d", start_age_max);
+    stop_design();
+  endtask
+
   initial begin
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("chirp=%s", chirp_path));
@@ -875,6 +1132,11 @@ module stream_125_tb;
       load_bursts();
       if (error_count == 0) begin
         run_burst();
+      end
+    end else if (test_name == "held") begin
+      load_held();
+      if (error_count == 0) begin
+        run_held();
       end
     end else if (test_name == "clean") begin
       load_vectors();
@@ -886,6 +1148,8 @@ module stream_125_tb;
     end
 
     $display("FIGURE cycles %0d", core_cycles);
+    $display("stream_125: %0d loads, %0d ring half words as sent, %0d never written, start ages up to %0d",
+             loads_checked, halves_checked, halves_skipped, start_age_max);
     $display("stream_125: %0d of %0d words read, %0d windows, %0d errors", words_read, expect_count, windows_seen,
              error_count);
     if (error_count == 0) begin
