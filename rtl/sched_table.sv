@@ -191,7 +191,7 @@ module sched_table
       group_age    <= '0;
       group_member <= '0;
     end else begin
-      choice_busy <= run & choose & ~cancel;
+      choice_busy <= run & choose & ~cancel & ~held_stale;
       for (int g = 0; g < GROUPS; g++) begin
         group_found[g]  <= pair_found_lo[g] | pair_found_hi[g];
         group_age[g]    <= pick_hi[g] ? pair_age_hi[g] : pair_age_lo[g];
@@ -222,16 +222,15 @@ module sched_table
   assign winner_group  = final_hi ? {1'b1, half_hi_hi} : {1'b0, half_hi_lo};
 
   // ---------------------------------------------------------------- held entry
-  // A held window whose round s + 128 has begun is released before its
-  // slot starts, since the ring may already hold newer samples in its
-  // place. It stays in the table as expired and is reported as erased, and
-  // the slot makes a new choice. Ages lag n_cur by one cycle, so age 127
-  // with a round step counts as 128.
+  // A held entry expires like any other, so that its engine start, a cycle
+  // after the slot fires, comes before round s + 128. It stays in the table
+  // to be reported as erased, and the slot makes a new choice. Ages lag
+  // n_cur by one cycle, so age 126 with a round step counts as 127.
   logic [ENTRIES-1:0] entry_overrun;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      entry_overrun[k] = entry[k].age[7] | (n_step & (entry[k].age == 8'd127));
+      entry_overrun[k] = entry_expired[k] | (n_step & (entry[k].age == AGE_MAX));
     end
   end
 

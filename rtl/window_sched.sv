@@ -118,8 +118,18 @@ module window_sched
   assign engine_free  = ~eng_busy[slot_engine] & ~eng_start[slot_engine];
   assign loads_done   = ~|(eng_loading | eng_start);
 
-  assign slot_fire = run & ~trigger & slot_open & engine_free & loads_done & (slot_search | held);
-  assign slot_skip = run & ~trigger & slot_open & slot_payload & choice_done & ~held;
+  // A search window of age 127 would start in round s + 128, so its slot
+  // is skipped like one abandoned by a trigger.
+  logic [15:0] search_age;
+  logic        search_late;
+
+  assign search_age  = n_cur - search_start;
+  assign search_late = search_age > 16'd126;
+
+  assign slot_fire = run & ~trigger & slot_open & engine_free & loads_done
+                   & ((slot_search & ~search_late) | held);
+  assign slot_skip = run & ~trigger & slot_open
+                   & ((slot_payload & choice_done & ~held) | (slot_search & search_late));
 
   assign choose = run & ~trigger & slot_payload & ~choice_busy & ~choice_done
                 & (slot_open | slot_timer >= TIMER_CHOOSE);
@@ -196,7 +206,7 @@ module window_sched
 
   // A window starts before round s + 128 replaces its first sample
   window_whole_at_start : assert property (@(posedge clk) disable iff (!rst_n)
-    slot_fire |-> (n_cur - (slot_search ? search_desc.start : held_desc.start)) <= 16'd127);
+    (eng_start != '0) |-> (n_cur - eng_desc.start) <= 16'd127);
 
   // ==========================================================================
   // Performance monitors
@@ -209,7 +219,7 @@ module window_sched
     .eng_start     (eng_start),
     .eng_done      (eng_done),
     .search_valid  (search_started),
-    .search_skip   (restart & (slot_next < SLOT_SEARCH)),
+    .search_skip   ((restart & (slot_next < SLOT_SEARCH)) | (slot_skip & slot_search)),
     .perf_spectrum (perf_spectrum),
     .perf_revisit  (perf_revisit)
   );
