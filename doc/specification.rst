@@ -175,9 +175,8 @@ The age of a window starting at s is (n - s) mod 65536. A window whose start
 lies up to 128 rounds ahead of n waits.
 The window is complete when n has passed s + 63, that is at age 64. Its
 oldest sample is overwritten in round s + 128, so a window is chosen only at
-ages 64 to 126. A window of lower age waits, and one that reaches age 127 is
-erased unless it is held for a payload slot. A held window is erased when
-its age reaches 128 before its slot starts (section 4.2).
+ages 64 to 126. A window of lower age waits, and one that reaches age 127
+before it starts is erased (section 4.2).
 
 4. Window schedule and engines
 ==============================
@@ -200,7 +199,9 @@ before then waits, and later slots that fall due before it starts wait too.
 A load that runs across a trigger or a time with CTRL.RUN at 0 holds the
 next start in the same way. A trigger restarts the
 schedule at slot 0 and abandons slots of the previous symbol that have not
-started. A slot that starts in the cycle of the trigger runs.
+started. A slot that starts in the cycle of the trigger runs. A search slot
+whose window has reached age 127 (section 3.3) is skipped in the same way
+when it falls due or while it waits.
 
 Slots 0 to 27 are search windows of channel i, starting at s = n_trig - 64
 (the last complete 64-sample grid window of every channel). Slots 28 to 39
@@ -220,19 +221,16 @@ starts: with the trigger in cycle T, the choice for slot i reads the ages
 of cycle T - 1 + 115i. A slot that waits (section 4.1) makes its choice as
 soon as the slot before it has started or stayed idle. The choice takes the
 ready entry (window age 64 to 126) with the largest age, ties to the lowest
-entry, and holds it until the slot starts it. A window starts only while
-round s + 128, which overwrites sample s, has not begun. A held entry whose
-age reaches 128 before its slot starts is released, removed and reported to
-the peak unit as an erased window, and the slot makes a new choice. A search
-window always starts in time, since the trigger that abandons its slot
-comes with round s + 128. An entry chosen at age 126 may start at age 127.
-With the channels in order no slot waits at 125 MHz (section 14.7), so the
-start follows the choice by three cycles, and the load reads sample s + 2k
-about 2k cycles after the start, long before round s + 128 + k overwrites
-it. An entry that is not held and whose age passes 126 is removed and
-reported to the peak unit as an erased window. Reports go out one per cycle
-at most, lowest entry first when several expire together, and wait while a
-choice is in flight or held. A payload slot with no
+entry, and holds it until the slot starts it. An entry whose age passes 126
+before it starts, held or not, is removed and reported to the peak unit as
+an erased window, and a slot whose held entry is removed makes a new
+choice. The slot decides a start one cycle ahead, so every window starts
+at age 127 at most (n_cur in the cycle of its engine start). With the
+channels in order no slot waits at 125 MHz (section 14.7), so the start
+follows the choice by three cycles, and the load reads sample s + 2k about
+2k cycles after the start, long before round s + 128 + k overwrites it.
+Erasure reports go out one per cycle at most, lowest entry first when
+several expire together, and wait while a choice is in flight or held. A payload slot with no
 ready entry stays idle, and the next payload slot makes a choice of its
 own. While CTRL.RUN is 0 no slot starts and the table is emptied without
 erasure reports. A window already running when CTRL.RUN falls runs to its
