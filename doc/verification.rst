@@ -580,29 +580,86 @@ port added and left unused.
 
 A payload window held for its slot waited without bound, behind the other
 engine's load or behind its own engine, while the ring keeps a window only
-until round s + 128. The pending table now releases a held window whose age
-reaches 128, reports it as erased and lets the slot choose again (design
-specification, sections 3.3 and 4.2). The tests below fail on the RTL
-before the mend (a1b2ceb) and pass on the mend (de25c8d).
+until round s + 128. The first mend (de25c8d) released a held window once
+its age reached 128. A slot decides its start one cycle before the engine
+starts, so a window whose slot fired in the last cycle of round s + 127
+still started at age 128. Since the second mend (d17823e) an entry expires
+at age 127 whether it is held or not. It is then reported to the peak unit
+as an erased window, and a slot whose held entry expires makes a new
+choice. A search slot whose window has reached age 127 is skipped. Every
+window therefore starts at age 127 at most, counted from n_cur in the cycle
+of its engine start (design specification, sections 3.3, 4.1 and 4.2).
 
-============================  ==============================================  ==============================  ==========================
-Fault                         Test                                            Before the mend                 After the mend
-============================  ==============================================  ==============================  ==========================
-Held window past round        window_sched_tb, held window past round         9 errors: A started at age      pass: A and D reported
-s + 128                       s + 128: slot 27's load held 120 cycles while   130 and D at age 128, neither   erased at ages 129 and
-                              19 rounds come one a cycle (window A chosen     reported erased, B not          128, B and E started at
-                              at age 111), then 173 cycles so that slot 29    started                         ages 100 and 88 in slots
-                              waits for engine 1 (window D chosen at 126)                                     28 and 29
-Held window past round        stream case tests/cases/clk125_held             3 errors: the window of         pass: the window reported
-s + 128                       (``+test=held``): header window of channel 9    channel 9 at 762 started at     erased once and never
-                              at 762 held by slot 28 from age 109 behind      age 131, loaded sample 893 in   started, WINDROP 1, start
-                              slot 27's load, 137 samples of channel 19,      place of 765, never reported    ages up to 111
-                              then 21 extra channel 0 samples                 erased
-============================  ==============================================  ==============================  ==========================
+In every section the scheduler's bench requires each engine start, search
+or payload, to come at an age of 127 or less. The age in the cycle before
+the start, in which the slot decides it, must be 126 or less.
 
-In every section the scheduler's bench now also requires each engine
-start, search or payload, to come before round s + 128, that is at an age
-of 127 or less, counted from n_cur in the cycle of the start.
+The held window past round s + 128 is tested in three forms. The third
+holds slot 27's load for 201 to 203 and 273 to 275 cycles while slot 28
+holds window F, which is 126 rounds old at round 46 of the symbol. Window
+G, 40 rounds younger, waits behind it. The load then ends in the last
+cycles of round s + 126 or s + 127 of F, and the bench requires one load
+to end in the last cycle of each. When F is 126 rounds old at most in the
+cycle in which the load ends, it must start in the next cycle on engine 0.
+Otherwise it must be reported as erased exactly once, at age 127, and slot
+28 must start G. In the late search case, slot 8's load is held for 140
+cycles, and extra channel 0 samples bring round n_trig + 63 while slot 9
+waits. The load ends 33 cycles before the trigger, and no search window may
+start after slot 8.
+
+The table gives the results of this bench with the scheduler before the
+first mend (a1b2ceb), after it (de25c8d) and after the second mend
+(d17823e). The stream case was not rerun on the first two, and its results
+there are those recorded for the first mend.
+
+==========================  ========================================  ==========================  ==========================  ==========================
+Fault                       Test                                      a1b2ceb                     de25c8d                     d17823e
+==========================  ========================================  ==========================  ==========================  ==========================
+Held window past round      window_sched_tb, held window past round   11 errors: A started at     pass: A and D reported      pass: A and D reported
+s + 128                     s + 128: slot 27's load held 120 cycles   age 130 and D at age 128,   erased at ages 129 and      erased at ages 129 and
+                            while 19 rounds come one a cycle (window  neither reported erased,    128, B and E started at     127, B and E started at
+                            A chosen at age 111), then 173 cycles so  B not started               ages 100 and 88 in slots    ages 100 and 88 in slots
+                            that slot 29 waits for engine 1 (window                               28 and 29                   28 and 29
+                            D chosen at 126)
+Held window released at a   window_sched_tb, held window at a round   17 errors: F started at     13 errors: F started at     pass: F started at ages
+round end                   end: slot 27's load held 201 to 203 and   ages 127, 127, 128 and      ages 127, 127 and 128       126 and 127 after holds
+                            273 to 275 cycles, so that slot 28        128 after holds of 203 to   after holds of 203 to 274,  of 201 and 202, otherwise
+                            decides on window F in the last cycles    275, never reported         G not given to slot 28,     reported erased once at
+                            of round s + 126 or s + 127               erased, G not given to      F reported erased at age    age 127 and G started in
+                                                                      slot 28                     128 after a hold of 275     slot 28
+Search window at age 127    window_sched_tb, late search slot: slot   2 errors: slot 9 started    2 errors, as before the     pass: no search start
+                            8's load held 140 cycles, round n_trig +  at age 127                  mend                        after slot 8
+                            63 brought while slot 9 waits
+Search window at age 127    window_sched_tb, early triggers: 70       23 errors: search windows   23 errors, as before the    pass
+                            triggers brought early by extra channel   of channels 15 to 27        mend
+                            0 samples                                 decided at age 127
+Held window past round      stream case tests/cases/clk125_held       3 errors: the window of     pass: the window reported   pass: the window reported
+s + 128                     (``+test=held``): header window of        channel 9 at 762 started    erased once and never       erased once and never
+                            channel 9 at 762 held by slot 28 from     at age 131, loaded sample   started, WINDROP 1, start   started, WINDROP 1, start
+                            age 109 behind slot 27's load, 137        893 in place of 765, never  ages up to 111              ages up to 111
+                            samples of channel 19, then 21 extra      reported erased
+                            channel 0 samples
+==========================  ========================================  ==========================  ==========================  ==========================
+
+On d17823e the scheduler's bench ran 753,343 cycles with no error, and
+``make unit`` passed all eight unit testbenches in 2 min 15 s. On de25c8d
+the bench gave 38 errors and on a1b2ceb 53. The bench prints the first 20
+errors only, which on de25c8d all come from the early triggers, so the
+lines of the third form below were taken from a run with that limit
+lifted.
+
+::
+
+   ERROR cycle 710924: window F at age 127: 0 drops, 1 starts, expected 1 and 0
+   ERROR cycle 710924: window G: 1 starts, 0 drops, expected a new choice of slot 28
+   ERROR cycle 728175: engine 0 started window 135 of channel 23 at age 128
+   ERROR cycle 738524: window F reported erased at age 128
+
+A wider sweep of the third form, with holds of 190 to 290 cycles, passed on
+d17823e. On de25c8d it started F at age 127 after holds of 203 to 273 and
+at age 128 after 274, and reported F as erased at age 128 after holds of
+275 to 290. Gate-level runs, coverage and mutants were not run with the
+changed bench, and the stream case was not rerun on de25c8d.
 
 11. Power checks on the final layout
 ====================================

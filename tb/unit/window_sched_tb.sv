@@ -25,6 +25,8 @@ module window_sched_tb;
   localparam int  AGE_OVERRUN  = 128;
   localparam int  HELD_BEHIND_LOAD = 120;
   localparam int  HELD_BEHIND_ENGINE = 173;
+  localparam int  LATE_SEARCH_HOLD = 140;
+  localparam int  RELEASE_HOLDS [6] = '{201, 202, 203, 273, 274, 275};
   localparam int  BEATS        = 32;
   localparam int  EARLY_TRIALS = 70;
   localparam int  EARLY_FIRST  = 1600;
@@ -291,6 +293,10 @@ module window_sched_tb;
 
   bit check_slots = 1;
   bit exact_drops = 0;
+  int release_from = -1;
+  int release_cycle = -1;
+  int release_engines;
+  int release_window;
   bit count_searches = 0;
   int slot_base = -1;
   int search_next = 0;
@@ -361,12 +367,27 @@ module window_sched_tb;
       end
 
       // ---------------------------------------------------------- start ages
-      // Round s + 128 overwrites the first sample of a window
+      // Round s + 128 overwrites the first sample of a window. A slot decides
+      // its start a cycle ahead, and a window of age 127 by then is erased or
+      // skipped, so the age one cycle before the start is 126 at most.
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (eng_start[e] && age_at(cycle, eng_desc.start) >= AGE_OVERRUN) begin
           fail($sformatf("engine %0d started window %0d of channel %0d at age %0d", e, desc_id(eng_desc),
                          eng_desc.chan, age_at(cycle, eng_desc.start)));
         end
+        if (eng_start[e] && age_at(cycle - 1, eng_desc.start) > AGE_LAST) begin
+          fail($sformatf("engine %0d started window %0d of channel %0d decided at age %0d", e, desc_id(eng_desc),
+                         eng_desc.chan, age_at(cycle - 1, eng_desc.start)));
+        end
+      end
+
+      // ---------------------------------------------------------- end of a held load
+      if (release_from >= 0 && release_cycle < 0 && cycle > release_from && eng_loading == '0 && eng_start == '0) begin
+        release_cycle = cycle;
+      end
+      if (release_cycle >= 0 && cycle == release_cycle + 1) begin
+        release_engines = int'(eng_start);
+        release_window  = desc_id(eng_desc);
       end
 
       // ---------------------------------------------------------- slot times
@@ -595,6 +616,115 @@ module window_sched_tb;
     if (refused_engine != 1) fail($sformatf("slot 27 ran on engine %0d", refused_engine));
   endtask
 
+  // ---------------------------------------------------------------- held window at a round end
+  // Slot 28 holds window F until slot 27's load ends, 'length' cycles late,
+  // with F at age 126 or 127 by then. Window G, 40 rounds younger, is ready
+  // behind it. The slot decides the start in the cycle the load ends, so F
+  // must start there if it is 126 rounds old at most, and otherwise be
+  // reported as erased once and give slot 28 to G.
+  int release_age [$];
+  bit release_round_end [$];
+  int release_start_age [$];
+
+  task automatic held_release(int length);
+    int          symbol_round;
+    int          first;
+    logic [15:0] start_f;
+    int          age;
+    bit          round_end;
+    string       where;
+
+    hold_slot_27(length, symbol_round);
+    first         = next_id;
+    start_f       = 16'(symbol_round + 46 - 126);
+    release_from  = refused_start;
+    release_cycle = -1;
+    send_window(start_f);
+    send_window(symbol_round + 46 - 86);
+    wait_trigger();
+    release_from = -1;
+
+    age       = age_at(release_cycle, start_f);
+    round_end = age_at(release_cycle + 1, start_f) != age;
+    release_age.push_back(age);
+    release_round_end.push_back(round_end);
+    release_start_age.push_back(starts_seen(first) != 0 ? start_age_of[first] : -1);
+    where = round_end ? "in the last cycle of" : "in";
+    $display("held window at a round end: slot 27 held %0d cycles, load ended %s round s + %0d; %s; %s", length, where,
+             age, outcome(first), outcome(first + 1));
+
+    if (age <= AGE_LAST) begin
+      if (starts_seen(first) != 1 || drops_seen(first) != 0) begin
+        fail($sformatf("window F at age %0d: %0d starts, %0d drops, expected a start in slot 28",
+                       age, starts_seen(first), drops_seen(first)));
+      end else if (release_engines != 1 || release_window != first) begin
+        fail("window F not started on engine 0 in the cycle after the load ended");
+      end
+      if (starts_seen(first + 1) != 1 || drops_seen(first + 1) != 0 || engine_of[first + 1] != 1) begin
+        fail($sformatf("window G: %0d starts, %0d drops, expected a start in slot 29",
+                       starts_seen(first + 1), drops_seen(first + 1)));
+      end
+    end else begin
+      if (drops_seen(first) != 1 || starts_seen(first) != 0) begin
+        fail($sformatf("window F at age %0d: %0d drops, %0d starts, expected 1 and 0",
+                       age, drops_seen(first), starts_seen(first)));
+      end else if (drop_age_of[first] != AGE_LAST + 1) begin
+        fail($sformatf("window F reported erased at age %0d", drop_age_of[first]));
+      end
+      if (starts_seen(first + 1) != 1 || drops_seen(first + 1) != 0 || engine_of[first + 1] != 0) begin
+        fail($sformatf("window G: %0d starts, %0d drops, expected a new choice of slot 28",
+                       starts_seen(first + 1), drops_seen(first + 1)));
+      end else if (drops_seen(first) != 0 && drop_cycle_of[first] > start_cycle_of[first + 1]) begin
+        fail("window G started before window F was reported");
+      end
+    end
+    if (!table_empty) fail("table not empty after window G");
+  endtask
+
+  // ---------------------------------------------------------------- late search slot
+  // Slot 8's load is refused while slot 9 waits for it, and extra channel 0
+  // samples bring round n_trig + 63, in which the search windows of the
+  // symbol are 127 rounds old. The load ends in that round, so slot 9 and
+  // every search slot after it must be skipped up to the next trigger.
+  task automatic late_search();
+    int symbol_round;
+    int late_starts;
+    int rush_end;
+
+    wait_trigger();
+    symbol_round   = int'(n_cur);
+    check_slots    = 1;
+    count_searches = 0;
+    refuse_channel = 8;
+    refuse_length  = LATE_SEARCH_HOLD;
+    refused_start  = -1;
+    while (refused_start < 0) @(posedge clk);
+    check_slots = 0;
+
+    while (cycle < refused_start + SLOT_CYCLES + 4) @(posedge clk);
+    rush_to = symbol_round + ROUNDS - 1;
+    wait_round(rush_to);
+    rush_end    = cycle;
+    late_starts = 0;
+    do begin
+      @(posedge clk);
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (eng_start[e] && eng_desc.kind == KIND_SEARCH) late_starts++;
+      end
+    end while (!trigger);
+    $display("late search slot: round %0d at %0d cycles after slot 8, its load ended at %0d, trigger at %0d; %0d search starts after",
+             rush_to, rush_end - refused_start, refused_loaded - refused_start, cycle - refused_start, late_starts);
+    if (refused_loaded <= rush_end || refused_loaded >= cycle) fail("load of slot 8 did not end in round n_trig + 63");
+    if (late_starts != 0) fail($sformatf("%0d search windows started at age 127", late_starts));
+
+    // The symbol after starts behind engine 0, and the one after that keeps the grid
+    wait_trigger();
+    check_slots    = 1;
+    count_searches = 1;
+    wait_round(int'(n_cur) + ROUNDS - 2);
+    count_searches = 0;
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -609,6 +739,7 @@ module window_sched_tb;
   int held_round;
   int held_first;
   int held_rush_at;
+  bit round_end_127;
 
   initial begin
     repeat (4) @(posedge clk);
@@ -845,6 +976,20 @@ module window_sched_tb;
     end
     if (!table_empty) fail("table not empty after the held windows");
     count_searches = 0;
+
+    // Released at a round end: slot 27's load ends in the last cycles of
+    // round s + 126 or s + 127 of window F, so a start that slot 28 decides
+    // there comes in the round after. Both round ends must be hit.
+    foreach (RELEASE_HOLDS[k]) held_release(RELEASE_HOLDS[k]);
+    if (!((AGE_LAST + 1) inside {release_start_age})) fail("no window F started at age 127");
+    round_end_127 = 0;
+    foreach (release_age[k]) if (release_age[k] == AGE_LAST + 1 && release_round_end[k]) round_end_127 = 1;
+    if (!round_end_127) fail("no load of slot 27 ended in the last cycle of round s + 127");
+    if (cnt_windrop != 16'(dropped)) fail($sformatf("WINDROP %0d, %0d drops seen", cnt_windrop, dropped));
+    count_searches = 0;
+
+    // ---------------------------------------------------------- search window at age 127
+    late_search();
 
     $display("window_sched_tb: %0d cycles, %0d errors", cycle, errors);
     if (errors == 0) $display("PASS");
