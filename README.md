@@ -376,11 +376,17 @@ is given below. The die adds a 10 um margin to the core on every side.
   the two means differ by 0.121 ns. The setup stage after the slew stage
   reads them as sign-off does and mends setup there, but the diodes
   stage's hold check at the ports is not read that way.
-- A payload window chosen at age 126 whose slot waits behind a load that a
-  sample burst held may start after round s + 128 has overwritten its
-  first sample. After the burst ends, that load can take up to about 83
-  cycles more, near the 75-cycle margin of specification section 4.2.
-  This follows from the schedule's rules and has not been simulated.
+- Extra channel 0 samples move n by one a cycle. A burst of them during a
+  load can let round s + 128 + k overwrite sample s + k of the window
+  before the load reads it, and a window of ring 0 is held by that burst
+  itself, since ring writes take priority over the load. The same holds
+  for a channel 0 window in the two cycles after its start, since n_cur
+  shows a round one cycle after its channel 0 sample is written. The
+  engine does not check its load against ring writes, so such a window
+  runs on later samples and is not reported as erased. Every window starts
+  at age 127 at most (specification section 4.2), and with the channels
+  in order none of this can occur. It follows from the RTL and has not
+  been simulated.
 - Full load cannot be driven for the decoder. Each assembling frame brings
   two trellis steps a symbol at about 3.2 cycles a step, so eight frames
   keep the decoder busy about 1.1% of the time (1.09% in the full-load
