@@ -704,13 +704,20 @@ the registers' clock pins drew about 44% and 35% of release 1.1's power at
 the workload (estimates of the sign-off power check, slow corner). The
 structure is set as follows.
 
+* Before the tree is built, the switched gate is moved to the point of the
+  fence nearest the centre of its loads and held there for the build.
+  Placement leaves it wherever its fanin pulls it along the fence, in one
+  layout 530 um east of the clk_core pin while the switched tree lies to
+  the south-west, and every switched register then pays that detour twice.
 * Registers are clocked from leaf buffers only, never from a net that also
   drives tree buffers. The tree builder forms leaves of at most seven
   registers within a 60 um cluster, but it may leave a register far from
   its leaf driver, which the far-register rule below corrects.
-  An SRAM clock pin joins the nearest leaf of its own branch (below the
-  same gates) that has fewer than eight
-  loads, the kit's fanout limit.
+  An SRAM clock pin joins the nearest register leaf of its own branch
+  (below the same gates) that has fewer than eight loads, the kit's fanout
+  limit. A leaf of the gate tree, which drives clock gates only, is never
+  used, because the SRAM would then share that tree's delay buffers with
+  the group of registers behind the gate above it.
 * The tree builder uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 at
   every other level, the root included, and places no dummy load. Wire
   repeaters on clock nets are no larger than sg13g2_buf_8.

@@ -45,12 +45,39 @@ utl::report "SRAM clock pins taken off the tree: [llength $macro_clocks]"
 # The tree builder moves clock gates towards their sinks, and the placer
 # then drags the always-on gate back into the fence, 1.4 mm from the tree
 # that it drives. Gates in the fence are locked for the build.
+#
+# Placement leaves the switched gate wherever its fanin pulls it along the
+# fence, in one layout 530 um east of the clk_core pin while the switched
+# tree lies to the south-west, and every switched register then pays that
+# wire twice. Each fenced gate first moves to the fence point nearest the
+# centre of its loads.
+set fence [lindex [[[$block findGroup PD_AON] getRegion] getBoundaries] 0]
 set fenced_gates {}
 foreach inst [[$block findGroup PD_AON] getInsts] {
-  if {[string match *gcp* [[$inst getMaster] getName]]} {
-    lappend fenced_gates $inst
-    $inst setPlacementStatus LOCKED
+  set master [$inst getMaster]
+  if {![string match *gcp* [$master getName]]} {
+    continue
   }
+  set loads [clock_input_loads [[$inst findITerm GCLK] getNet]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $loads])}]
+  set y [expr {round($sum_y / [llength $loads])}]
+  $inst setLocation [expr {min(max($x, [$fence xMin]), [$fence xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$fence yMin]), [$fence yMax] - [$master getHeight])}]
+  lappend fenced_gates $inst
+}
+backend_legalize
+foreach inst $fenced_gates {
+  lassign [$inst getLocation] x y
+  utl::report [format "Fenced gate %s at (%.1f, %.1f)" [$inst getName] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  $inst setPlacementStatus LOCKED
 }
 
 # clk_core enters on the north edge over the fence: its always-on branch
@@ -68,7 +95,12 @@ foreach inst $fenced_gates {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of a tree that drive flops, found from its root through the buffers
+# Nets of a tree that drive registers, found from its root through the
+# buffers. The kit's clock gate is a sequential cell too, but a leaf of the
+# gate tree is no place for an SRAM: its pin would join the group of the
+# gate above it, which then shares every delay buffer of the gate tree's
+# trunk, and the group balance keeps a shared buffer while any of its
+# groups is early.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -85,7 +117,7 @@ proc leaf_nets {root} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } elseif {[$master isSequential] && ![$master isBlock]} {
+      } elseif {[clock_is_register [$iterm getInst]]} {
         set is_leaf 1
       }
     }
