@@ -87,7 +87,9 @@ enough. Its target rose from 2.885 ns (run 42) to 3.262 ns, it added
 u_window_sched's pending table and of u_frag_matcher sit 1.05 to 1.45 ns
 after the mean with no earlier tap within reach (``Late gate ... no
 earlier tap within reach``). The clock stage was not changed for this,
-and the cause of the chain was not traced further.
+and the cause of the chain was not traced in this run. Run 44 traces it to
+the header memory's clock pin on a leaf of the gate tree (runs/44,
+section 2).
 
 =========================  ==============  ==============
 Clock stage, slow corner   43              42

@@ -1,0 +1,97 @@
+.. ==========================================================================
+.. 44_release15_held_window.rst : release 1.5, held window and clock stage
+.. ==========================================================================
+
+Run 44: release 1.5 with the held-window mend and the clock stage mended
+=========================================================================
+
+1. Run
+------
+
+Release 1.5 is release 1.4 with two mends. The pending table lets a held
+entry expire at age 127 like any other entry, and a search slot whose
+window has reached age 127 is skipped (RTL of commits de25c8d and d17823e,
+doc/specification.rst, sections 3.3, 4.1 and 4.2). The clock stage no
+longer hangs an SRAM clock pin on a leaf of the gate tree, and it moves the
+switched gate to the fence point nearest its loads before the tree is
+built (commit a359243, section 2 below).
+
+Run 44 is a clean clone of commit 1282ba8 with an empty build folder and
+the locked copies beside it. Synthesis, floorplan, placement and scan
+stitching ran from 11:31 to 11:45. The clone then moved to a359243, whose
+flow inputs differ from 1282ba8 in flow/cts.tcl alone, and ``make gds``
+went on from the clock stage at 12:31. Routing and repair run on 8
+threads, the other stages on 4, as in runs 42 and 43.
+
+==================  ========  ====================================================
+Stage               Time (s)  Result
+==================  ========  ====================================================
+synthesis to        about     stitched by 11:45
+stitching           840
+clock stage         946       setup +0.155 ns, fast hold +0.032 ns (placement
+                              parasitics); mean 2.709 ns, spread 0.521 ns
+shift session       51        setup +0.109 ns
+==================  ========  ====================================================
+
+2. Clock stage
+--------------
+
+Run 43's tree was late because an SRAM clock pin sat on the gate tree.
+The stage takes the SRAM clock pins off the net for the build and then
+hangs each on the nearest leaf of its own branch. Its leaf search
+(leaf_nets in flow/cts.tcl) counted a net as a leaf when it drove any
+sequential cell, and the kit's clock gate, sg13g2_slgcp_1, is one. In run
+43 the header memory's clock therefore joined a net that drives register
+gates only::
+
+   u_frag_matcher.u_ram.g_64x64.u_macro/A_CLK on clknet_leaf_41_clk_sw
+
+In the group balance that SRAM belongs to the group of the switched gate
+itself (u_core_clocks.u_sw_gate.u_icg, 1,070 registers and 7 SRAMs), and
+it was the only sink of that group on the gate tree. It shared 19 of the
+tree builder's delay buffers, among them the chain delaybuf_147 to
+delaybuf_160 that 76 groups share. The balance removes a shared buffer
+only when every group through it is late enough, and that group, at 2.837
+ns against the earliest group's 2.822 ns, was the only one that held the
+chain. A rerun of run 43's clock stage to the balance step, with a trace
+added, gave the recorded target of 3.262 ns and earliest group of 2.822 ns
+exactly. Run 42 had the same fault on clknet_leaf_42_clk_sw, but there the
+balance happened to remove 13 of its 14 chain buffers. The RTL change of
+release 1.4 only changed the order in which the buffers came out.
+
+Placement also leaves the switched gate where its fanin pulls it along the
+fence: at x = 2,739 um in run 43 and 2,492 um in run 42, while the
+clk_core pin is at x = 2,205 um and the switched root buffer at (1,695,
+1,081) um. Every switched register pays that detour twice, and the clock
+reached clkbuf_0_clk_sw at 1.242 ns on run 43's placement against 1.136 ns
+on run 42's.
+
+Commit a359243 makes leaf_nets take registers only (clock_is_register),
+and moves each gate of the always-on fence to the fence point nearest the
+centre of its loads, legalized and locked for the build. On both earlier
+placements the switched gate then stands at (2,161.4, 1,927.8) um. The
+table below gives the clock stage's figures (slow corner, placement
+parasitics, switched clk_core registers) from the stage run by hand on
+each run's stitched database, and from run 44 itself.
+
+==========================  =========  =========  =========  =========  =========  =========
+Placement                   43         43         42         42         44         44
+Clock stage of              221db13    a359243    b484529    a359243    1282ba8    a359243
+==========================  =========  =========  =========  =========  =========  =========
+Mean                        3.376 ns   2.779 ns   2.950 ns   2.712 ns   3.007 ns   2.709 ns
+Spread                      1.689 ns   0.598 ns   0.649 ns   0.649 ns   0.539 ns   0.521 ns
+Balance target              3.262 ns   2.681 ns   2.885 ns   2.643 ns   2.962 ns   2.659 ns
+Delay buffers added         1,525      425        551        412        593        375
+Setup, func                 -0.012 ns  +0.268 ns  +0.121 ns  +0.121 ns  +0.069 ns  +0.155 ns
+Fast hold, func             +0.028 ns  +0.026 ns  +0.030 ns  +0.030 ns  +0.031 ns  +0.032 ns
+==========================  =========  =========  =========  =========  =========  =========
+
+Run 42's column is its archived clock stage, whose flow differs from
+1282ba8's only by commit 221db13. The shift session at the clock stage read
+-0.240 ns on run 43's placement with the mend (-0.637 ns before) and
+-0.185 ns on run 42's (-0.133 ns before), the 7.0 ns crossing bound from
+rst_core_n that the diodes and setup stages repair. On run 44's placement
+it reads +0.109 ns. The engine, decoder and trellis groups stay the latest
+ones, and the tree builder still pads the trunk to the trellis tree: four
+buffers of its trunk and about 40 on the gate tree are held by groups near
+the earliest one.
