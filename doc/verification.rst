@@ -658,8 +658,10 @@ lifted.
 A wider sweep of the third form, with holds of 190 to 290 cycles, passed on
 d17823e. On de25c8d it started F at age 127 after holds of 203 to 273 and
 at age 128 after 274, and reported F as erased at age 128 after holds of
-275 to 290. Gate-level runs, coverage and mutants were not run with the
-changed bench, and the stream case was not rerun on de25c8d.
+275 to 290. The stream case was not rerun on de25c8d. The sign-off's
+coverage and mutants checks passed on commit c6bcf04, which holds the
+changed benches and d17823e's RTL, with the survivors of section 10.4.
+Gate-level runs of the changed benches were not made.
 
 11. Power checks on the final layout
 ====================================

@@ -29,27 +29,39 @@ switched units and builds the clock tree from smaller buffers
 sign-off configuration is signoff/haugesund_demod-lp.toml at that commit.
 The figures below are those of run 37 unless a row names another run.
 
-The newest commit carries release 1.4, a 125 MHz speed grade of the same
-block (clk_core at 8.0 ns), with the repairs of release 1.3 and the mend
-of the window start (below). Release 1.4 is not signed off. Its sign-off
+Release 1.2 carries the faults that releases 1.3 to 1.5 repair. After a
+payload slot that found no ready window stayed idle, no later payload slot
+of the symbol made a choice, so frames whose windows were pending were
+lost. The two engines' spectrum outputs could meet after a slot waited. A
+lock ended at age 7, one window early. rst_core_n reached the clk_host side
+of the output buffer without a clk_host synchronizer, and the datapath read
+DETECT_THR and SOFT_SHIFT straight from clk_host registers. A window held
+for a payload slot could start after the ring had overwritten its first
+samples, so its spectrum and the symbol taken from it were wrong. None of
+the releases that repair these faults is signed off yet.
+
+The newest commit carries release 1.5, a 125 MHz speed grade of the same
+block (clk_core at 8.0 ns), with the repairs of releases 1.3 and 1.4 and
+the mend of the held window (below). Release 1.5 is not signed off. Its sign-off
 configuration is signoff/haugesund_demod-125.toml, which includes the same locked limits
 and adds the goals of the grade: clk_core at 8.0 ns, power at most 38.0 mW,
 setup slack at least +0.100 ns, hold slack at least +0.030 ns, DRC with the
 kit's main and extra rules, and a fourth timing mode for scan capture.
 Power and static IR drop are judged at full load, on the testbench's
 full-load run (doc/specification.rst, section 14.5). `make gds` and `make
-signoff` at the newest commit build and judge release 1.4 only. The worst
+signoff` at the newest commit build and judge release 1.5 only. The worst
 paths at 8.0 ns and the RTL and clock-stage changes made for them are
 recorded in runs/39.
 
 The repairs, each with a test or a crossing waiver that fails on the RTL
-before it (doc/verification.rst, section 10.7), are these: a payload slot
+before it (doc/verification.rst, sections 10.7 to 10.9), are these: a payload slot
 after an idle one makes its own choice, a slot starts only while no
 engine is loading so that the engines' outputs never meet, whether after
 an early trigger or while ring refusals hold a load, a lock lasts to age
 8, rst_core_n reaches the clk_host side of the output buffer only through
-a clk_host synchronizer, and the datapath reads clk_core copies of
-DETECT_THR and SOFT_SHIFT taken as the run starts.
+a clk_host synchronizer, the datapath reads clk_core copies of
+DETECT_THR and SOFT_SHIFT taken as the run starts, and no window starts
+after its age passes 127, held for a slot or not.
 
 Run 42 (runs/42_release13_repairs.rst) built release 1.3 with the repairs
 and signed it off. The verdict is `SIGNOFF OPEN haugesund_demod-125 (not
@@ -68,6 +80,18 @@ case on the 125 MHz stream, fails on release 1.3's RTL
 like release 1.3's: every check passes, and of the grade's goals only
 power is open, at 46.5 mW at full load against 38.0 mW. Release 1.4
 is therefore not signed off. The figures are under "Release 1.4" below.
+
+Release 1.5 mends the held window. A pending entry held for a payload slot
+waited for its slot without limit, behind the other engine's load or its
+own engine, while the ring keeps a window only until round s + 128. A held
+entry now expires at age 127 like any other and is reported as erased,
+its slot chooses again, and a search slot whose window has reached age 127
+is skipped (doc/specification.rst, sections 4.1 and 4.2). Its tests, a
+scheduler bench section and a held-window case on the 125 MHz stream, fail
+on release 1.4's RTL (doc/verification.rst, section 10.9). Release 1.5
+also mends the clock stage, whose SRAM clock pin on a leaf of the gate
+tree made run 43's tree late (runs/44, section 2). Run 44 lays release 1.5
+out from a clean clone (runs/44).
 
 Run 41 built the grade before the repairs. Its build 41b (commit c53d8ea)
 passed every check of its sign-off but power and IR drop, which stopped on
