@@ -382,18 +382,18 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Releases 1.3 and 1.4 (125 MHz) are not signed off: their sign-offs
-  (runs 42 and 43) pass every check and leave the power goal open (below).
-- Run 43's clock tree is late: at the clock stage its switched registers
-  spread over 1.689 ns with a mean of 3.376 ns (run 42: 0.649 ns and
-  2.950 ns), since the tree builder left a chain of 16 delay buffers on
-  the switched trunk that the balance could not remove (runs/43, section
-  2). The cause of the chain is not traced. On the finished layout the
-  mean is 3.199 ns, over the 3.0 ns aim, and the spread 1.897 ns; the
-  latest groups are u_frag_matcher's cell_1758 and cell_1759 (150
-  registers, 4.75 to 4.82 ns). Their reset removal in the capture mode
-  needed 125 hold pads where run 42 needed 28, and the clock network draws
-  2.7 mW more than run 42's at full load.
+- Releases 1.3, 1.4 and 1.5 (125 MHz) are not signed off. The sign-offs
+  of releases 1.3 and 1.4 (runs 42 and 43) pass every check and leave the
+  power goal open (below), and release 1.5's layout (run 44) has no
+  sign-off yet.
+- Release 1.4's layout (run 43) keeps a late clock tree: on the finished
+  layout the switched registers reach a mean of 3.199 ns, over the 3.0 ns
+  aim, and spread over 1.897 ns, and the clock network draws 2.7 mW more
+  than run 42's at full load. The header memory's clock pin sat on a leaf
+  of the gate tree and held a chain of 16 delay buffers on the switched
+  trunk (runs/44, section 2). The clock stage of release 1.5 mends it, and
+  on run 44's placement the stage reads a mean of 2.709 ns and a spread of
+  0.521 ns.
 - The leaves, diodes and slew stages read each mode's SDC before the
   extracted parasitics, so their port paths count from an estimated mean
   clock arrival; sign-off reads the extraction first. On run 43's tree
