@@ -16,22 +16,32 @@ longer hangs an SRAM clock pin on a leaf of the gate tree, and it moves the
 switched gate to the fence point nearest its loads before the tree is
 built (commit a359243, section 2 below).
 
-Run 44 is a clean clone of commit 1282ba8 with an empty build folder and
-the locked copies beside it. Synthesis, floorplan, placement and scan
-stitching ran from 11:31 to 11:45. The clone then moved to a359243, whose
-flow inputs differ from 1282ba8 in flow/cts.tcl alone, and ``make gds``
-went on from the clock stage at 12:31. Routing and repair run on 8
-threads, the other stages on 4, as in runs 42 and 43.
+Run 44 is a clean clone of commit 10f69f2 with an empty build folder and
+the locked copies beside it, built with ``make gds`` from 14:20. Its RTL
+is that of d17823e and its flow inputs are those of a359243: the commits
+between them change documents only. Routing and repair run on 8 threads,
+the other stages on 4, as in runs 42 and 43.
+
+A first start of run 44 on another machine, a clean clone of 1282ba8
+stitched from 11:31 to 11:45 and moved to a359243 for the clock stage,
+was lost with its machine during the second repair round. Its clock
+stage and the stage of the old flow on its placement give the run 44
+columns of the table in section 2. The restart repeated that clock
+stage's figures exactly (mean 2.709 ns, spread 0.521 ns, setup +0.155
+ns, fast hold +0.032 ns, shift +0.109 ns, balance target 2.659 ns).
 
 ==================  ========  ====================================================
 Stage               Time (s)  Result
 ==================  ========  ====================================================
-synthesis to        about     stitched by 11:45
-stitching           840
-clock stage         946       setup +0.155 ns, fast hold +0.032 ns (placement
+synthesis to        about     stitched by 14:35; 86,834 instances placed,
+stitching           900       utilization 51.7%, setup +0.216 ns (placement)
+clock stage         1,140     setup +0.155 ns, fast hold +0.032 ns (placement
                               parasitics); mean 2.709 ns, spread 0.521 ns
-shift session       51        setup +0.109 ns
+shift session       74        setup +0.109 ns
 ==================  ========  ====================================================
+
+The clock stage took 1,140 s here against 946 s on the first start's
+machine; the cause of the difference was not traced.
 
 2. Clock stage
 --------------
