@@ -105,3 +105,34 @@ it reads +0.109 ns. The engine, decoder and trellis groups stay the latest
 ones, and the tree builder still pads the trunk to the trellis tree: four
 buffers of its trunk and about 40 on the gate tree are held by groups near
 the earliest one.
+
+3. Routing and repair rounds
+----------------------------
+
+Routing (4,445 s, against 2,956 s on the first start's machine, with the
+detailed router using 7.7 of its 8 threads) repaired 16 antenna
+violations at global route and ended with no detailed-route violation. Its
+timing on the extraction read setup -0.100 ns at the slow corner (4
+clk_core endpoints, TNS -0.195 ns) and fast hold -0.015 ns on clk_core (6
+endpoints) and -0.012 ns on clk_host (2). The two repair rounds (4,345 s)
+read the values below (setup at the slow corner / hold at the fast
+corner; an "after" reading is the placement estimate on the changed
+nets).
+
+=========================  ===============  ===============
+Reading                    44               43
+=========================  ===============  ===============
+Round 1 shift, before      -0.12            -0.52
+Round 1 shift, after       +0.25            +0.20
+Round 1 func, before       -0.69 / -0.13    -0.50 / -0.05
+Round 1 func, after        +0.25 / +0.05    +0.25 / +0.05
+Round 1 cells changed      219              272
+Round 2 shift, before      +0.16            +0.20
+Round 2 func, before       +0.26 / -0.27    +0.21 / -0.09
+Round 2 func, after        +0.26 / +0.05    +0.27 / +0.05
+Round 2 cells changed      30               43
+=========================  ===============  ===============
+
+Both rounds routed their nets again with no router violation and no
+antenna violation. The second round's changes are not extracted again by
+the stage; the leaves stage extracts its result first.
