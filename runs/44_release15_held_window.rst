@@ -136,3 +136,16 @@ Round 2 cells changed      30               43
 Both rounds routed their nets again with no router violation and no
 antenna violation. The second round's changes are not extracted again by
 the stage; the leaves stage extracts its result first.
+
+4. Leaves stage
+---------------
+
+The leaves stage (1,166 s) extracted the second round's result first. It
+added 11 far-gate leaf buffers (run 43: 4), on gates of the engines, the
+engines' load units, the pending table and the peak unit, 312 to 637 um
+from their former taps, and repeated no slow clock pin: one gate of
+g_engine[1]'s load unit (cell_390) read 141.2 ps at the typical corner.
+It routed 22 nets again with no router violation. The worst register
+clock pin reads 110.4 ps at the typical corner. Its check read setup
++0.129 ns and fast hold -0.015 ns on clk_core (4 endpoints, TNS -0.023
+ns), which the diodes stage's hold pads are there to mend.
