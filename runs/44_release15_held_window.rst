@@ -149,3 +149,32 @@ It routed 22 nets again with no router violation. The worst register
 clock pin reads 110.4 ps at the typical corner. Its check read setup
 +0.129 ns and fast hold -0.015 ns on clk_core (4 endpoints, TNS -0.023
 ns), which the diodes stage's hold pads are there to mend.
+
+5. Diodes stage
+---------------
+
+The antenna session (2,088 s) found three always-on nets with diodes on
+VDD_SW rows, gave one of them a re-drive buffer (sw_redrive_1,
+sg13g2_buf_16) and moved two diodes into the fence. Its first pass put 16
+diodes beside SRAM inputs (nine of them on u_out_fifo's memory, five on
+g_engine[0]'s u_bank_a) and 19 beside cell inputs at or over the
+estimated ratio of 180, with two more re-drive buffers; the second pass
+added one diode, and the third found no input at or over 180. The worst
+SRAM input now reads 179.7 (u_out_fifo's A_DIN[5]). The 40 nets routed
+there left no router violation.
+
+The hold lists then read every mode at fast hold +0.0339 ns, and the
+pads session (843 s) padded 2 endpoints under +0.040 ns (run 43: 125 pads
+for 107 endpoints, run 42: 28): hold_pad_1 on a clk_host input of the
+fence and hold_pad_2 before u_viterbi's branch unit, both one
+sg13g2_dlygate4sd1_1. The stage's check on the extraction of the padded
+layout passed in every mode:
+
+=======  ===============  ===============  ===============
+Mode     Setup (ns)       Hold fast (ns)   Hold slow (ns)
+=======  ===============  ===============  ===============
+func     +0.2701          +0.0428          +0.0659
+sw_off   +0.2701          +0.0428          +0.0659
+shift    +0.5008          +0.0428          +0.0659
+capture  +0.5008          +0.0428          +0.0659
+=======  ===============  ===============  ===============
