@@ -165,9 +165,10 @@ there left no router violation.
 
 The hold lists then read every mode at fast hold +0.0339 ns, and the
 pads session (843 s) padded 2 endpoints under +0.040 ns (run 43: 125 pads
-for 107 endpoints, run 42: 28): hold_pad_1 on a clk_host input of the
-fence and hold_pad_2 before u_viterbi's branch unit, both one
-sg13g2_dlygate4sd1_1. The stage's check on the extraction of the padded
+for 107 endpoints, run 42: 28), each with one sg13g2_dlygate4sd1_1: the
+scan input of u_out_fifo's stage[11] from scan_in[8] (+0.0339 ns,
+hold_pad_1) and that of u_peak_unit's res_soft[13] from u_viterbi's
+branch unit (+0.0357 ns, hold_pad_2). The stage's check on the extraction of the padded
 layout passed in every mode:
 
 =======  ===============  ===============  ===============
