@@ -179,3 +179,35 @@ sw_off   +0.2701          +0.0428          +0.0659
 shift    +0.5008          +0.0428          +0.0659
 capture  +0.5008          +0.0428          +0.0659
 =======  ===============  ===============  ===============
+
+6. Slew, setup and finish stages
+--------------------------------
+
+The slew stage (707 s) found 15 pins over their limit at the slow corner
+and made no driver larger. It put an sg13g2_buf_4 beside eight drivers
+that the kit has in one size only: seven of u_peak_unit's sg13g2_o21ai_1
+cells, which feed the beat_val0 registers, and the hold delay cell
+hold28026 (sg13g2_dlygate4sd3_1), at fast hold slacks of 0.58 to 0.65 ns
+through them (slew_buf_0 to slew_buf_7). It routed 16 nets again with no
+router violation, and its own extraction found no pin over its limit.
+
+The setup stage found no path under +0.130 ns in any mode, so it changed
+no driver and routed nothing (49 s). Its check on the extraction read:
+
+=======  ===============  ===============  ===============
+Mode     Setup (ns)       Hold fast (ns)   Hold slow (ns)
+=======  ===============  ===============  ===============
+func     +0.2701          +0.0427          +0.0721
+sw_off   +0.2701          +0.0427          +0.0721
+shift    +0.5115          +0.0427          +0.0721
+capture  +0.5115          +0.0427          +0.0721
+=======  ===============  ===============  ===============
+
+Finish (86 s), GDS (13 s) and picture (11 s) followed; ``make gds`` ended
+at 18:45, 4 h 25 min after it started. The finish stage read clk_core
+setup +0.270 ns, clk_host +4.293 ns and asynchronous +3.236 ns at the slow
+corner, and hold +0.043 ns (clk_core), +0.054 ns (clk_host) and +0.213 ns
+at the fast corner. Its electrical report lists one pin, place21913/X
+(sg13g2_buf_2, u_aon_clamps' core_iso_n), at a fanout of 9 against 8: eight
+isolation inputs and the diode gate_diode_15. Sign-off counts a diode as
+capacitance and not as fanout (section 7).
