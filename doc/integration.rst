@@ -304,23 +304,23 @@ use.
 ----------
 
 The two clocks are asynchronous to each other, and the block assumes no
-phase relation between them. Release 1.3 runs clk_core at 8.0 ns (125 MHz)
-in func and sw_off and times scan capture at 50 ns like shift. It has no
-finished layout yet, so the table gives each clock with the mean arrival
-of its edge at the block's flops after the clock pin as the layout of run
-37 (release 1.2, clk_core at 8.695 ns) has it. The clock stage of release
-1.3 reads a later mean (runs/38 and runs/40), and the chip must balance
-against the figures of the released layout. Release 1.1 had 3.043 / 1.379 ns
-for clk_core and 0.562 / 0.242 ns for clk_host, so a chip that balanced
-its tree against release 1.1 must balance again.
+phase relation between them. The 125 MHz grade (releases 1.3 to 1.5)
+runs clk_core at 8.0 ns in func and sw_off and times scan capture at 50 ns
+like shift. The table gives each clock with the mean arrival of its edge
+at the block's flops after the clock pin as the layout of run 44 (release
+1.5) has it, on its extraction (``make clock-report``). Run 43's layout
+(release 1.4) read a later clk_core mean, and the chip must balance
+against the figures of the layout that it takes. Release 1.2 (run 37, 8.695
+ns) had 2.776 / 1.154 ns for clk_core and 0.718 / 0.284 ns for clk_host,
+and release 1.1 3.043 / 1.379 ns and 0.562 / 0.242 ns.
 
 =========  ==================  ==============  ==============  ================  ==================
 Clock      Period, func        Period, shift   Uncertainty     Mean arrival      Sinks
                                                setup / hold    slow / fast
 =========  ==================  ==============  ==============  ================  ==================
-clk_core   8.695 ns (115 MHz)  50 ns (20 MHz)  260 / 50 ps     2.776 / 1.154 ns  7,865 flops,
+clk_core   8.0 ns (125 MHz)    50 ns (20 MHz)  260 / 50 ps     2.595 / 1.094 ns  8,048 flops,
                                                                                  17 SRAM clock pins
-clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.718 / 0.284 ns  215 flops,
+clk_host   20 ns (50 MHz)      50 ns (20 MHz)  400 / 50 ps     0.708 / 0.284 ns  217 flops,
                                                                                  1 SRAM clock pin
 =========  ==================  ==============  ==============  ================  ==================
 

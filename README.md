@@ -13,7 +13,7 @@ in a fence along the north edge.
 
 ![Routed layout, notched core, north up](doc/images/layout.png)
 
-The picture shows the routed design of release 1.4 (run 43): sample rings
+The picture shows the routed design of release 1.5 (run 44): sample rings
 along the south, engine banks above them, soft-bit memories in the
 north-west, header and traceback memories in the east region, and the
 always-on fence under the north pins. The south-east corner is left to the
@@ -366,7 +366,9 @@ alone, and the pending table inserts without the run flag. No latency that
 the specification fixes changed. Release 1.4 changes window_sched and
 fft_engine for the fault of the engines' outputs under ring refusals, with
 the test that shows it (doc/verification.rst, section 10.8), and adds an
-assertion to peak_unit.
+assertion to peak_unit. Release 1.5 changes sched_table and window_sched for
+the held window, with the tests that show it (doc/verification.rst,
+section 10.9).
 
 The outline measured on the placed design (run 04d, unchanged in run 15)
 is given below. The die adds a 10 um margin to the core on every side.
