@@ -388,14 +388,12 @@ is given below. The die adds a 10 um margin to the core on every side.
   of releases 1.3 and 1.4 (runs 42 and 43) pass every check and leave the
   power goal open (below), and release 1.5's layout (run 44) has no
   sign-off yet.
-- Release 1.4's layout (run 43) keeps a late clock tree: on the finished
-  layout the switched registers reach a mean of 3.199 ns, over the 3.0 ns
-  aim, and spread over 1.897 ns, and the clock network draws 2.7 mW more
-  than run 42's at full load. The header memory's clock pin sat on a leaf
-  of the gate tree and held a chain of 16 delay buffers on the switched
-  trunk (runs/44, section 2). The clock stage of release 1.5 mends it, and
-  on run 44's placement the stage reads a mean of 2.709 ns and a spread of
-  0.521 ns.
+- Release 1.4's layout (run 43) keeps a late clock tree: the switched
+  registers reach a mean of 3.199 ns, over the 3.0 ns aim, and spread
+  over 1.897 ns. The header memory's clock pin sat on a leaf of the gate
+  tree and held a chain of 16 delay buffers on the switched trunk (runs/44,
+  section 2). Release 1.5's clock stage mends the cause; release 1.4 is
+  not laid out again.
 - The leaves, diodes and slew stages read each mode's SDC before the
   extracted parasitics, so their port paths count from an estimated mean
   clock arrival; sign-off reads the extraction first. On run 43's tree
@@ -445,7 +443,11 @@ is given below. The die adds a 10 um margin to the core on every side.
   On run 42's finished layout they spread over 740 ps with a mean of 2.797
   ns (89.8% within 150 ps of it). The latest group is u_combiner's
   cell_1747 (66 registers, 3.28 ns), the earliest one register of
-  u_window_sched's pending table on a far-gate leaf (2.553 ns). The spread
+  u_window_sched's pending table on a far-gate leaf (2.553 ns). On run 44's
+  finished layout (release 1.5) they spread over 560 ps with a mean of
+  2.598 ns (92.0% within 150 ps of it). The latest group is
+  u_frag_matcher's cell_1768 (64 registers, 2.830 ns mean), the earliest
+  g_engine[0]'s load-unit gate cell_392 (6 registers, 2.365 ns). The spread
   aim is not met.
 - Register clock gates' clock pins are not judged by sign-off's clock-pin
   slew. On run 37's repaired database one engine gate read 255.9 ps at the
