@@ -211,3 +211,95 @@ at the fast corner. Its electrical report lists one pin, place21913/X
 (sg13g2_buf_2, u_aon_clamps' core_iso_n), at a fanout of 9 against 8: eight
 isolation inputs and the diode gate_diode_15. Sign-off counts a diode as
 capacitance and not as fanout (section 7).
+
+7. Sign-off
+-----------
+
+The complete sign-off of the finished layout ran from a clone of commit
+857a5ff, whose configuration equals that of the newest commit, with the
+run's build folder linked into it and the locked copies beside it
+(``signoff run signoff/haugesund_demod-125.toml --record``, 18:46 to
+19:46). The verdict line reads:
+
+::
+
+   SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, structure, bench, placement,
+equivalence (6 of 6), coverage (97.3% of lines, 95.4% of branches),
+antenna, grid (9 of 9), parasitics, electrical (37 of 37; a diode counts
+as capacitance and not as fanout), slack (81 of 81), corners (18 of 18),
+crossings (16 of 16), clocks, constrained, exceptions, sdc (43 of 43),
+gatesim (20 of 20), power (4 of 4), macros (23 of 23), routing (6 of 6),
+mutants (90% and 75% caught), IR drop (3 of 3), LVS (14 of 14), rtl (7
+of 7), and DRC with the kit's main and extra rules (no marker, 3,637 s).
+Goals passed 6 of 7 items: setup +0.270 ns against +0.100 ns, hold
++0.043 ns against +0.030 ns, clk_core at 8.0 ns, die area, spectrum
+interval 232 cycles and revisit 4,600 cycles. The power goal of 38.0 mW
+is open at 42.979 mW, as listed in signoff/pending. The run wrote its
+figures into runs/signoff.csv.
+
+=======  ===============  ===============  ===============
+Mode     Setup (ns)       Hold fast (ns)   Hold slow (ns)
+=======  ===============  ===============  ===============
+func     +0.2701          +0.0427          +0.0721
+sw_off   +0.2701          +0.0427          +0.0721
+shift    +0.5119          +0.0427          +0.0721
+capture  +0.5119          +0.0427          +0.0721
+=======  ===============  ===============  ===============
+
+Power at full load reads 42.979 mW (clock network 10.748, registers
+14.493, combinational 5.493, macros 12.245, leakage 0.105 mW; VDD_SW 41.1
+mW and VDD_AON 1.83 mW in the drop analysis; estimates, on activity from
+a run without cell delays). Against run 43's 46.515 mW the clock network
+draws 3.612 mW less, and against run 42's 43.925 mW 0.951 mW less; the
+other parts stay within 0.07 mW of both. Static drop reads VDD_SW 0.52%,
+VDD_AON 0.10% and VSS 0.46% against 1.6%. Size: 73,219 synthesized
+cells, 90,670 placed, cell area 1,286,578 um2, signal wires 4,298,582 um,
+no router violation.
+
+8. Project checks and hand-off
+------------------------------
+
+The project's checks ran on the finished database and netlist in the
+run's clone at commit 10f69f2, beside the sign-off: check-floorplan 10 of
+10 (utilization 51.7%), supply pins as configured, scan shift through 10
+chains (2,170 shifts), no unknown control output 548 clk_host cycles
+after reset, check-domains 16 of 16, and the power-cycle check (18,692
+clk_core cycles, three losses of VDD_SW; snapshot of 12,955 state lines).
+The stricter antenna probe found no marker on the GDS (29 min). ``make handoff RUN="run 44"`` built the hand-off views in
+the same clone (MANIFEST.txt naming run 44 and commit 10f69f2), and ``make
+pin-table`` on the finished database wrote the committed table but for its
+header: 136 signal pins on 2 edges and the supply taps (6 VDD_SW, 4
+VDD_AON, 6 VSS) are those of releases 1.0 to 1.4. ``make macro-leads``
+found the six early SRAM clocks behind their lead buffers, with leads of
+0.036 to 0.165 ns at the fast corner and 0.106 to 0.392 ns at the slow
+one.
+
+9. Clock aims
+-------------
+
+On the finished layout's extraction (``make clock-report``, ``make
+clock-arrivals``) the 7,909 switched clk_core registers reach a mean of
+2.598 ns at the slow corner (aim under 3.0 ns: met; run 43 3.199 ns, run
+42 2.797 ns) and spread over 0.560 ns (run 43 1.897 ns, run 42 0.740 ns;
+the 300 ps aim of specification 11.4 is not met), with 92.0% within 150 ps
+of the mean. At the fast corner the figures are 1.095 ns and 0.252 ns
+(99.7% within 150 ps). The earliest registers are g_engine[0]'s load
+unit's words_received on its gate cell_392 (six registers, 2.365 ns); the
+latest groups are u_frag_matcher's cell_1768 (64 registers, 2.830 ns
+mean) and cell_1769 (86 registers, 2.801 ns), and the latest registers
+u_ring_bank's rdata on the switched gate's leaves 199 and 200 (2.923 ns)
+and u_viterbi's output and traceback registers (2.925 ns). Against the
+clock stage's figures on placement parasitics (2.709 ns, 0.521 ns) the
+extraction reads the tree 0.111 ns earlier and 0.039 ns wider.
+
+10. Not checked
+---------------
+
+Release 1.5 was not marked, since its power goal is open. The stage that
+builds the tree still pads the trunk to the trellis tree with four
+buffers, and about 40 buffers of the gate tree are held by groups near the
+earliest one (section 2). The diodes stage's check still reads the SDC
+before the extraction. The hand-off views were built, but no integrating
+design read them.

@@ -18,19 +18,19 @@ haugesund_demod,wire_length_um,4.44304e+06
 haugesund_demod-125,bench_cycles,412319
 haugesund_demod-125,bench_revisit_cycles,4600
 haugesund_demod-125,bench_spectrum_cycles,232
-haugesund_demod-125,cell_area_um2,1.32127e+06
+haugesund_demod-125,cell_area_um2,1.28658e+06
 haugesund_demod-125,core_area_um2,6.20591e+06
 haugesund_demod-125,die_area_um2,6.31754e+06
-haugesund_demod-125,excepted_endpoints,13287
+haugesund_demod-125,excepted_endpoints,13278
 haugesund_demod-125,exceptions,14
-haugesund_demod-125,hold_slack_ns,0.040798
+haugesund_demod-125,hold_slack_ns,0.04273
 haugesund_demod-125,max_delays_ns,7
 haugesund_demod-125,period_ns,8
-haugesund_demod-125,power_mw,46.515
-haugesund_demod-125,setup_slack_ns,0.198215
-haugesund_demod-125,synth_cells,72983
-haugesund_demod-125,timed_endpoints,86308
-haugesund_demod-125,wire_length_um,4.30225e+06
+haugesund_demod-125,power_mw,42.979
+haugesund_demod-125,setup_slack_ns,0.270053
+haugesund_demod-125,synth_cells,73219
+haugesund_demod-125,timed_endpoints,86302
+haugesund_demod-125,wire_length_um,4.29858e+06
 haugesund_demod-eco1,bench_cycles,1.63834e+06
 haugesund_demod-eco1,bench_revisit_cycles,4600
 haugesund_demod-eco1,bench_spectrum_cycles,232
