@@ -172,18 +172,18 @@ The block holds its own static drop, from the taps to every cell, under
 (design specification, section 14.5). The drop of the chip's grid up to
 the taps adds to it, so the chip's budget must leave that share to the
 block. The table gives the block's figures for the 125 MHz grade (release
-1.4, run 43 sign-off, whose verdict is SIGNOFF OPEN on the power goal)
+1.5, run 44 sign-off, whose verdict is SIGNOFF OPEN on the power goal)
 at full load.
 
 =========================  =======================  =====================
 Figure                     Value                    Source
 =========================  =======================  =====================
-Static drop, VDD_SW        0.48%                    run 43 sign-off
-Static drop, VDD_AON       0.11%                    run 43 sign-off
-Static drop, VSS           0.51%                    run 43 sign-off
-Power, total (estimate)    46.5 mW                  run 43 sign-off
-Power, VDD_SW (estimate)   44.6 mW                  run 43 sign-off
-Power, VDD_AON (estimate)  1.9 mW                   run 43 sign-off
+Static drop, VDD_SW        0.52%                    run 44 sign-off
+Static drop, VDD_AON       0.10%                    run 44 sign-off
+Static drop, VSS           0.46%                    run 44 sign-off
+Power, total (estimate)    43.0 mW                  run 44 sign-off
+Power, VDD_SW (estimate)   41.1 mW                  run 44 sign-off
+Power, VDD_AON (estimate)  1.8 mW                   run 44 sign-off
 =========================  =======================  =====================
 
 Power is at the slow corner with clk_core at 8.0 ns and the activity of

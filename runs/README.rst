@@ -60,67 +60,71 @@ layout before the slew stage failed on one SRAM pin's slew by 1.0 ps. Run 43 bui
 release 1.4 with the mended window start; its row is the sign-off of its
 final layout with the setup stage, SIGNOFF OPEN with every check passed
 and only the power goal open. Its first sign-off, before the setup stage,
-failed the setup goal by 0.026 ns. Areas from run 22 on exclude the
+failed the setup goal by 0.026 ns. Run 44 builds release 1.5 with the
+held window mended and the clock stage mended, from a clean clone; its
+row is its sign-off, SIGNOFF OPEN with every check passed and only the
+power goal open. Areas from run 22 on exclude the
 54,616 decap cells.
 Area is standard-cell area and utilization of the notched core with the
 13 macros (1,486,871 um2).
 
 The table lists every run that decided something; each has its own record.
 
-===  ==========================  =========  ========  =========  ========  ========  ====  =======================
-Run  Record                      Stage      WNS (ns)  TNS (ns)   Hold      Overflow  DRC   Area (um2), util.
-===  ==========================  =========  ========  =========  ========  ========  ====  =======================
-01   01_first_synthesis.rst      synthesis  n/a       n/a        n/a       n/a       n/a   1,043,416 synthesized
-02   02_power_grid.rst           grid       n/a       n/a        n/a       n/a       n/a   n/a
-03a  03_global_placement.rst     placement  -11.032   -1147.231  not read  0.099     n/a   1,194,200, 51.3%
-03b  03_global_placement.rst     placement  -4.538    -41.194    not read  not kept  n/a   1,197,392, 51.3%
-03c  03_global_placement.rst     placement  +0.289    0.000      not read  not kept  n/a   1,196,896, 51.3%
-04a  04_placement_timing.rst     placement  -0.818    -8.499     not read  not kept  n/a   1,216,220, 51.7%
-04b  04_placement_timing.rst     placement  -0.374    -0.833     -0.615    0.099     n/a   1,260,544, 52.5%
-04c  04_placement_timing.rst     placement  +0.095    0.000      -0.615    0.0995    n/a   1,264,134, 52.6%
-04d  04_placement_timing.rst     placement  +0.446    0.000      -0.615    not kept  n/a   1,264,192, 52.6%
-05   05_flow_checks.rst          checks     n/a       n/a        n/a       n/a       n/a   n/a
-10   10_scan_stitching.rst       scan       n/a       n/a        n/a       n/a       n/a   n/a
-11   11_clock_tree.rst           cts        -0.024    -0.032     +0.027    n/a       n/a   n/a
-12   12_routing.rst              route      -0.085    -0.238     -0.119    0         0     n/a
-13   13_finish.rst               finish     +0.082    0.000      -0.217    0         0     1,377,400
-14   14_first_signoff.rst        sign-off   -0.258    n/a        -0.306    0         open  1,377,400
-15   15_clock_balance.rst        cts        +0.227    0.000      +0.026    n/a       n/a   n/a
-16   16_routing.rst              route      -0.011    -0.011     +0.013    0         0     n/a
-17   17_eco.rst                  eco        see 18    see 18     see 18    n/a       0     n/a
-18   18_finish.rst               finish     -0.281    -2.800     +0.045    0         0     n/a
-19   19_signoff.rst              sign-off   -0.281    n/a        met       0         0     n/a
-20   20_clock_tree_design.rst    cts        +0.202    0.000      +0.028    n/a       n/a   n/a
-21   21_port_buffers.rst         placement  +0.446    0.000      -0.615    not kept  n/a   1,265,920, 52.6%
-22   22_rebuild.rst              finish     -0.097    -0.120     +0.051    0         0     1,379,846
-23   23_signoff.rst              sign-off   -0.097    n/a        met       0         0     1,379,846
-24   24_repair_rounds.rst        finish     +0.243    0.000      +0.051    0         0     1,380,288
-25   25_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,288
-26   26_diodes.rst               finish     +0.240    0.000      +0.008    0         0     1,380,316
-27   27_signoff.rst              sign-off   +0.235    n/a        met       0         0     1,380,316
-28   28_clean_rebuild.rst        sign-off   +0.235    n/a        met       0         0     1,380,316
-29   29_eco1.rst                 sign-off   +0.225    n/a        +0.045    0         0     1,380,423
-30   30_power_analysis.rst       analysis   n/a       n/a        n/a       n/a       n/a   n/a
-31   31_clock_stage.rst          cts        +0.130    0.000      +0.028    n/a       n/a   not read
-32   32_release12_build1.rst     finish     +0.317    0.000      +0.011    0         n/r   not read
-33   32_release12_build1.rst     eco        +0.17     n/a        +0.05     0         n/r   not read
-34   34_release12_build2.rst     sign-off   +0.178    n/a        +0.049    0         0     1,279,118
-35   35_clock_stage_power.rst    cts        n/a       n/a        n/a       n/a       n/a   n/a
-36   36_far_gate_leaves.rst      diodes     +0.056    n/a        +0.039    0         n/r   not read
-37   37_release12_build3.rst     sign-off   +0.178    n/a        +0.043    0         0     1,279,914
-38   38_clock_balance.rst        cts        +0.100    0.000      +0.031    n/a       n/a   not read
-39a  39_paths_125.rst            placement  -0.173    -0.204     -0.616    not kept  n/a   1,221,343, 51.8%
-39b  39_paths_125.rst            cts        +0.086    0.000      +0.030    n/a       n/a   not read
-39c  39_paths_125.rst            cts        -0.052    -0.143     +0.031    n/a       n/a   1,211,531, 51.6%
-39d  39_paths_125.rst            cts        +0.108    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
-39e  39_paths_125.rst            cts        +0.135    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
-40   40_release13_trial.rst      diodes     -0.023    n/a        +0.040    0         n/r   not read
-41a  41_release13_build.rst      leaves     +0.133    0.000      -0.035    0         n/r   not read
-41b  41_release13_build.rst      sign-off   +0.223    n/a        +0.032    0         0     1,278,043
-41c  41_release13_build.rst      eco        n/r       n/r        n/r       n/r       n/r   not read
-42   42_release13_repairs.rst    sign-off   +0.158    n/a        +0.040    0         0     1,293,988
-43   43_release14_mend.rst       sign-off   +0.198    n/a        +0.041    0         0     1,321,268
-===  ==========================  =========  ========  =========  ========  ========  ====  =======================
+===  =============================  =========  ========  =========  ========  ========  ====  =======================
+Run  Record                         Stage      WNS (ns)  TNS (ns)   Hold      Overflow  DRC   Area (um2), util.
+===  =============================  =========  ========  =========  ========  ========  ====  =======================
+01   01_first_synthesis.rst         synthesis  n/a       n/a        n/a       n/a       n/a   1,043,416 synthesized
+02   02_power_grid.rst              grid       n/a       n/a        n/a       n/a       n/a   n/a
+03a  03_global_placement.rst        placement  -11.032   -1147.231  not read  0.099     n/a   1,194,200, 51.3%
+03b  03_global_placement.rst        placement  -4.538    -41.194    not read  not kept  n/a   1,197,392, 51.3%
+03c  03_global_placement.rst        placement  +0.289    0.000      not read  not kept  n/a   1,196,896, 51.3%
+04a  04_placement_timing.rst        placement  -0.818    -8.499     not read  not kept  n/a   1,216,220, 51.7%
+04b  04_placement_timing.rst        placement  -0.374    -0.833     -0.615    0.099     n/a   1,260,544, 52.5%
+04c  04_placement_timing.rst        placement  +0.095    0.000      -0.615    0.0995    n/a   1,264,134, 52.6%
+04d  04_placement_timing.rst        placement  +0.446    0.000      -0.615    not kept  n/a   1,264,192, 52.6%
+05   05_flow_checks.rst             checks     n/a       n/a        n/a       n/a       n/a   n/a
+10   10_scan_stitching.rst          scan       n/a       n/a        n/a       n/a       n/a   n/a
+11   11_clock_tree.rst              cts        -0.024    -0.032     +0.027    n/a       n/a   n/a
+12   12_routing.rst                 route      -0.085    -0.238     -0.119    0         0     n/a
+13   13_finish.rst                  finish     +0.082    0.000      -0.217    0         0     1,377,400
+14   14_first_signoff.rst           sign-off   -0.258    n/a        -0.306    0         open  1,377,400
+15   15_clock_balance.rst           cts        +0.227    0.000      +0.026    n/a       n/a   n/a
+16   16_routing.rst                 route      -0.011    -0.011     +0.013    0         0     n/a
+17   17_eco.rst                     eco        see 18    see 18     see 18    n/a       0     n/a
+18   18_finish.rst                  finish     -0.281    -2.800     +0.045    0         0     n/a
+19   19_signoff.rst                 sign-off   -0.281    n/a        met       0         0     n/a
+20   20_clock_tree_design.rst       cts        +0.202    0.000      +0.028    n/a       n/a   n/a
+21   21_port_buffers.rst            placement  +0.446    0.000      -0.615    not kept  n/a   1,265,920, 52.6%
+22   22_rebuild.rst                 finish     -0.097    -0.120     +0.051    0         0     1,379,846
+23   23_signoff.rst                 sign-off   -0.097    n/a        met       0         0     1,379,846
+24   24_repair_rounds.rst           finish     +0.243    0.000      +0.051    0         0     1,380,288
+25   25_signoff.rst                 sign-off   +0.235    n/a        met       0         0     1,380,288
+26   26_diodes.rst                  finish     +0.240    0.000      +0.008    0         0     1,380,316
+27   27_signoff.rst                 sign-off   +0.235    n/a        met       0         0     1,380,316
+28   28_clean_rebuild.rst           sign-off   +0.235    n/a        met       0         0     1,380,316
+29   29_eco1.rst                    sign-off   +0.225    n/a        +0.045    0         0     1,380,423
+30   30_power_analysis.rst          analysis   n/a       n/a        n/a       n/a       n/a   n/a
+31   31_clock_stage.rst             cts        +0.130    0.000      +0.028    n/a       n/a   not read
+32   32_release12_build1.rst        finish     +0.317    0.000      +0.011    0         n/r   not read
+33   32_release12_build1.rst        eco        +0.17     n/a        +0.05     0         n/r   not read
+34   34_release12_build2.rst        sign-off   +0.178    n/a        +0.049    0         0     1,279,118
+35   35_clock_stage_power.rst       cts        n/a       n/a        n/a       n/a       n/a   n/a
+36   36_far_gate_leaves.rst         diodes     +0.056    n/a        +0.039    0         n/r   not read
+37   37_release12_build3.rst        sign-off   +0.178    n/a        +0.043    0         0     1,279,914
+38   38_clock_balance.rst           cts        +0.100    0.000      +0.031    n/a       n/a   not read
+39a  39_paths_125.rst               placement  -0.173    -0.204     -0.616    not kept  n/a   1,221,343, 51.8%
+39b  39_paths_125.rst               cts        +0.086    0.000      +0.030    n/a       n/a   not read
+39c  39_paths_125.rst               cts        -0.052    -0.143     +0.031    n/a       n/a   1,211,531, 51.6%
+39d  39_paths_125.rst               cts        +0.108    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
+39e  39_paths_125.rst               cts        +0.135    0.000      +0.028    n/a       n/a   1,212,188, 51.6%
+40   40_release13_trial.rst         diodes     -0.023    n/a        +0.040    0         n/r   not read
+41a  41_release13_build.rst         leaves     +0.133    0.000      -0.035    0         n/r   not read
+41b  41_release13_build.rst         sign-off   +0.223    n/a        +0.032    0         0     1,278,043
+41c  41_release13_build.rst         eco        n/r       n/r        n/r       n/r       n/r   not read
+42   42_release13_repairs.rst       sign-off   +0.158    n/a        +0.040    0         0     1,293,988
+43   43_release14_mend.rst          sign-off   +0.198    n/a        +0.041    0         0     1,321,268
+44   44_release15_held_window.rst   sign-off   +0.270    n/a        +0.043    0         0     1,286,578
+===  =============================  =========  ========  =========  ========  ========  ====  =======================
 
 2. Reproducing the last run
 ---------------------------
@@ -171,4 +175,7 @@ its sign-off 67 minutes, DRC with the extra rules 3,803 s of it. Run 43
 (release 1.4) went from the clock stage to the GDS in several attempts,
 each after a mend of the flow (runs/43); its diodes stage took 6,530 s
 over its last two attempts, the slew stage 802 s and the new setup stage
-about 13 minutes, and its final sign-off 58 minutes.
+about 13 minutes, and its final sign-off 58 minutes. Run 44's ``make gds``
+took 4 hours 25 minutes from a clean clone on a machine of 15 cores
+(routing 4,445 s, repair rounds 4,345 s, diodes stage 3,327 s) and its
+sign-off 61 minutes, DRC with the extra rules 3,637 s of it.

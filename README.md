@@ -38,7 +38,9 @@ of the output buffer without a clk_host synchronizer, and the datapath read
 DETECT_THR and SOFT_SHIFT straight from clk_host registers. A window held
 for a payload slot could start after the ring had overwritten its first
 samples, so its spectrum and the symbol taken from it were wrong. None of
-the releases that repair these faults is signed off yet.
+the releases that repair these faults is signed off: the sign-offs of
+releases 1.3, 1.4 and 1.5 pass every check and leave the grade's power
+goal open.
 
 The newest commit carries release 1.5, a 125 MHz speed grade of the same
 block (clk_core at 8.0 ns), with the repairs of releases 1.3 and 1.4 and
@@ -91,7 +93,12 @@ scheduler bench section and a held-window case on the 125 MHz stream, fail
 on release 1.4's RTL (doc/verification.rst, section 10.9). Release 1.5
 also mends the clock stage, whose SRAM clock pin on a leaf of the gate
 tree made run 43's tree late (runs/44, section 2). Run 44 lays release 1.5
-out from a clean clone (runs/44).
+out from a clean clone (runs/44), and its sign-off ends in `SIGNOFF OPEN`
+like release 1.4's: every check passes, and of the grade's goals only
+power is open, at 42.98 mW at full load against 38.0 mW. Release 1.5 is
+therefore not signed off. On its finished layout the switched clk_core
+registers reach a mean of 2.598 ns and spread over 560 ps. The figures
+are under "Release 1.5" below.
 
 Run 41 built the grade before the repairs. Its build 41b (commit c53d8ea)
 passed every check of its sign-off but power and IR drop, which stopped on
@@ -301,6 +308,48 @@ writes the same netlist and DEF from the slew stage on (runs/43, section
   14 items), coverage, and mutants with the survivors of
   doc/verification.rst, section 10.4.
 
+## Release 1.5
+
+Release 1.5 is release 1.4 with the held window mended (commits de25c8d
+and d17823e) and the clock stage mended (a359243), laid out by run 44
+from a clean clone of commit 10f69f2 with an empty build folder and the
+locked copies beside it (runs/44). `make gds` ran from synthesis to the
+GDS without a stop, in 4 hours 25 minutes on 15 cores.
+
+- Verdict with the configuration of the newest commit:
+  `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open:
+  goals; not applicable: frozen, rebuilt, levels, faults, record`. The record check wrote the run's figures to
+  runs/signoff.csv.
+- Goals: setup +0.270 ns against +0.100 ns, hold +0.043 ns (fast corner)
+  against +0.030 ns, DRC with the kit's main and extra rules (no marker),
+  clk_core at 8.0 ns: met. Power 42.979 mW at full load against at most
+  38.0 mW: open (signoff/pending). It is 3.5 mW under release 1.4's
+  reading and 0.9 mW under release 1.3's, almost all of it in the clock
+  network.
+- Timing: setup +0.270 ns (func and sw_off), +0.512 ns (shift and
+  capture); hold +0.043 ns fast, +0.072 ns slow; slack 81 of 81 items,
+  electrical 37 of 37.
+- Power at full load: clock network 10.748 mW, registers 14.493 mW,
+  combinational 5.493 mW, macros 12.245 mW, leakage 0.105 mW; static drop VDD_SW 0.52%, VDD_AON 0.10%, VSS 0.46% against 1.6%.
+- Clock aims for the switched clk_core registers (extracted, slow corner,
+  `make clock-report`): mean 2.598 ns (aim under 3.0 ns: met), spread
+  560 ps (aim 300 ps: open). Fast corner 1.095 ns and 252 ps. The clock
+  stage added 375 delay buffers (run 43: 1,525, run 42: 551), and the
+  diodes stage padded 2 hold endpoints (run 43: 125, run 42: 28).
+- Size: 73,219 synthesized cells, 90,670 placed, cell area 1,286,578 um2,
+  signal wires 4,298,582 um.
+- The project's checks passed on the final netlist and database:
+  check-floorplan 10 of 10, supply pins, scan shift (10 chains, 2,170
+  shifts), four-state reset (548 clk_host cycles), check-domains 16 of
+  16, power cycle (18,692 cycles); the stricter antenna probe found no
+  marker.
+- `make handoff RUN="run 44"` built the hand-off views (MANIFEST.txt
+  naming run 44 and commit 10f69f2). Pins and supply taps equal those of
+  releases 1.0 to 1.4 (`make pin-table`).
+- The RTL checks of the sign-off passed on release 1.5's RTL: bench,
+  coverage (97.3% of lines, 95.4% of branches), and mutants (90% and 75%
+  caught) with the survivors of doc/verification.rst, section 10.4.
+
 ## Targets
 
 The table gives the targets against the measured results and the run that
@@ -324,6 +373,8 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 | Power, release 1.2 | at most 51.0 mW at the former workload run (release 1.2's goal) | 32.0 mW (release 1.1: 60.1 mW) | runs/37 |
 | Power and IR drop at full load, release 1.3 | power goal 38.0 mW; drop 1.6% | 43.9 mW (VDD_SW 42.1 mW, VDD_AON 1.8 mW), goal open; drop VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% | runs/42 |
 | Power and IR drop at full load, release 1.4 | power goal 38.0 mW; drop 1.6% | 46.5 mW, goal open; drop VDD_SW 0.48%, VDD_AON 0.11%, VSS 0.51% | runs/43 |
+| Power and IR drop at full load, release 1.5 | power goal 38.0 mW; drop 1.6% | 42.98 mW (VDD_SW 41.1 mW, VDD_AON 1.8 mW), goal open; drop VDD_SW 0.52%, VDD_AON 0.10%, VSS 0.46% | runs/44 |
+| clk_core insertion delay and spread, switched flops, release 1.5 | under 3 ns; 300 ps (aims) | 2.598 ns and 560 ps slow, 1.095 ns and 252 ps fast, on the finished layout's extraction; spread open | runs/44 |
 | Load for power and IR | every channel searched, eight frames assembling, decoder busy | in the power window of the full-load run: 28 of 28 channels in every symbol, eight frames assembling 93.0% of the time, engine gates open 86.2% and 83.9%, decoder gate 1.09%; the decoder cannot be kept busy (open) | bench run test=workload,cases=full_load |
 | Share of registers behind register gates | none set | 3,153 of 8,080 (39.0%), 134 gates | runs/37 |
 | Decoupling capacitance | in the fill where it fits | 1,803 pF on VDD_SW, 44 pF on VDD_AON (estimate) | runs/37 |
@@ -342,15 +393,15 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does.
 
 The specification's three exit criteria are judged by the checks below,
 on the final layout of release 1.2 (run 37). Releases 1.0 and 1.1 (runs
-28 and 29) passed the same checks, and so did releases 1.3 and 1.4 (runs
-42 and 43: power cycle 18,692 cycles, check-domains 16 of 16, drop
+28 and 29) passed the same checks, and so did releases 1.3, 1.4 and 1.5
+(runs 42, 43 and 44: power cycle 18,692 cycles, check-domains 16 of 16, drop
 below).
 
 | Exit criterion | Check | Result | Run |
 |---|---|---|---|
 | Four-state netlist simulation under 40,000 cycles, power cycled mid-traffic | `make power-cycle` | 18,692 clk_core cycles with three losses of VDD_SW, one during a frame write and one during a search. No unknown reached an always-on flop, the output buffer or a pin. After each power-up the 13 status registers equal the model's, among them the spectrum sum SPECSIG. Soft bits after a power-up are compared only with the model's 0 (SOFTSIG), because the first payload window comes about 49,000 cycles after a power-up, past the 40,000-cycle bound. Soft bits are compared through the decoded words of frame 0, written before the first loss. Passes within that limit, which stays open. | runs/37 |
 | A clamp on every crossing, every always-on cell on VDD_AON rows | `make check-domains` | 16 of 16 checks pass; no antenna diode on a VDD_SW row holds an always-on net | runs/37 |
-| Static IR drop met on all three nets | sign-off `ir` | Release 1.2: VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38% against 1.6%, at the former workload run and not at full load. Release 1.3 at full load: VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% against 1.6%, at 43.9 mW on the full-load run (decoder busy 1.09%, its most with traffic). Release 1.4 at full load: VDD_SW 0.48%, VDD_AON 0.11%, VSS 0.51% against 1.6%, at 46.5 mW | runs/37, runs/42, runs/43 |
+| Static IR drop met on all three nets | sign-off `ir` | Release 1.2: VDD_SW 0.47%, VDD_AON 0.09%, VSS 0.38% against 1.6%, at the former workload run and not at full load. Release 1.3 at full load: VDD_SW 0.49%, VDD_AON 0.10%, VSS 0.48% against 1.6%, at 43.9 mW on the full-load run (decoder busy 1.09%, its most with traffic). Release 1.4 at full load: VDD_SW 0.48%, VDD_AON 0.11%, VSS 0.51% against 1.6%, at 46.5 mW. Release 1.5 at full load: VDD_SW 0.52%, VDD_AON 0.10%, VSS 0.46% against 1.6%, at 42.98 mW | runs/37, runs/42, runs/43, runs/44 |
 
 ## RTL freeze
 
@@ -384,10 +435,9 @@ is given below. The die adds a 10 um margin to the core on every side.
 
 ## Open items
 
-- Releases 1.3, 1.4 and 1.5 (125 MHz) are not signed off. The sign-offs
-  of releases 1.3 and 1.4 (runs 42 and 43) pass every check and leave the
-  power goal open (below), and release 1.5's layout (run 44) has no
-  sign-off yet.
+- Releases 1.3, 1.4 and 1.5 (125 MHz) are not signed off. Their
+  sign-offs (runs 42, 43 and 44) pass every check and leave the power goal
+  open (below).
 - Release 1.4's layout (run 43) keeps a late clock tree: the switched
   registers reach a mean of 3.199 ns, over the 3.0 ns aim, and spread
   over 1.897 ns. The header memory's clock pin sat on a leaf of the gate
@@ -417,8 +467,9 @@ is given below. The die adds a 10 um margin to the core on every side.
   run's power window). Power and IR drop are judged at that load, and a
   decoder busy in every cycle is not simulated (signoff/pending).
 - The grade's power goal of 38.0 mW was set at the former workload run.
-  At full load the block draws 43.9 mW in run 42 and 46.5 mW in run 43,
-  and the goal stands open in signoff/pending.
+  At full load the block draws 43.9 mW in run 42, 46.5 mW in run 43 and
+  42.98 mW in run 44 (release 1.5), and the goal stands open in
+  signoff/pending.
 - The lock age of 8 is a margin: three earlier windows at a preamble's
   phase still lose the frame.
 - For 2 or 3 clk_host cycles after rst_core_n falls, a buffer read can
