@@ -318,8 +318,8 @@ GDS without a stop, in 4 hours 25 minutes on 15 cores.
 
 - Verdict with the configuration of the newest commit:
   `SIGNOFF OPEN haugesund_demod-125 (not signed off): 28 passed; open:
-  goals; not applicable: frozen, rebuilt, levels, faults, record`. The record check wrote the run's figures to
-  runs/signoff.csv.
+  goals; not applicable: frozen, rebuilt, levels, faults, record`. The
+  record check wrote the run's figures to runs/signoff.csv.
 - Goals: setup +0.270 ns against +0.100 ns, hold +0.043 ns (fast corner)
   against +0.030 ns, DRC with the kit's main and extra rules (no marker),
   clk_core at 8.0 ns: met. Power 42.979 mW at full load against at most
@@ -330,7 +330,9 @@ GDS without a stop, in 4 hours 25 minutes on 15 cores.
   capture); hold +0.043 ns fast, +0.072 ns slow; slack 81 of 81 items,
   electrical 37 of 37.
 - Power at full load: clock network 10.748 mW, registers 14.493 mW,
-  combinational 5.493 mW, macros 12.245 mW, leakage 0.105 mW; static drop VDD_SW 0.52%, VDD_AON 0.10%, VSS 0.46% against 1.6%.
+  combinational 5.493 mW, macros 12.245 mW, leakage 0.105 mW (estimates,
+  slow corner); static drop VDD_SW 0.52%, VDD_AON 0.10%, VSS 0.46%
+  against 1.6%.
 - Clock aims for the switched clk_core registers (extracted, slow corner,
   `make clock-report`): mean 2.598 ns (aim under 3.0 ns: met), spread
   560 ps (aim 300 ps: open). Fast corner 1.095 ns and 252 ps. The clock
